@@ -1,0 +1,102 @@
+// Two-port 512x32 table, written on port A and read on port B, with its read
+// register and BIST collar.
+module pcl_sram_2p_512x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // write port A
+  input  logic        a_men,
+  input  logic        a_wen,
+  input  logic [8:0]  a_addr,
+  input  logic [31:0] a_din,
+
+  // read port B
+  input  logic        b_men,
+  input  logic        b_ren,
+  input  logic [8:0]  b_addr,
+  output logic [31:0] b_rdata,      // registered at the edge after a read
+
+  // BIST collar
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_check,
+  input  logic        bist_expect,
+  output logic        bist_fail
+);
+
+  logic [31:0] a_dout;
+  logic [31:0] b_dout;
+  logic        read_done;
+
+  // BIST writes through port A and reads through port B. A_DLY and B_DLY
+  // must be tied high, and the BIST clocks are the functional clock.
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (a_men),
+    .A_WEN       (a_wen),
+    .A_REN       (1'b0),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men & bist_wen),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  ({32{bist_data}}),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk),
+    .B_MEN       (b_men),
+    .B_WEN       (1'b0),
+    .B_REN       (b_ren),
+    .B_ADDR      (b_addr),
+    .B_DIN       ({32{1'b0}}),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        ({32{1'b0}}),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (bist_men & bist_ren),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (bist_ren),
+    .B_BIST_ADDR (bist_addr),
+    .B_BIST_DIN  ({32{1'b0}}),
+    .B_BIST_BM   ({32{1'b0}})
+  );
+
+  // read register at the macro
+  always_ff @(posedge clk) begin
+    read_done <= bist_en ? (bist_men & bist_ren) : (b_men & b_ren);
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      b_rdata <= b_dout;
+    end
+  end
+
+  // collar compare on the registered data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_check && (b_rdata != {32{bist_expect}})) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+  // The macro has no conflict handling, so the two ports never meet on one
+  // address at an edge.
+  property ports_apart;
+    @(posedge clk) disable iff (!rst_n || bist_en) !(a_men && b_men && (a_addr == b_addr));
+  endproperty
+
+  assert property (ports_apart);
+
+endmodule

@@ -1,0 +1,283 @@
+Cressida-PCL design review
+==========================
+
+The plan was reviewed by reading and computing only, against the project
+requirements and the design plan. Each finding below is a concrete case worked
+through the plan, or a budget recomputed from it, that shows a fault. Cases R1
+to R9 are the serious findings of the first review and M1 to M22 its minor
+ones. Cases S1 to S5 come from a second review of the plan and are settled in
+the interface specification, sections Rules, AHB-Lite slave, Policer and
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 34 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Five rules (IPv4 source /32, IPv4 destination /32, two L2 MACs /48,
+       EtherType 0x0800) all fall in slice 0 by number. Three levels fix at
+       most 24 key bits, so one leaf needs all five, but a row holds four. The
+       list cannot be loaded while slice 1 is empty.
+     - serious
+     - Split point B in a register, chosen by the table builder. Slice 0
+       holds rules 0 to B-1 and slice 1 the rest, and B is added to the rule
+       number when slice 1 wins. The builder's limits are stated in the
+       specification.
+     - bench run overlap
+   * - R2
+     - A rule is replaced one 64-bit bank at a time ("10.1/16, UDP, ports
+       5000 to 5010, profile 3" by "10.2/16, TCP, port 80, profile 7"). For
+       several headers a UDP frame from 10.2.x.x to port 5005 hits profile 7,
+       which neither list gives.
+     - serious
+     - 128-bit staging, and one slot writes both banks of the lane at edge 8.
+       Trees are changed build-then-switch.
+     - bench run tables
+   * - R3
+     - A NONSEQ write comes in the first cycle after ``fab_rst_n`` is
+       released. The address-phase flops are still held by a release
+       synchronizer, so the write is dropped and answered OKAY.
+     - serious
+     - The bus-facing flops use ``fab_rst_n`` directly. Only the copy for
+       the packet domain is synchronized.
+     - bench run ahb
+   * - R4
+     - The packet side acknowledges a commit, then a packet reset clears the
+       slot before it reaches its table, and the bus has seen OKAY. Or a
+       fabric reset just after a request clears its address and data, and the
+       packet side writes zero into word 0.
+     - serious
+     - Acknowledge only once the word is written, and answer ERROR (may or
+       may not have been applied) when the packet reset comes first. The
+       request's address and data flops have no reset. A commit without its
+       staged pieces gets ERROR.
+     - bench runs reset_pkt and reset_fab
+   * - R5
+     - ``pkt_rst_n`` falls 0.2 ns before the edge of a table-write slot.
+       MEN and WEN change inside the macro's setup and hold window, so the
+       write is undefined, and ``hdr_ready`` or ``vd_valid`` can fall inside
+       a neighbor's capture window.
+     - serious
+     - The packet-domain reset asserts and releases in step with
+       ``pkt_clk`` through its synchronizer. Flops at macro pins have no
+       asynchronous reset, and the enables are cleared synchronously.
+     - bench run reset_both
+   * - R6
+     - Back-to-back headers on one policer make port A write and port B read
+       the same address at the same edge. The macro has no conflict handling,
+       so neither result is defined.
+     - serious
+     - Port B is not enabled when its address equals port A's write address.
+       The bypass supplies the value.
+     - port assertion in the two-port SRAM wrapper, under bench run policer
+   * - R7
+     - The planned outline of 3,220 x 2,013 um left 3.03 mm2 beside the
+       macros, under 2.75 mm2 with halos. With scan and the clock tree,
+       1.96 to 2.04 mm2 of cells would place at 71 to 76%, and no channel
+       could widen.
+     - serious
+     - The outline is set from trial synthesis before RTL freeze (macros with
+       halos plus 1.2 x synthesized area / 0.62, at most 7 mm2). The first
+       trial is 3,320 x 2,075 um, with the extra width in the lane channels.
+     - first placement: utilization and density map
+   * - R8
+     - The verdict register loads at edge 16 and is sampled at edge 17, so the
+       pipeline already spent 17 cycles and the planned spare stage made 18.
+       The refill product takes 8.8 to 10 ns with OCV, more than a cycle.
+     - serious
+     - Latency is counted to the sampling edge. The edge-3 key copy is
+       removed, the product takes two stages, and the bypass distances
+       become 1 to 5.
+     - every bench run's latency figure, placed timing of the refill stages
+   * - R9
+     - A 110 um lane channel has 229 tracks on each of Metal2 and Metal4.
+       Lane 1's key (about 246 wires) runs 1,577 um past lane 0 and, with
+       results and control, fills about 62% of both layers before the supply
+       stacks take their share.
+     - serious
+     - The north lane's key comes from the north band and the south lane's
+       from a copy retimed in the south band. Rule fields lie along the macro
+       edge in key order. Lane channels are 130 um.
+     - first placement: global-route congestion in the lane channels
+   * - M1
+     - ICMP type and checksum are read as L4 ports and can match a port
+       range.
+     - minor
+     - L4 is valid only for IPv4 with IHL of 5 or more carrying TCP, UDP or
+       SCTP, with the ports inside min(64, ``hdr_len``).
+     - bench run l4
+   * - M2
+     - A root cut of 8 bits reaches only 256 of the 512 level-1 words.
+     - minor
+     - The root cuts up to 9 bits.
+     - not yet covered
+   * - M3
+     - The timestamp tick and width were not stated, so a long-idle policer
+       could be refilled wrongly.
+     - minor
+     - Refresh at least every 2^21 cycles, a 16-bit timestamp of 64-cycle
+       ticks that wraps at 2^22 cycles. A tick of 8 cycles or more keeps the
+       refill inside the bypass distances at 0 or one rate.
+     - bench run policer (tick crossings). The wrap is not yet covered.
+   * - M4
+     - An L2 rule cannot require a VLAN tag.
+     - minor
+     - Tag-present bit and its wildcard, taken from the spare bits.
+     - bench run random
+   * - M5
+     - Profile write slots and the refresh both want the profile macro.
+     - minor
+     - Refresh only in slots with neither a header nor a table write.
+     - bench run fill
+   * - M6
+     - A change of ``mbist_en`` can come within a cycle of a macro access,
+       against the macro's rule for ``A_BIST_EN``.
+     - minor
+     - ``mbist_en`` changes only while ``pkt_rst_n`` is low, at least three
+       cycles from each edge of it.
+     - bench run bist
+   * - M7
+     - The Liberty times read data only from the functional clock pin, so a
+       separate BIST clock leaves the BIST reads untimed.
+     - minor
+     - Each wrapper ties the BIST clock pins to the functional clock net.
+     - not yet covered
+   * - M8
+     - After BIST the tables hold the March background and classify with it.
+     - minor
+     - A classifier-enable register, clear after reset and after BIST, forces
+       the default verdict until set. Table writes during BIST get ERROR.
+     - bench run bist
+   * - M9
+     - A BIST compare on the raw ``DOUT`` cannot close at 8 ns.
+     - minor
+     - The collar compares the registered read data.
+     - bench run bist
+   * - M10
+     - "Each chain on one clock" contradicts the lockup latch.
+     - minor
+     - The fabric-domain flops sit at the end of one chain behind a lockup
+       latch, and both clocks are timed together in shift.
+     - not yet covered
+   * - M11
+     - A packet reset clears the packet-domain registers and ends transfers,
+       and software is not told.
+     - minor
+     - A sticky status bit in the fabric domain (STATUS[0]).
+     - bench run reset_pkt
+   * - M12
+     - A classifier reset would disturb the switch's frame-data bus.
+     - minor
+     - ``pcl_fd_pipe`` has no reset.
+     - bench runs reset_pkt and reset_both
+   * - M13
+     - The two-port read (6.56 to 6.86 ns) keeps only about 0.2 ns, less than
+       the skew the tree may leave.
+     - minor
+     - The state macros are clocked up to 0.3 ns early, within the skew
+       limit.
+     - not yet covered
+   * - M14
+     - The macros' data and address inputs need up to 1.4 ns of hold at the
+       slow corner, more than a flop next to them gives.
+     - minor
+     - Delay cells on some 1,700 inputs, counted in the area.
+     - not yet covered
+   * - M15
+     - A serial bucket loop takes about 7.8 ns with OCV.
+     - minor
+     - Candidates are computed in parallel and selected.
+     - bench run policer, placed timing of the refill stages
+   * - M16
+     - Turned portrait, the macros' ``VDD!`` pins lie in a band along the pin
+       edge that a strap pitch can miss.
+     - minor
+     - A VDD strap covers each band, and ``VDDARRAY!`` is joined to VDD.
+     - not yet covered
+   * - M17
+     - Via stacks on every macro supply pin leave few Metal5 tracks for the
+       buses.
+     - minor
+     - Only a subset of the pins is connected.
+     - not yet covered
+   * - M18
+     - Metal1 and Metal5 both run east-west, so Metal5 straps cannot feed the
+       rows.
+     - minor
+     - The rows are fed by via stacks from TopMetal1, and Metal2 to Metal4
+       join the electromigration check.
+     - not yet covered
+   * - M19
+     - Cut-layer ``DCCURRENTDENSITY`` was read per cut, while the LEF gives it
+       per um2 of cut area.
+     - minor
+     - Half limits of 0.0072 mA a Via1 to Via4 cut, 0.12 mA a TopVia1 cut and
+       4.05 mA a TopVia2 cut, with the cut counts in the plan.
+     - not yet covered
+   * - M20
+     - A clock trunk from the south edge to the north corners is about
+       3.6 mm, estimated at 2.6 to 3.0 ns of insertion.
+     - minor
+     - The pin is in the middle of the south edge and an H-tree spreads from
+       the die center, with gates only at the last level.
+     - not yet covered
+   * - M21
+     - The testbench was planned for one simulator only.
+     - minor
+     - It runs in both simulators.
+     - every bench run, in both simulators
+   * - M22
+     - The cell limit of 190,000 admits about 285,000 synthesized cells,
+       more than this machine signs off.
+     - minor
+     - No change. The limit is a ceiling at twice the planned size, and the
+       trial synthesis count is watched against the machine's capacity.
+     - not yet covered
+   * - S1
+     - IPv4 rules could not say "any port". ICMP and later fragments have L4
+       valid clear, so they missed a rule meant for any protocol.
+     - serious
+     - The range 0 to 65535 means any port whatever the L4 flag. Any other
+       range needs L4 valid.
+     - bench run l4
+   * - S2
+     - The minimum fabric reset was shorter than a table write still running
+       in the packet domain, so the old write's acknowledge could end a new
+       transfer with OKAY.
+     - serious
+     - After a fabric reset, the first transfer that needs the packet domain
+       waits until the packet side reports idle. The fabric reset also clears
+       the staged pieces, and the minimum reset lengths cover the
+       synchronizers.
+     - bench run reset_fab
+   * - S3
+     - The two slice roots and the split point could not be switched together
+       under traffic. Moving B from 1000 to 999 gave some headers rule 1006,
+       rule 1004 or the default verdict.
+     - serious
+     - ``ROOT0``, ``ROOT1`` and ``SPLIT`` are staged and applied by one
+       ``SWITCH`` slot, the roots at the root cut and B at slice select.
+     - bench run tables
+   * - S4
+     - The refresh clamped every bucket to a burst of zero until software
+       loaded the profiles, so the first frame of a policer configured later
+       was red.
+     - serious
+     - A profile commit fills both buckets of its policer, with the slot's
+       tick.
+     - bench run fill
+   * - S5
+     - An AHB state write overwrote the half of the timestamp that the two
+       buckets share, which corrupted the other bucket's next refill.
+     - serious
+     - The state write carries only the count. Its slot refills the other
+       bucket and writes both with the current tick.
+     - bench run fill
+
+Findings from later runs are added to this table as they are found, with the
+run that shows them and the run that covers the fix.

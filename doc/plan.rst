@@ -1,0 +1,786 @@
+Cressida-PCL design plan
+========================
+
+Cressida-PCL classifies Ethernet headers for the central-gateway switch and
+meters them. It takes one header per cycle of the 125 MHz packet clock, walks
+two cut-tree search slices to find the highest-priority matching rule, meters
+the packet against that rule's two-rate three-color policer and drives the
+verdict 17 cycles after the header was accepted. The block is hardened flat in
+IHP SG13G2 with about 95,000 cells and 23 SRAM macros. It is built with
+``NUM_SLICES`` = 2, and 1 is accepted, which halves the rule capacity but not
+the throughput.
+
+The ports, the key and rule formats, the policer arithmetic and the register
+map are defined in the Cressida-PCL interface specification and are not
+repeated here. This plan says how the block is built inside.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Work
+   * - ``pcl_hdr_in``
+     - input register and ``hdr_ready``
+   * - ``pcl_extract``
+     - two stages that skip the VLAN tags and build the 256-bit key
+   * - ``pcl_slice`` (one per slice)
+     - root cut from registers, level-1 and level-2 node reads, rule row
+       address, four ``pcl_lane`` compares and the four-lane priority select
+   * - ``pcl_policer``
+     - profile and state reads, bypass, refill, bucket loop, write-back,
+       refresh and sweep
+   * - ``pcl_verdict``
+     - slice select, global rule number, default verdict, output register
+   * - ``pcl_fd_pipe``
+     - the two frame-data register stages, which have no reset
+   * - ``pcl_ahb``, ``pcl_regs``
+     - AHB-Lite slave on ``fab_clk``, packet-domain registers, staging and
+       table-write slots
+   * - ``pcl_mbist``
+     - March C- sequencer, with a compare collar in each SRAM wrapper
+   * - wrappers
+     - ``pcl_sram_1p_512x64``, ``pcl_sram_2p_512x32``, ``pcl_clock_gate``,
+       ``pcl_sync``, ``pcl_reset_sync``
+
+
+Clocks, resets and modes
+------------------------
+
+Nearly everything runs on ``pkt_clk`` (8.0 ns). Only the AHB-Lite slave and a
+few status flops run on ``fab_clk`` (12.5 ns, asynchronous). The two domains
+meet in a request and acknowledge handshake through ``pcl_sync``. The
+address and data of a request sit in fabric flops without reset and are
+sampled by the packet side only after it has seen the synchronized request.
+
+.. list-table:: Timing modes
+   :header-rows: 1
+
+   * - Mode
+     - ``pkt_clk``
+     - ``fab_clk``
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+   * - ``func``
+     - 8.0 ns
+     - 12.5 ns
+     - 0
+     - 0
+     - 0
+   * - ``mbist``
+     - 8.0 ns
+     - 12.5 ns
+     - 0
+     - 0
+     - 1
+   * - ``shift``
+     - 50 ns
+     - 50 ns, in phase
+     - 1
+     - 1
+     - 0
+
+In ``shift`` both clocks come from the tester at 20 MHz and are timed
+together, because one scan chain runs from packet-domain flops into
+fabric-domain flops. ``mbist_en`` is a strap that only changes while
+``pkt_rst_n`` is low, so ``mbist`` is a static case like the other two.
+
+``pkt_rst_n`` goes through the two-flop ``pcl_reset_sync``, so the packet
+domain enters and leaves reset in step with ``pkt_clk``. This matters for the
+macros. Their enables have setup and hold windows of up to about 1 ns at the
+slow corner, and an asynchronous assertion could land inside one and corrupt a
+table write. For the same reason the flops that drive macro pins have no
+asynchronous reset, and the enables are cleared synchronously. ``hdr_ready``
+and ``vd_valid`` also change only just after an edge.
+
+``fab_rst_n`` is the AHB system reset. The bus-facing flops use it directly,
+so the slave takes a transfer in the first cycle after release, and a
+synchronized copy tells the packet side. ``test_mode`` bypasses the reset
+synchronizers. What each reset clears and its minimum length are given in the
+interface specification, section Resets.
+
+
+Pipeline
+--------
+
+Edge 0 is the edge at which a header is accepted. Each row below is the work
+done in the cycle that ends at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Work
+   * - 0
+     - input register
+   * - 1
+     - VLAN tags, L3 offset, fixed fields
+   * - 2
+     - IPv4 and L4 fields. The key is registered in each slice's node channel
+       and at the head of the key pipeline to the lanes.
+   * - 3
+     - root cut, level-1 table latches its address
+   * - 4
+     - level-1 word registered at the macro
+   * - 5
+     - level-1 cut, level-2 table latches its address
+   * - 6
+     - level-2 word registered
+   * - 7
+     - level-2 cut, copies of the row address registered next to the lanes
+   * - 8
+     - rule banks latch the row
+   * - 9
+     - rule words registered
+   * - 10
+     - lane compares and four-lane priority select, slice result registered
+   * - 11
+     - slice select, profile table and both state tables latch the profile
+       index
+   * - 12
+     - profile and state words registered
+   * - 13
+     - elapsed ticks and first half of the refill product, bypass select for
+       distances 3 to 5
+   * - 14
+     - second half of the refill product and its clamp, bypass select for
+       distance 2
+   * - 15
+     - bucket loop (refill, clamp to burst, length compare, conditional
+       subtract) and color, bypass for distance 1
+   * - 16
+     - verdict register loads, state write-back latches on port A
+   * - 17
+     - the receiver samples ``vd_*``
+
+The latency is 17 cycles, counted to the receiver's sampling edge, and there
+is no spare stage. A stage added anywhere must be paid for by removing one
+elsewhere.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+An IHP macro latches its address at an edge and delivers the data most of a
+cycle later, so every read costs two edges and every ``DOUT`` goes straight
+into a register placed at the macro. The address logic sits in the cycle
+before, where the negative address setup of the macro helps. The read path is
+clock-to-``DOUT`` at the slow corner (1.08 V, 125 C) from the kit's Liberty,
+with the 5% late derate, plus about 0.05 ns of wire and the 0.19 ns setup of
+``sg13g2_dfrbpq_1``, against the period less the 250 ps setup uncertainty::
+
+   available              8.00 - 0.25                    = 7.75 ns
+   1P, 0.19 ns slew, 5 fF 6.48 x 1.05 + 0.05 + 0.19      = 7.04 ns   margin 0.71 ns
+   1P, worst table entry  6.73 x 1.05 + 0.05 + 0.19      = 7.31 ns   margin 0.44 ns
+   2P, 0.19 ns slew, 5 fF 6.62 x 1.05 + 0.05 + 0.19      = 7.19 ns   margin 0.56 ns
+   2P, worst table entry  6.86 x 1.05 + 0.05 + 0.19      = 7.44 ns   margin 0.31 ns
+
+The macro and its read register share the clock tree down to the last level,
+so OCV on the unshared part (about 1 ns of insertion at 5% each way) takes
+another 0.1 ns. That leaves 0.34 to 0.61 ns for the single-port reads and only
+0.21 to 0.46 ns for the two-port state reads.
+
+The skew limit of 0.6 ns allows a state macro's clock to arrive well after
+its read register's clock, which would turn the 0.21 ns into a failure. We
+therefore build the tree so that the two state macros are clocked up to
+0.3 ns early. Their read then keeps about 0.5 ns, which covers the residual
+skew between the macro and its register. The offset uses 0.3 ns of the
+0.6 ns skew budget, so every other sink must stay within 0.3 ns. The cost
+falls on the inputs of the state macros. Their address setup is negative
+(down to -1.27 ns at the slow corner) and their enables come almost straight
+from flops, so the 0.3 ns is easily spent there. Single-port macros get the
+same offset only where placed timing asks for it.
+
+Hold is the other side. The macros' data and address inputs need up to
+1.2 ns (data) and 1.4 ns (address) of hold at the slow corner and up to
+0.6 ns at the fast corner. The early clock gives back 0.3 ns of that, and the
+rest is fixed with delay cells (``sg13g2_dlygate4sd3_1``, 0.58 ns at the slow
+corner) on up to about 1,700 inputs. That is 21 x 76 inputs of the
+single-port macros and 2 x 54 of the two-port ones, since the bit masks are
+tied. The area is about 0.03 mm2 and is part of the 1.2 factor below.
+
+Policer loop
+~~~~~~~~~~~~
+
+The state write for header *j* latches at edge *j* + 16, and header *j* + *k*
+latches its state read at edge *j* + *k* + 11. The macro therefore shows the
+update only for *k* >= 6, and headers at distances 1 to 5 must be bypassed::
+
+   stale when   j + k + 11 <= j + 16   ->   k <= 5
+
+At *k* = 5 the read and the write meet on one address at one edge, which the
+two-port macro does not resolve (its datasheet states that the ports have no
+conflict handling). Port B is not enabled when its address equals port A's
+write address at that edge. The bypass supplies the value anyway, and an
+assertion in ``pcl_sram_2p_512x32`` checks that the ports never meet.
+
+.. list-table:: Bypass
+   :header-rows: 1
+
+   * - Distance
+     - Source
+     - Selected in the cycle ending at edge
+   * - 1
+     - loop register
+     - 15, inside the loop
+   * - 2
+     - loop result registered one edge earlier
+     - 14
+   * - 3 to 5
+     - three-entry history of loop results
+     - 13
+   * - 6 and more
+     - state macro
+     - read at 11
+
+For example, with headers at edges 100 and 103 on one policer, the first
+writes its state at edge 116 and the second reads at 114. At edge 116 the
+second header is in its stage 13 and picks the first one's result from the
+history.
+
+A tick is 64 cycles, so two headers less than 64 cycles apart have ticks that
+differ by 0 or 1. Inside the bypass distances the refill is therefore either
+zero or exactly one rate (mantissa shifted by exponent), which is a mux and
+needs no multiplier. Any tick of 8 or more cycles would do for that. The 64
+comes from the timestamp range below. Only state read from the macro can have
+a long elapsed time and goes through the full product::
+
+   elapsed  (t - s) mod 2^16                    16 bits
+   product  elapsed x mantissa << exponent      16 + 8 + 15 = 39 bits, clamped to 2^24 - 1
+
+The product takes two stages. Edge 13 registers the elapsed ticks and the
+16 x 8 partial products reduced to two rows. Edge 14 registers the final add,
+the shift and the clamp. In one cycle this chain is estimated at 8.8 to 10 ns
+at the slow corner with OCV, which does not fit.
+
+The loop itself runs once per cycle for back-to-back headers on one policer,
+so it cannot be split. Written as a chain (add the refill, clamp to the
+burst, compare with the length, subtract) it is estimated at about 7.8 ns.
+We compute the candidates side by side instead, for each bucket with the
+bucket *T*, refill *r*, burst *B* and length *L*::
+
+   a = T + r      a - L      B - L      a >= B      a >= L      B >= L
+
+Each is one adder deep (``a - L`` goes through a 3:2 compressor first). The
+refilled value is ``a >= B ? B : a``, and the compare and the subtracted
+value are picked the same way. Two mux levels then apply the color rules of
+the interface specification, section Metering, across both buckets. The
+placed timing of stages 13 to 15 is the check on these estimates.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Count
+     - Address latched at edge
+     - Written at edge
+   * - level-1 nodes, per slice
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 3
+     - 3
+   * - level-2 nodes, per slice
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 5
+     - 5
+   * - rule banks, low and high word of 4 lanes, per slice
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 16
+     - 8
+     - 8, both banks of a lane together
+   * - profiles
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 1
+     - 11
+     - 11
+   * - committed and peak bucket state
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2
+     - 11, port B
+     - 16, port A
+
+Macro area is 21 x 0.1501 + 2 x 0.1507 = 3.45 mm2. ``A_DLY`` and ``B_DLY``
+are tied high. Each wrapper ties the macro's BIST clock pins to the
+functional clock, because the Liberty times the read data only from the
+functional clock pin.
+
+Table words are staged in the packet domain (128 bits for a rule, 64 for a
+node or profile word) and the last AHB piece commits them. A commit becomes a
+slot. ``hdr_ready`` drops for one cycle, and the slot travels down the
+pipeline in place of a header and writes its table at the edge in the last
+column. No lookup sees half a rule, and the latency does not move. A state
+write goes through the bucket loop like a header, so the bypass history sees
+it. A profile commit also fills both buckets of its policer when its slot
+reaches edge 16.
+
+Trees are changed build-then-switch. New rows and nodes go into free entries
+first, then one parent word or the staged roots and split point switch over.
+The ``SWITCH`` slot applies ``ROOT0`` and ``ROOT1`` at the root cut (edge 3)
+and ``SPLIT`` at slice select (edge 11), so each header sees either the old
+set or the new set.
+
+Each state word holds one 24-bit bucket and 8 bits of the 16-bit timestamp
+that both buckets share. A refresh slot (any cycle without a header or a
+table write) refills the next policer in turn, and ``hdr_ready`` forces one
+after 4,095 cycles without one. The timestamp counts ticks of 64 cycles::
+
+   refresh interval   512 policers x 4,096 cycles = 2^9 x 2^12 = 2^21 cycles  (16.8 ms)
+   timestamp range    2^16 ticks x 64 cycles      = 2^22 cycles               (33.6 ms)
+
+Every policer is therefore refreshed within half the timestamp range, and an
+idle policer is refilled correctly however long it waits. The forced slot
+costs one header in 4,096, which leaves 124.97 Mpps. After the packet-domain
+reset a 512-cycle sweep fills every bucket with ``hdr_ready`` low. The state
+tables are the only ones a reset changes.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a rectangle of 1.6:1 with its long side east-west. The macro
+columns take most of the width, so the outline follows the synthesized cell
+area *S*, which is not known before trial synthesis. It is set before RTL
+freeze by::
+
+   die area = macros with halos + 1.2 x S / 0.62,   at most 7 mm2
+
+The first trial uses 3,320 x 2,075 um (6.89 mm2). Macros with their 8 um
+halos cover 3.82 mm2, so this outline holds S = (6.89 - 3.82) x 0.62 / 1.2
+= 1.59 mm2. The 7 mm2 limit caps S at 1.64 mm2. Note that the rule counts the
+die, while utilization counts the core. The core margins (21 sites at the
+sides, 3 rows at the top and bottom) take 0.12 mm2, and columns placed back
+to back share 0.06 mm2 of halo. At the trial outline the core less macros and
+halos is 3.01 mm2, and 1.2 x 1.59 mm2 of placed cells fill it to 63%.
+
+Utilization is standard-cell area over the core area less the macros and
+their halos. The target is 62%, measured on the placed design by the
+project's own script.
+
+Columns and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The macros stand portrait (R90 family, a single-port macro is 191.34 um wide
+and 784.48 um tall) in a north row and a south row, with their pin edges
+facing a vertical logic channel. Each macro has an 8 um halo in which no
+cells are placed, and columns that stand back to back share one 8 um gap.
+Positions below are for the first trial outline, with the core starting
+10.08 um from the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x from west (um)
+     - Column or channel
+     - Width (um)
+     - Contents
+   * - 18 to 209
+     - W1
+     - 191
+     - slice 0 low banks of lanes 0 (north) and 1 (south)
+   * - 209 to 339
+     - chA
+     - 130
+     - lanes 0 and 1, frame-data stage 1
+   * - 339 to 531
+     - W2
+     - 191
+     - slice 0 high banks of lanes 0 and 1
+   * - 539 to 730
+     - W3
+     - 191
+     - slice 0 low banks of lanes 2 and 3
+   * - 730 to 860
+     - chB
+     - 130
+     - lanes 2 and 3
+   * - 860 to 1,051
+     - W4
+     - 191
+     - slice 0 high banks of lanes 2 and 3
+   * - 1,059 to 1,250
+     - W5
+     - 191
+     - slice 0 level-1 (north) and level-2 (south) tables
+   * - 1,250 to 1,450
+     - chC0
+     - 200
+     - slice 0 node logic, policer loop
+   * - 1,450 to 1,670
+     - P1
+     - 220
+     - committed (north) and peak (south) state, both facing chC0
+   * - 1,678 to 1,870
+     - P2
+     - 191
+     - profile table (north), logic in the pocket below it
+   * - 1,870 to 2,070
+     - chC1
+     - 200
+     - slice 1 node logic
+   * - 2,070 to 3,302
+     - E5 to E1
+     - 1,232
+     - slice 1, mirror image of W5 to W1, with chB' and chA' (frame-data
+       stage 2)
+
+The width adds up as 11 single-port columns of 191.34 um, one two-port column
+of 219.77 um, two node channels of 200 um, seven 8 um gaps and halos, two
+core margins of 10.08 um and four lane channels::
+
+   fixed   11 x 191.34 + 219.77 + 2 x 200 + 7 x 8 + 2 x 10.08 = 2,800.7 um
+   lanes   (3,320 - 2,800.7) / 4                             = 129.8 um
+
+Any width the rule adds goes to the lane channels. At the 7 mm2 limit the die
+is 3,347 um wide, so a lane channel cannot grow beyond 137 um. The first
+placement's congestion map in the lane channels decides their final width
+within that.
+
+The north band (240 um) holds the header pins, the input register, the
+extractor and the head of the key pipeline. The south band (220 um) holds the
+verdict register, the AHB slave and registers, the BIST sequencer and the
+scan, clock and reset ports. Between the rows there are 46 um, which leaves
+30 um of rows for east-west logic between the channels::
+
+   height   240 + 220 + 2 x 784.48 + 46 = 2,075 um
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Placement
+   * - header (``hdr_*``)
+     - north
+     - 533
+     - spread over the edge in byte order, byte 0 to the west
+   * - frame data in (``fd_in``)
+     - west
+     - 288
+     - within the height of the macro rows
+   * - frame data out (``fd_out``)
+     - east
+     - 288
+     - at the same heights as ``fd_in``
+   * - verdict (``vd_*``)
+     - south
+     - 26
+     - west of the middle
+   * - test, scan and BIST
+     - south
+     - 37
+     - next to the middle
+   * - ``pkt_clk``, ``pkt_rst_n``
+     - south
+     - 2
+     - middle of the edge
+   * - ``fab_clk``, ``fab_rst_n``, AHB-Lite
+     - south
+     - 93
+     - east of the middle
+
+Lane channels
+~~~~~~~~~~~~~
+
+Metal1 to Metal4 are blocked over the macros, so a lane channel carries its
+key on the vertical layers Metal2 and Metal4. The TopMetal1 straps that cross
+a channel (three of each net, 4 um wide) bring via stacks down through Metal2
+to Metal4 at every row, which blocks the tracks under them::
+
+   tracks per layer      129.8 / 0.48                = 270
+   under supply stacks   6 x 4.5 / 0.48              = 56
+   free, both layers     2 x (270 - 56)              = 428
+   one key and control   246 + about 30              = 276   (64%)
+   two keys and control  2 x 246 + about 30          = 522   (does not fit)
+
+A channel can therefore carry only one full key. The north lane takes its key
+from the north band. The south lane takes a copy that runs down the node
+channel and is retimed in the south band. The rule fields are laid along the
+macro edge in key order, so each key bus thins out as it runs down the
+channel.
+
+Frame-data bus
+~~~~~~~~~~~~~~
+
+The 288-bit bus enters on the west edge and leaves on the east edge within
+the rows' height. It runs on Metal5 over the macros and is registered in chA
+(stage 1) and chA' (stage 2). The port paths are short and the long run gets
+a whole cycle::
+
+   west pin to stage 1     about 275 um    8.00 - 3.6 - 0.25 = 4.15 ns available
+   stage 1 to stage 2      about 2,770 um  7.75 ns available
+   stage 2 to east pin     about 275 um    4.15 ns available
+
+Repeaters for the long run can stand only in the channels and between the
+rows, so the longest unbuffered span is the 435 um over P1 and P2. The run
+is estimated at about 2 ns at the slow corner. Over the rows Metal5 has about
+3,800 tracks, of which the supply stripes and straps take up to a quarter,
+and the bus needs 288.
+
+
+Clock tree
+----------
+
+The ``pkt_clk`` pin sits in the middle of the south edge. A trunk runs north
+to the die center, and an H-tree of fanout-8 buffers spreads from there.
+Clock gates (``pcl_clock_gate``) sit only at the last level, where each
+drives up to 8 flops. The levels above the last buffer stage are routed with
+double width and double spacing. The specification's limits are 3.0 ns of
+insertion delay and 0.6 ns of skew over every sink, SRAM clock pins included.
+
+With about 12,000 flops (our estimate from the pipeline widths) the tree
+needs a center buffer and three more buffer levels (8^4 = 4,096 last-level
+positions, about 1,500 used), then the gate level. The estimate uses the
+typical Liberty delays of ``sg13g2_buf_16`` and ``sg13g2_slgcp_1``::
+
+   trunk, pin to center       2,075 / 2                       = 1,040 um
+   trunk wire, double width   R = 0.103 x 1,040 / 0.4         = 268 ohm
+                              C = 0.094 fF/um x 1,040         = 0.10 pF,  0.5 RC = 13 ps
+   H-tree, center to sink     at most (3,320 + 2,075) / 2     = 2,700 um
+   stages                     trunk driver, 4 buffer levels, gate level
+   typical                    0.15 + 4 x 0.20 + 0.22          = 1.2 ns
+   slow corner, 5% derate     1.2 x 1.45 x 1.05               = 1.8 ns
+
+That leaves about 1.2 ns below the 3.0 ns limit. The state macros get their
+0.3 ns lead from a shorter branch of the last levels. ``fab_clk`` drives only
+the fabric-domain flops in the south band and gets a small tree of its own.
+
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch per net
+   * - Metal1
+     - cell rails, east-west
+     - 0.44 um, every other row
+   * - Metal5
+     - straps in the bands and channels, stripes over the macros' supply
+       pins, east-west
+     - 1.6 um at 30.24 um
+   * - TopMetal1
+     - straps over the whole core, north-south
+     - 4 um at 40 um
+   * - TopMetal2
+     - strap pairs and taps, east-west
+     - 10 um, 10 um apart, pairs about 60 um apart
+
+Metal1 and Metal5 both run east-west, so the rows are fed by via stacks from
+every TopMetal1 strap that crosses them. The Metal5 straps add lateral paths
+and landing room for TopVia1.
+
+Over a macro, Metal5 stripes lie on a subset of its Metal4 supply pins
+(every fourth ``VDD!`` and ``VSS!`` pin, 17 a net on a single-port macro) and
+are joined to them by Via4 cuts along their length. TopMetal1 straps cross the
+stripes. A stripe over a ``VDD!`` pin also joins the ``VDDARRAY!`` pin in the
+same track, and ``VDDARRAY!`` is connected to VDD. A TopMetal1 VDD strap lies
+over the band of short ``VDD!`` pins along each macro's pin edge. The stripes
+block about 270 of the 1,870 Metal5 tracks over a macro, which leaves the
+rest for the buses.
+
+Supply enters at five taps per rail on TopMetal2, on the outermost strap
+pairs. Three are on the north edge at W/6, W/2 and 5W/6 and two on the south
+edge at W/3 and 2W/3, with the VDD and VSS taps side by side. Each tap sits on
+a 10 um strap, which carries the current of a south tap in both directions
+within the half limit (see Electromigration). The taps are the power sources
+for sign-off. TopMetal2 lines wider than 5 um must keep 5 um to a neighbor
+where they run side by side for over 50 um (the kit's TM2.bR). This applies to
+every strap here, including the tap pairs, which are 10 um apart.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Peak power comes from the sustained workload (back-to-back minimum frames,
+every lane and policer busy, the frame-data bus at full rate). The SRAM
+energies are from the typical Liberty, and the logic figure is an estimate
+until the workload run gives the activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - Power
+   * - single-port reads
+     - 21 a cycle x 68.9 pJ x 125 MHz
+     - 0.181 W
+   * - state reads and writes
+     - (2 x 36.0 + 2 x 42.3) pJ x 125 MHz
+     - 0.020 W
+   * - clock
+     - about 12,000 flops x 48 fJ a cycle (clock pin and tree share)
+     - 0.07 W
+   * - logic and long wires
+     - 95,000 cells x 0.25 transitions x 8 fJ, plus key and frame-data wires
+     - 0.04 to 0.08 W
+   * - peak
+     -
+     - 0.30 to 0.35 W
+   * - 1.25 x peak
+     -
+     - 0.38 to 0.44 W
+   * - current per rail at 1.2 V
+     - at 1.25 x peak
+     - 0.31 to 0.37 A
+
+Leakage is below 1 mW even at the slow corner and is left out.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's limit is 2% per rail at 1.25 times peak power. Sign-off
+reads the drop at peak power itself, so its bar is 2% / 1.25 = 1.6%, which is
+19.2 mV at 1.2 V. For the estimate we treat the top straps as sheets. Current
+flows north and south only in TopMetal1, and east and west mainly in
+TopMetal2::
+
+   TopMetal1, per net        0.021 x 40 / 4    = 0.21 ohm/sq
+   TopMetal2, per net        0.0145 x 60 / 10  = 0.087 ohm/sq
+   effective sheet           sqrt(0.21 x 0.087) = 0.135 ohm/sq
+   load at peak              0.29 A / 6.89 mm2  = 0.042 A/mm2
+
+A south tap feeds about a quarter of the die (0.073 A at peak). Taking it as
+a source of about 20 um radius feeding a half disc of 1 mm radius with a
+uniform load::
+
+   V = I x R / pi x (ln(1,000 / 20) - 0.5) = 0.073 x 0.135 / 3.14 x 3.4 = 11 mV
+
+The north taps share more current among three and drop less. The rails and
+via stacks below TopMetal1 add well under 1 mV. The estimate of 11 mV is
+about 60% of the 19.2 mV bar.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Every supply wire and via must stay under half the LEF ``DCCURRENTDENSITY``
+at 1.25 times peak power. For routing layers the LEF value is per um of
+width. For cut layers it is per um2 of cut area, which makes the small cuts
+the binding ones::
+
+   Via1 to Via4   0.4 mA/um2 x 0.19 x 0.19 um / 2  = 0.0072 mA a cut
+   TopVia1        1.4 mA/um2 x 0.42 x 0.42 um / 2  = 0.12 mA a cut
+   TopVia2        10 mA/um2 x 0.9 x 0.9 um / 2     = 4.05 mA a cut
+
+.. list-table:: Cuts and widths per rail at 1.25 x peak
+   :header-rows: 1
+
+   * - Element
+     - Half limit
+     - Current
+     - Needed
+     - Planned
+   * - TopVia2
+     - 4.05 mA a cut
+     - 0.37 A on the die, 91 mA at a south tap
+     - 90 cuts, 23 at the tap
+     - 10 cuts at each TopMetal1 crossing
+   * - TopVia1
+     - 0.12 mA a cut
+     - 0.37 A
+     - 2,950 cuts
+     - 4 in each row stack (on a Metal5 pad of at least 0.62 um), 8 at each
+       Metal5 strap crossing
+   * - Via4 at a single-port macro
+     - 0.0072 mA a cut
+     - 68.9 pJ x 125 MHz x 1.25 / 1.2 V = 9.0 mA
+     - 1,240 cuts
+     - about 2,400 along each stripe
+   * - Via4 at a two-port macro
+     - 0.0072 mA a cut
+     - 78.3 pJ x 125 MHz x 1.25 / 1.2 V = 10.2 mA
+     - 1,410 cuts
+     - about 2,700 along each stripe
+   * - Via1 to Via4 in row stacks
+     - 0.0072 mA a cut
+     - 0.12 to 0.16 A for the cells
+     - 15,900 to 21,600 cuts
+     - 10 a stack, about 10,000 stacks
+   * - TopMetal2 tap strap
+     - 8 mA/um
+     - 45 mA each way from a south tap
+     - 5.7 um
+     - 10 um
+   * - TopMetal1 strap
+     - 7.5 mA/um
+     - about 4 mA on average
+     - 0.6 um
+     - 4 um
+   * - Metal1 rail
+     - 0.5 mA/um
+     - a few uA per 20 um segment
+     - 0.01 um
+     - 0.44 um (0.22 mA)
+
+The project's own script checks every segment against the half limit, using
+the per-segment currents from sign-off's grid analysis scaled by 1.25.
+
+
+Scan
+----
+
+The design has 16 scan chains, balanced to within 5%. With about 12,000 flops
+that is about 750 flops per chain, so one load takes 750 x 50 ns = 37.5 us at
+the 20 MHz shift clock. Fifteen chains hold packet-domain flops. The sixteenth
+holds packet-domain flops first and the fabric-domain flops at its end,
+behind a lockup latch, because the two trees are not balanced against each
+other. We stitch each synchronizer's first stage directly into its second
+stage and never end a chain on it, so that the first stage drives nothing but
+the second flop and resolves as fast as it can. Clock gates take ``scan_en``
+on their test enable, and ``test_mode`` bypasses the reset synchronizers. The
+macros are not in the chains, since the BIST covers them.
+
+
+Verification
+------------
+
+The reference model is a linear search of the flat rule list plus the
+two-rate three-color policer, with a small cut-tree builder that turns a rule
+list into table images for the tests. The self-checking testbench is written
+from the interface specification alone and runs in both simulators. It has
+twelve runs: workload, random, overlap, policer, tables, ahb, reset_pkt,
+reset_fab, reset_both, bist, l4 and fill. Every run prints its latency in
+cycles, and the workload run also prints the throughput and gives the
+activity for power. Mutants are run from the first landing whose testbench
+passes, and coverage from RTL freeze on.
+
+
+Open points
+-----------
+
+The following figures are estimates that no run has produced yet:
+
+- the synthesized cell area and the flop count (12,000), which set the
+  outline, the scan chain length and the clock power. If the logic estimate
+  of 1.7 mm2 turns out to be synthesized area, the outline rule asks for
+  7.1 mm2, which is over the limit.
+- the SRAM read margins, which rest on the Liberty tables and an assumed
+  0.05 ns of wire, until placed and routed timing
+- the delays of the two-stage refill product and the parallel bucket loop,
+  until placed timing of stages 13 to 15
+- clock insertion delay (1.8 ns at the slow corner) and the 0.3 ns early
+  clock of the state macros, until the first tree
+- the lane-channel track count and the Metal5 tracks for the frame-data
+  bus, until global routing of the first placement
+- the logic power (0.11 to 0.15 W), until the workload run gives activity
+- the static drop of 11 mV and all cut counts, until sign-off's grid
+  analysis
+- the current that spreads from the stripe-fed Metal4 pins to the other
+  supply pins inside a macro, which the macro LEF does not describe
+- the number of hold delay cells at the macro inputs (up to about 1,700)

@@ -1,0 +1,18 @@
+# Tool layer: how each stage's tool is called. Included by the Makefile.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+# Synthesis: a gatesyn Tcl script; its settings come in through the environment
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
+
+# Floorplan to placement: laypnr runs the flow's OpenROAD Tcl scripts
+PNR_RUN = $(LAYPNR) -exit
+
+# Pictures: laypnr draws none, so the open tool renders a stage's DEF
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
+
+# Versions go into the stage hashes, so a new tool reruns its stages
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null | head -1); $(shell $(LAYPNR) --version 2>/dev/null | head -1)

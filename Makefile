@@ -1,0 +1,115 @@
+# Cressida-PCL build: synthesis through placement, pictures and checks
+
+NUM_THREADS ?= 8
+DESIGN_TOP := pcl_top
+BUILD := build/pcl
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+include tools/tools.mk
+
+# RTL in the order that design.json gives, or packages first
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL_FILES),)
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv)))
+endif
+
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+CONSTRAINTS := constraints/pcl_common.sdc constraints/pcl_func.sdc constraints/pcl_mbist.sdc constraints/pcl_shift.sdc
+FLOW_SDC := constraints/pcl_func.sdc
+NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
+
+export NUM_THREADS DESIGN_TOP PLATFORM_DIR FLOW_SDC
+export FLOW_DIR := flow
+export REPORTS_DIR := $(REPORTS)
+
+.PHONY: all synth floorplan place picture check-floorplan early clean FORCE
+all: place
+
+# Stage stamps hold the hash of each stage's inputs and settings, and change only when that content does,
+# so make restarts from the first stage whose inputs changed.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): log in $(LOGS)/$(1).log"
+	@PREVIOUS_ODB=$(2) STAGE_ODB=$(BUILD)/$(1).odb STAGE_DEF=$(BUILD)/$(1).def $(3) \
+		$(PNR_RUN) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) Makefile tools/tools.mk,$(TOOL_VERSIONS) $(NUM_THREADS) $(MACROS))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(BUILD)/synth $(LOGS)
+	@echo "synth: log in $(LOGS)/synth.log"
+	@SYNTH_DIR=$(BUILD)/synth MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+		$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LOGS)/synth.log || true
+
+synth: $(NETLIST)
+
+# Floorplan, scan swap, power grid, global placement, scan stitch, detailed placement
+STAGE_COMMON := $(FLOW_DIR)/read_libraries.tcl $(CONSTRAINTS) tools/tools.mk
+
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(FLOW_DIR)/floorplan.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(DIE_AREA_UM2))
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
+	$(call stage,floorplan,,SYNTH_NETLIST=$(NETLIST) $(if $(DIE_AREA_UM2),DIE_AREA_UM2=$(DIE_AREA_UM2)))
+
+$(STAMPS)/scan_swap: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.def $(FLOW_DIR)/scan_swap.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+$(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap
+	$(call stage,scan_swap,$(BUILD)/floorplan.odb)
+
+$(STAMPS)/pdn: $(BUILD)/scan_swap.odb FORCE
+	$(call stamp,$(BUILD)/scan_swap.def $(FLOW_DIR)/pdn.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+$(BUILD)/pdn.odb: $(STAMPS)/pdn
+	$(call stage,pdn,$(BUILD)/scan_swap.odb,STAGE_TAPS=$(BUILD)/supply_taps.txt)
+
+$(STAMPS)/global_place: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.def $(FLOW_DIR)/global_place.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+$(BUILD)/global_place.odb: $(STAMPS)/global_place
+	$(call stage,global_place,$(BUILD)/pdn.odb)
+
+$(STAMPS)/scan_stitch: $(BUILD)/global_place.odb FORCE
+	$(call stamp,$(BUILD)/global_place.def $(FLOW_DIR)/scan_stitch.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+$(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call stage,scan_stitch,$(BUILD)/global_place.odb,STAGE_CHAINS=$(REPORTS)/scan_chains.txt)
+
+$(STAMPS)/detail_place: $(BUILD)/scan_stitch.odb FORCE
+	$(call stamp,$(BUILD)/scan_stitch.def $(FLOW_DIR)/detail_place.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+$(BUILD)/detail_place.odb: $(STAMPS)/detail_place
+	$(call stage,detail_place,$(BUILD)/scan_stitch.odb)
+	@cat $(REPORTS)/place_wns.txt $(REPORTS)/place_tns.txt
+	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/detail_place.log | tee $(REPORTS)/place_overflow.txt
+
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/detail_place.odb
+
+# Picture of the placed design
+$(BUILD)/pcl_placed.png: $(BUILD)/detail_place.odb
+	@PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$@ $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl > $(LOGS)/picture.log 2>&1 \
+		|| { tail -20 $(LOGS)/picture.log; exit 1; }
+	@echo "picture: $@"
+picture: $(BUILD)/pcl_placed.png
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/detail_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/detail_place.def --taps $(BUILD)/supply_taps.txt --config signoff/pcl.toml
+
+# Constraints and taps before routing
+early: $(BUILD)/detail_place.odb
+	signoff run signoff/pcl.toml --early $(BUILD)/detail_place.def
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,39 @@
+# Repair, detailed placement, and the placed design's timing and congestion
+
+source $::env(FLOW_DIR)/read_libraries.tcl
+read_db $::env(PREVIOUS_ODB)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set reports $::env(REPORTS_DIR)
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dl* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Slew, capacitance and fanout; scan_en and the tied resets get their buffer trees here
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
+
+# Timing at the slow corner, ideal clocks, with the mode's uncertainty and derates
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $reports/place_setup.txt
+report_checks -path_delay max -group_path_count 1 -format end > $reports/place_setup_groups.txt
+report_wns > $reports/place_wns.txt
+report_tns > $reports/place_tns.txt
+report_design_area > $reports/place_area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+# Global-route congestion
+# Crowding Metal2 slows detailed routing most, so it gets the largest reserve.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $reports/place_congestion.rpt -allow_congestion -verbose

@@ -1,0 +1,107 @@
+# Power grid: Metal1 rails, Metal5, TopMetal1 and TopMetal2 straps, SRAM hookup, five taps a rail
+
+source $::env(FLOW_DIR)/read_libraries.tcl
+read_db $::env(PREVIOUS_ODB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Supply nets
+# The SRAMs' array supply VDDARRAY! joins VDD; there is one supply in this block.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Metal1 and Metal5 both run east-west, so the rails are fed by via stacks from every TopMetal1 strap;
+# Metal5 straps in the bands and channels add lateral paths; each lies on a Metal1 rail of its own net, so
+# that it never blocks the other net's via stacks. TopMetal2 straps are 10 um wide and keep
+# at least 5 um to each other everywhere (TM2.bR).
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 10.0 -spacing 16.0
+
+# TopMetal2 pairs from the bottom to the top edge of the core, so that the outer pairs carry the taps
+set tm2_width 10.0
+set tm2_spacing 10.0
+set tm2_pairs [expr {int(floor(($core_top - $core_bottom - 2 * $tm2_width - $tm2_spacing) / 60.0))}]
+set tm2_pitch [expr {floor(($core_top - $core_bottom - 2 * $tm2_width - $tm2_spacing) / $tm2_pairs * 100) / 100.0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 0 -spacing $tm2_spacing \
+    -extend_to_boundary
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM grids
+# Turned portrait, the macros' Metal4 supply rails run east-west like Metal5, so TopMetal1 straps cross them
+# with via stacks. Each macro's straps continue the core's 40 um pattern; a pattern of their own clashes
+# with the core straps where two columns stand back to back.
+set core_left [expr {[$core xMin] / double($dbu)}]
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set offset [expr {round(fmod(fmod(10.0 + $core_left - $left, 40.0) + 40.0, 40.0) / 0.01) * 0.01}]
+    set grid sram_[incr index]
+    define_pdn_grid -name $grid -macro -instances [list "^[regsub -all {[][\\.]} [$inst getName] .]\$"] \
+        -voltage_domains CORE -starts_with POWER -halo 4.0
+    add_pdn_stripe -grid $grid -layer TopMetal1 -width 4.0 -pitch 40.0 -offset $offset -spacing 16.0
+    add_pdn_connect -grid $grid -layers {Metal4 TopMetal1}
+    add_pdn_connect -grid $grid -layers {TopMetal1 TopMetal2}
+}
+
+pdngen
+
+# Metal5 straps
+# Built in a second pass: with Metal1 rails and Metal5 straps in one grid the generator takes every stretch of rail
+# between two Metal5 straps for an unconnected channel, although the rails reach TopMetal1 through their own stacks.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name lateral -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid lateral -layer Metal5 -width 1.6 -pitch 30.24 -offset 2.98 -spacing 9.74
+add_pdn_stripe -grid lateral -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 10.0 -spacing 16.0
+add_pdn_connect -grid lateral -layers {Metal5 TopMetal1}
+pdngen
+
+# Supply taps
+# Five a rail on TopMetal2, three on the north edge at W/6, W/2, 5W/6 and two on the south edge at W/3, 2W/3,
+# VDD and VSS side by side on the outermost strap pair.
+set pad 10.0
+set taps {}
+foreach {edge fractions} {north {1 3 5} south {2 4}} {
+    foreach sixth $fractions {
+        set x [expr {$die_width * $sixth / 6.0}]
+        foreach net {VDD VSS} {
+            set best {}
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+                    if {[$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu} continue
+                    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                    if {$best eq "" || ($edge eq "north" ? $y > $best : $y < $best)} { set best $y }
+                }
+            }
+            if {$best eq ""} { error "no TopMetal2 strap of $net under the $edge tap at $x um" }
+            lappend taps [list $net $edge [format %.2f $x] [format %.2f $best]]
+        }
+    }
+}
+set file [open $::env(STAGE_TAPS) w]
+foreach tap $taps { puts $file [join $tap " "] }
+close $file
+puts "supply taps:"
+foreach tap $taps { puts "  $tap" }
+
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)

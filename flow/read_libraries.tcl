@@ -1,0 +1,20 @@
+# Technology, cells and SRAM views at the slow corner, for every stage
+# Technology and cells come from the flow platform, whose via rule names (viagen56, viagen67) the sign-off
+# reader knows; the kit's own technology LEF names them otherwise, and a DEF made with it can't be read there.
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(PLATFORM_DIR)
+set sram_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach cell $sram_cells {
+    read_lef $kit/sg13g2_sram/lef/$cell.lef
+}
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach cell $sram_cells {
+    read_liberty $kit/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+}
+
+set_thread_count $::env(NUM_THREADS)

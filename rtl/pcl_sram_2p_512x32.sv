@@ -28,7 +28,6 @@ module pcl_sram_2p_512x32 (
   output logic        bist_fail
 );
 
-  logic [31:0] a_dout;
   logic [31:0] b_dout;
   logic        read_done;
 
@@ -42,7 +41,7 @@ module pcl_sram_2p_512x32 (
     .A_ADDR      (a_addr),
     .A_DIN       (a_din),
     .A_DLY       (1'b1),
-    .A_DOUT      (a_dout),
+    .A_DOUT      (),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
@@ -94,7 +93,7 @@ module pcl_sram_2p_512x32 (
   // The macro has no conflict handling, so the two ports never meet on one
   // address at an edge.
   property ports_apart;
-    @(posedge clk) disable iff (!rst_n || bist_en) !(a_men && b_men && (a_addr == b_addr));
+    @(posedge clk) (a_men === 1'b1) && (b_men === 1'b1) && (bist_en === 1'b0) |-> (a_addr != b_addr);
   endproperty
 
   assert property (ports_apart);

@@ -491,7 +491,8 @@ the whole interval, so the refresh slots below change no color.
 The tick of a header is ``floor(n / 64) mod 65536``, where *n* counts
 ``pkt_clk`` edges from the first edge at which ``hdr_ready`` is high after the
 post-reset sweep (*n* = 0 at that edge) to the header's accepting edge. A slot
-takes the tick that a header accepted in its place would have had. ``t - s``
+takes the tick that a header accepted in its place would have had, and a slot
+before that edge (the sweep's, for example) takes tick 0. ``t - s``
 is taken modulo 65,536; the refresh below keeps it correct.
 
 Each header sees the policer state left by every header and slot accepted
@@ -509,7 +510,8 @@ Refresh, sweep and fills
   policer is therefore updated at least once every 2^21 cycles, within the
   timestamp's 2^22-cycle range.
 - Sweep. After the packet-domain reset, 512 sweep slots fill every policer:
-  Tc = CBS and Tp = PBS of the profile word then stored, with *s* = 0.
+  Tc = CBS and Tp = PBS of the profile word then stored, with *s* = 0. Every
+  sweep slot reaches the policer before the first header.
 - Profile commit. The slot that writes a profile word also fills that policer
   from the new word (Tc = CBS, Tp = PBS, *s* = the slot's tick). A policer
   configured at run time therefore starts full.
@@ -781,7 +783,10 @@ Memory BIST
 -----------
 
 ``mbist_en`` is a strap. It may change only while ``pkt_rst_n`` is low, at
-least 3 ``pkt_clk`` cycles after the fall and 3 before the rise. When the packet
+least 5 ``pkt_clk`` cycles after the fall and 3 before the rise. The memories
+allow no access within a cycle of a change of their BIST enable, and the last
+functional access can come up to 4 edges after the pin falls (two synchronizer
+edges, then the enables' synchronous clear). When the packet
 domain leaves reset with ``mbist_en`` high, a March C- test runs on all 23
 memories in parallel (about 5,200 cycles) with solid data backgrounds; the
 two-port state tables are written through port A and read through port B.

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# The checks run at every landing, at full size; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: pass"
+  else
+    failed=$((failed + 1))
+    echo "-- $name: FAIL"
+  fi
+}
+
+# reference model and unit tests
+step model python3 tests/model/test_model.py
+step units bash tests/unit/run.sh
+
+# RTL and testbench through sign-off
+step function signoff run signoff/pcl.toml --only lock,design,bench
+
+# full-size flow through placement, then constraints and floorplan targets on the placed design
+step flow make place picture
+step early make early
+step floorplan make check-floorplan
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

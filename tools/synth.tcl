@@ -37,7 +37,9 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize
+
+# Inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt

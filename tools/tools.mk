@@ -11,6 +11,9 @@ SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
 # Floorplan to placement: laypnr runs the flow's OpenROAD Tcl scripts
 PNR_RUN = $(LAYPNR) -exit
 
+# Detailed routing starts only if the last global route pass left no gcell edge short of tracks
+CHECK_GLOBAL_ROUTE = tools/check_global_route.sh
+
 # Pictures: laypnr draws none, so the open tool renders a stage's DEF
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
 

@@ -5,6 +5,7 @@ import argparse
 import math
 import os
 import re
+import subprocess
 import sys
 import tomllib
 from collections import defaultdict
@@ -16,7 +17,8 @@ SRAM_LEF = f"{KIT}/sg13g2_sram/lef/{{}}.lef"
 UTILIZATION_TARGET = 0.62
 UTILIZATION_LIMIT = 0.65  # the target plus the spread of the area estimate
 HALO = 8.0
-LEAST_CHANNEL = 100.0
+LEAST_CHANNEL = 130.0  # lane channels, per review finding R9; the node channels are wider
+LEAST_ROW_GAP = 46.0
 CHAINS = 16
 CHAIN_SPREAD = 0.05
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -103,6 +105,37 @@ def pin_edge(orient):
             "W": "east", "FE": "east", "E": "west", "FW": "west"}[orient]
 
 
+def sram_boxes(design):
+    """Each SRAM's master, placed outline and orientation."""
+    macros = {}
+    for name, (master, x, y, orient) in design["components"].items():
+        if master.startswith("RM_IHPSG13"):
+            width, height = oriented(*lef_sizes(SRAM_LEF.format(master))[master], orient)
+            macros[name] = (master, x, y, x + width, y + height, orient)
+    return macros
+
+
+def measure_utilization(design, cells, macros):
+    """Standard-cell area over the core less macros and halos, as the specification defines it; fill is not counted."""
+    used_area = 0.0
+    for name, (master, x, y, orient) in design["components"].items():
+        if master in cells and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            used_area += cells[master][0] * cells[master][1]
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    rows = design["rows"]
+    core_x0 = min(r[0] for r in rows) if rows else die_x0
+    core_y0 = min(r[1] for r in rows) if rows else die_y0
+    core_x1 = max(r[0] + r[2] * r[3] for r in rows) if rows else die_x1
+    core_y1 = max(r[1] for r in rows) + 3.78 if rows else die_y1
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    blocked = 0.0
+    for _, x0, y0, x1, y1, _ in macros.values():
+        bx0, by0 = max(core_x0, x0 - HALO), max(core_y0, y0 - HALO)
+        bx1, by1 = min(core_x1, x1 + HALO), min(core_y1, y1 + HALO)
+        blocked += max(0, bx1 - bx0) * max(0, by1 - by0)
+    return used_area / (core_area - blocked), used_area, core_area - blocked
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -118,11 +151,7 @@ def main():
 
     # Macros: inside the die, on the grid, apart, with pins towards a channel
     macro_failures = len(failures)
-    macros = {}
-    for name, (master, x, y, orient) in design["components"].items():
-        if master.startswith("RM_IHPSG13"):
-            width, height = oriented(*lef_sizes(SRAM_LEF.format(master))[master], orient)
-            macros[name] = (master, x, y, x + width, y + height, orient)
+    macros = sram_boxes(design)
     if len(macros) != 23:
         fail(f"{len(macros)} SRAM macros, not 23")
     for name, (master, x0, y0, x1, y1, orient) in macros.items():
@@ -159,17 +188,24 @@ def main():
                 fail(f"{name} faces {side} onto {channel:.1f} um, not a logic channel")
             else:
                 facing_ok += 1
+    row_gaps = []
+    for a, (_, ax0, ay0, ax1, ay1, _) in macros.items():
+        for b, (_, bx0, by0, bx1, by1, _) in macros.items():
+            if min(ax1, bx1) - max(ax0, bx0) > 1.0 and by0 >= ay1:
+                row_gaps.append((by0 - ay1, a, b))
+    if row_gaps:
+        gap, south, north = min(row_gaps)
+        if gap < LEAST_ROW_GAP - 1e-3:
+            fail(f"{south} and {north} leave a row gap of {gap:.1f} um, under {LEAST_ROW_GAP} um")
     if len(failures) == macro_failures:
-        passed(f"macros: {len(macros)} inside the die, on the grid, apart by the halo; {facing_ok} face a channel")
+        passed(f"macros: {len(macros)} inside the die, on the grid, apart by the halo; {facing_ok} face a channel "
+               f"of {LEAST_CHANNEL:.0f} um or more; row gap {min(row_gaps)[0]:.1f} um")
 
     # Keep-outs: no cell within the halo of a macro
     intruders = 0
-    used_area = 0.0
     for name, (master, x, y, orient) in design["components"].items():
         if master in cells:
             width, height = oriented(*cells[master], orient)
-            if not master.startswith(("sg13g2_fill", "sg13g2_decap")):
-                used_area += width * height
             for mname, (_, mx0, my0, mx1, my1, _) in macros.items():
                 if x < mx1 + HALO - 1e-3 and x + width > mx0 - HALO + 1e-3 and \
                         y < my1 + HALO - 1e-3 and y + height > my0 - HALO + 1e-3:
@@ -182,18 +218,8 @@ def main():
         passed("keep-outs: no cell within 8 um of a macro")
 
     # Utilization: standard cells over the core less macros and halos
-    core_x0 = min(r[0] for r in design["rows"]) if design["rows"] else die_x0
-    core_y0 = min(r[1] for r in design["rows"]) if design["rows"] else die_y0
-    core_x1 = max(r[0] + r[2] * r[3] for r in design["rows"]) if design["rows"] else die_x1
-    core_y1 = max(r[1] for r in design["rows"]) + 3.78 if design["rows"] else die_y1
-    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
-    blocked = 0.0
-    for _, x0, y0, x1, y1, _ in macros.values():
-        bx0, by0 = max(core_x0, x0 - HALO), max(core_y0, y0 - HALO)
-        bx1, by1 = min(core_x1, x1 + HALO), min(core_y1, y1 + HALO)
-        blocked += max(0, bx1 - bx0) * max(0, by1 - by0)
-    utilization = used_area / (core_area - blocked)
-    message = (f"utilization {100 * utilization:.1f}% (cells {used_area:.0f} um2 over {core_area - blocked:.0f} um2; "
+    utilization, used_area, free_area = measure_utilization(design, cells, macros)
+    message = (f"utilization {100 * utilization:.1f}% (cells {used_area:.0f} um2 over {free_area:.0f} um2; "
                f"target {100 * UTILIZATION_TARGET:.0f}%, bound {100 * UTILIZATION_LIMIT:.0f}%), "
                f"die {die_width:.2f} x {die_height:.2f} um = {die_width * die_height / 1e6:.3f} mm2")
     (fail if utilization > UTILIZATION_LIMIT or die_width * die_height > 7.0e6 else passed)(message)
@@ -264,13 +290,10 @@ def main():
             fail(f"{net} tap at ({x}, {y}) has less than 5 um of TopMetal2 on each side")
         if not any(abs(p[1] - x) < 0.01 and abs(p[2] - y) < 0.01 and p[0] == "TopMetal2" for p in sources.get(net, [])):
             fail(f"{net} tap at ({x}, {y}) is not a power source in {args.config}")
-    tm2 = sorted((s for net in ("VDD", "VSS") for s in design["special"].get(net, []) if s[0] == "TopMetal2"),
-                 key=lambda s: s[2])
-    for a, b in zip(tm2, tm2[1:]):
-        wide = max(a[4] - a[2], b[4] - b[2]) > 5.0
-        overlap = min(a[3], b[3]) - max(a[1], b[1])
-        if wide and overlap > 50.0 and 0 < b[2] - a[4] < 5.0:
-            fail(f"TopMetal2 lines at y {a[2]:.2f} and {b[2]:.2f} are {b[2] - a[4]:.2f} um apart (TM2.bR)")
+    spacing = subprocess.run([os.path.join(os.path.dirname(os.path.abspath(__file__)), "tm2_spacing"), args.def_file],
+                             capture_output=True, text=True)
+    if spacing.returncode != 0:
+        fail(f"TopMetal2 spacing (TM2.bR): {(spacing.stdout + spacing.stderr).strip().splitlines()[-1:]}")
     counts = {net: sum(1 for t in taps if t[0] == net) for net in ("VDD", "VSS")}
     if counts != {"VDD": 5, "VSS": 5}:
         fail(f"taps per rail {counts}, not five")
@@ -294,22 +317,25 @@ def main():
         return design["components"].get(comp, ("",))[0]
 
     def next_in_chain(net, chain):
-        """The next flop or latch on the chain, through any buffers that repair put on the way, or 'end'."""
-        frontier, seen = [net], set()
+        """The next flop or latch on the chain, through the buffers and inverter pairs that repair put on the way,
+        or 'end'; 'inverted' where an odd number of inverters lies before it."""
+        frontier, seen = [(net, 0)], set()
         while frontier:
-            net = frontier.pop(0)
-            if net in seen:
+            net, parity = frontier.pop(0)
+            if (net, parity) in seen:
                 continue
-            seen.add(net)
+            seen.add((net, parity))
             for comp, pin in loads[net]:
                 if comp == "PIN" and pin == f"scan_out[{chain}]":
-                    return "end"
+                    return "inverted" if parity else "end"
                 if pin == "SCD" and master(comp).startswith("sg13g2_sdf"):
-                    return comp
+                    return "inverted" if parity else comp
                 if pin == "D" and master(comp).startswith("sg13g2_dl"):
-                    return comp
+                    return "inverted" if parity else comp
                 if pin == "A" and master(comp).startswith("sg13g2_buf") and comp in output_of:
-                    frontier.append(output_of[comp])
+                    frontier.append((output_of[comp], parity))
+                if pin == "A" and master(comp).startswith("sg13g2_inv") and comp in output_of:
+                    frontier.append((output_of[comp], 1 - parity))
         return None
 
     lengths = []
@@ -321,6 +347,9 @@ def main():
         net, flops, ended, latch_seen = start, [], False, False
         while net is not None:
             found = next_in_chain(net, chain)
+            if found == "inverted":
+                fail(f"chain {chain} passes an odd number of inverters after {len(flops)} flops")
+                break
             if found == "end":
                 ended = True
                 break

@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=random",

@@ -1,7 +1,9 @@
 // Compares one rule of a row with the key. The IPv4 formats check both
 // marker-coded prefixes, the protocol and one port range, and the L2 format
 // checks a MAC prefix and six fields that each have an any bit. Everything
-// here is combinational in stage 10, ahead of the four-lane select.
+// here is combinational in stage 10, ahead of the four-lane select, so the
+// rule bits that steer a choice (MAC select, format) pick between results
+// worked out side by side instead of fanning out into the compares.
 module pcl_lane (
   input  logic [127:0] rule,
   input  logic [244:0] key,
@@ -15,16 +17,25 @@ module pcl_lane (
   localparam logic [1:0] FORMAT_SOURCE      = 2'd2;
 
   // An address matches a code in every bit above the code's lowest set bit.
-  // The mask of those bits is a parallel-prefix OR of the code, which is
-  // shallower than the usual code ^ (code - 1).
-  function automatic logic prefix_match(input logic [32:0] code, input logic [31:0] address);
-    logic [32:0] above;
+  // We fold code and differences in a balanced tree instead of spreading the
+  // code's low bits over the whole word: two ranges miss where either misses,
+  // or where the upper one differs and the lower one holds a code bit.
+  function automatic logic prefix_miss(input logic [32:0] code, input logic [31:0] address);
+    logic [63:0] coded;
+    logic [63:0] differ;
+    logic [63:0] miss;
 
-    above = {code[31:0], 1'b0};
-    for (int span = 1; span < 33; span = span * 2) begin
-      above = above | (above << span);
+    coded  = 64'(code);
+    differ = 64'({address, 1'b0} ^ code);
+    miss   = '0;
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 0; i + span < 64; i = i + 2 * span) begin
+        miss[i]   = miss[i] | miss[i + span] | (differ[i + span] & coded[i]);
+        differ[i] = differ[i] | differ[i + span];
+        coded[i]  = coded[i] | coded[i + span];
+      end
     end
-    return ((({address, 1'b0} ^ code) & above) == 33'd0);
+    return miss[0];
   endfunction
 
   // key fields
@@ -68,34 +79,39 @@ module pcl_lane (
   assign profile = rule[21:13];
 
   // IPv4 formats
+  // Both port ranges are checked and bit 1 of the format picks one, which
+  // only has to be right for formats 1 and 2.
   logic [15:0] port_low;
   logic [15:0] port_high;
-  logic [15:0] port;
   logic        any_port;
+  logic        source_range;
+  logic        destination_range;
   logic        range_match;
   logic        protocol_match;
   logic        ipv4_match;
 
   assign port_low  = rule[111:96];
   assign port_high = rule[127:112];
-  assign port      = (format == FORMAT_SOURCE) ? key_source_port : key_destination_port;
   assign any_port  = (port_low == 16'h0000) && (port_high == 16'hFFFF);
 
-  assign range_match    = any_port || (key_l4_valid && (port_low <= port) && (port <= port_high));
+  assign source_range      = (port_low <= key_source_port) && (key_source_port <= port_high);
+  assign destination_range = (port_low <= key_destination_port) && (key_destination_port <= port_high);
+
+  assign range_match    = any_port || (key_l4_valid && (rule[1] ? source_range : destination_range));
   assign protocol_match = (rule[95:88] == 8'd0) || (rule[95:88] == key_protocol);
 
   assign ipv4_match = key_ipv4
-                   && prefix_match(rule[54:22], key_source_address)
-                   && prefix_match(rule[87:55], key_destination_address)
+                   && !prefix_miss(rule[54:22], key_source_address)
+                   && !prefix_miss(rule[87:55], key_destination_address)
                    && protocol_match
                    && range_match;
 
   // L2 format
-  logic [47:0] mac;
   logic [47:0] mac_mask;
+  logic        destination_miss;
+  logic        source_miss;
+  logic        mac_match;
   logic        l2_match;
-
-  assign mac = rule[70] ? key_source_mac : key_destination_mac;
 
   // top bits of the MAC; a length above 48 reads as 48
   always_comb begin
@@ -104,7 +120,11 @@ module pcl_lane (
     end
   end
 
-  assign l2_match = (((mac ^ rule[69:22]) & mac_mask) == 48'd0)
+  assign destination_miss = |((key_destination_mac ^ rule[69:22]) & mac_mask);
+  assign source_miss      = |((key_source_mac ^ rule[69:22]) & mac_mask);
+  assign mac_match        = rule[70] ? !source_miss : !destination_miss;
+
+  assign l2_match = mac_match
                  && (rule[89]  || (rule[88:77]   == key_vid))
                  && (rule[93]  || (rule[92:90]   == key_pcp))
                  && (rule[110] || (rule[109:94]  == key_ethertype))

@@ -1,12 +1,11 @@
-// Child index of a cut-tree node: its base plus a field of contiguous key bits.
+// Cut of a cut-tree node: a field of contiguous key bits, masked to the node's width.
 module pcl_node_cut #(
   parameter int MAX_WIDTH = 8
 ) (
   input  logic [245:0] key,
   input  logic [7:0]   offset,
   input  logic [3:0]   width,
-  input  logic [8:0]   base,
-  output logic [8:0]   child
+  output logic [8:0]   cut
 );
 
   logic [8:0] field;
@@ -34,6 +33,6 @@ module pcl_node_cut #(
     end
   end
 
-  assign child = base + (field & mask);
+  assign cut = field & mask;
 
 endmodule

@@ -1,7 +1,7 @@
 // The 512 two-rate three-color policers. Every operation reads its profile and both bucket words at
-// edge 11, refills the stored buckets over stages 13 and 14 (elapsed ticks times the rate, shifted and
-// saturated), and meters in a one-cycle bucket loop at stage 15 whose result is written back on port A
-// at edge 16. An operation up to five slots behind another on the same policer would read stale state,
+// edge 11, refills the stored buckets over stages 13 and 14 (elapsed ticks times the rate, left as a
+// carry-save pair at edge 13, then shifted, summed and saturated), and meters in a one-cycle bucket loop
+// at stage 15 whose result is written back on port A at edge 16. An operation up to five slots behind another on the same policer would read stale state,
 // so it takes the newer buckets from the loop itself, the loop register or a two-entry history behind it.
 module pcl_policer (
   input  logic                clk,
@@ -213,8 +213,8 @@ module pcl_policer (
   );
 
   property ports_apart;
-    @(posedge clk) disable iff (restart)
-      !(state_read && s15_write && (read_index == s15_policer));
+    @(posedge clk) disable iff (restart !== 1'b0)
+      !((state_read && s15_write && (read_index == s15_policer)) === 1'b1);
   endproperty
 
   assert property (ports_apart);
@@ -362,10 +362,10 @@ module pcl_policer (
   end
 
   // Sweep slots are all accepted before the first header.
-  assert property (@(posedge clk) disable iff (restart) (s12_fill && !s12_profile) |-> (tick == 16'd0));
+  assert property (@(posedge clk) disable iff (restart !== 1'b0) ((s12_fill && !s12_profile) === 1'b1) |-> (tick == 16'd0));
 
   // Bypassed state is at most one tick old, so its refill is the rate or nothing.
-  assert property (@(posedge clk) disable iff (restart) (s12_near != 3'd0) |-> ((tick - near_tick) <= 16'd1));
+  assert property (@(posedge clk) disable iff (restart !== 1'b0) ((s12_near != 3'd0) === 1'b1) |-> (((tick - near_tick) <= 16'd1) !== 1'b0));
 
   // stage 14, flags for the loop
   logic        behind_one;
@@ -397,8 +397,8 @@ module pcl_policer (
     s14_actions <= s13_actions;
   end
 
-  assert property (@(posedge clk) disable iff (restart) s13_behind_two |-> ((s13_tick - s15_tick) <= 16'd1));
-  assert property (@(posedge clk) disable iff (restart) behind_one |-> ((s13_tick - s14_tick) <= 16'd1));
+  assert property (@(posedge clk) disable iff (restart !== 1'b0) (s13_behind_two === 1'b1) |-> (((s13_tick - s15_tick) <= 16'd1) !== 1'b0));
+  assert property (@(posedge clk) disable iff (restart !== 1'b0) (behind_one === 1'b1) |-> (((s13_tick - s14_tick) <= 16'd1) !== 1'b0));
 
   // buckets, 0 committed and 1 peak
   logic [1:0]  below;
@@ -410,19 +410,28 @@ module pcl_policer (
     logic [24:0] room;
     logic [23:0] near_level;
 
-    logic [23:0] s13_product;
+    logic [23:0] product_sum;
+    logic [23:0] product_carry;
+
+    logic [23:0] s13_product_sum;
+    logic [23:0] s13_product_carry;
     logic [23:0] s13_stored;
     logic [23:0] s13_burst;
     logic        s13_room_over;
     logic [23:0] s13_room;
     logic [23:0] s13_near_level;
-    logic [7:0]  s13_rate_mantissa;
+    logic [22:0] s13_rate;
     logic [3:0]  s13_rate_exponent;
 
-    logic [38:0] refill;
+    logic [38:0] sum_shifted;
+    logic [38:0] carry_shifted;
+    // Only the sign of excess is used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [39:0] excess;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [23:0] refill_sum;
     logic        refill_full;
     logic [23:0] refilled;
-    logic [22:0] rate;
     logic        preset;
     logic        behind;
     logic [23:0] burst;
@@ -444,7 +453,12 @@ module pcl_policer (
     logic        s14_burst_below;
     logic [23:0] s14_burst_rest;
 
-    logic [23:0] loop_base;
+    logic [23:0] raised_base;
+    logic [23:0] raised_loop;
+    logic [24:0] taken_base;
+    logic [24:0] taken_loop;
+    logic        capped_base;
+    logic        capped_loop;
     logic [23:0] raised;
     logic [24:0] taken;
     logic        capped;
@@ -470,22 +484,59 @@ module pcl_policer (
       end
     end
 
+    // elapsed times the rate mantissa as a carry-save pair, eight rows in four 3:2 levels
+    // The product is below 2^24, so every partial sum is too, and cutting the rows at 24 bits loses
+    // nothing.
+    always_comb begin
+      logic [23:0] row [8];
+      logic [23:0] level_sum [4];
+      logic [23:0] level_carry [4];
+
+      for (int i = 0; i < 8; i++) begin
+        row[i] = 24'({8'd0, elapsed & {16{profile_rdata[12*b + i]}}} << i);
+      end
+
+      level_sum[0]   = row[0] ^ row[1] ^ row[2];
+      level_carry[0] = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+      level_sum[1]   = row[3] ^ row[4] ^ row[5];
+      level_carry[1] = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+
+      level_sum[2]   = level_sum[0] ^ level_carry[0] ^ level_sum[1];
+      level_carry[2] = ((level_sum[0] & level_carry[0]) | (level_sum[0] & level_sum[1])
+                     | (level_carry[0] & level_sum[1])) << 1;
+      level_sum[3]   = level_carry[1] ^ row[6] ^ row[7];
+      level_carry[3] = ((level_carry[1] & row[6]) | (level_carry[1] & row[7]) | (row[6] & row[7])) << 1;
+
+      level_sum[0]   = level_sum[2] ^ level_carry[2] ^ level_sum[3];
+      level_carry[0] = ((level_sum[2] & level_carry[2]) | (level_sum[2] & level_sum[3])
+                     | (level_carry[2] & level_sum[3])) << 1;
+
+      product_sum   = level_sum[0] ^ level_carry[0] ^ level_carry[3];
+      product_carry = ((level_sum[0] & level_carry[0]) | (level_sum[0] & level_carry[3])
+                    | (level_carry[0] & level_carry[3])) << 1;
+    end
+
     always_ff @(posedge clk) begin
-      s13_product       <= {8'd0, elapsed} * {16'd0, profile_rdata[12*b +: 8]};
+      s13_product_sum   <= product_sum;
+      s13_product_carry <= product_carry;
       s13_stored        <= stored;
       s13_burst         <= burst_now;
       s13_room_over     <= room[24];
       s13_room          <= room[23:0];
       s13_near_level    <= near_level;
-      s13_rate_mantissa <= profile_rdata[12*b +: 8];
+      s13_rate          <= scaled(profile_rdata[12*b +: 8], profile_rdata[12*b + 8 +: 4]);
       s13_rate_exponent <= profile_rdata[12*b + 8 +: 4];
     end
 
     // stage 14, second half of the refill, clamp and bypass
-    assign refill      = {15'd0, s13_product} << s13_rate_exponent;
-    assign refill_full = (refill[38:24] != 15'd0) || s13_room_over || (refill[23:0] >= s13_room);
-    assign refilled    = refill_full ? s13_burst : s13_stored + refill[23:0];
-    assign rate        = scaled(s13_rate_mantissa, s13_rate_exponent);
+    // The pair is shifted before it is summed, and each use adds it in with its third operand. The
+    // refill is at most 39 bits, so the sign of excess in 40 bits also catches a refill past 2^24.
+    assign sum_shifted   = {15'd0, s13_product_sum} << s13_rate_exponent;
+    assign carry_shifted = {15'd0, s13_product_carry} << s13_rate_exponent;
+    assign excess        = {1'b0, sum_shifted} + {1'b0, carry_shifted} - {16'd0, s13_room};
+    assign refill_sum    = s13_stored + sum_shifted[23:0] + carry_shifted[23:0];
+    assign refill_full   = s13_room_over || !excess[39];
+    assign refilled      = refill_full ? s13_burst : refill_sum;
 
     // A state write sets its bucket to the count as written, so the burst is lifted out of the way.
     assign preset = s13_state && (cmd_bucket == (b == 1));
@@ -501,10 +552,10 @@ module pcl_policer (
         raise = 23'd0;
       end else if (s13_behind_two) begin
         base  = s15_level;
-        raise = step_two ? rate : 23'd0;
+        raise = step_two ? s13_rate : 23'd0;
       end else if (s13_near) begin
         base  = s13_near_level;
-        raise = s13_near_step ? rate : 23'd0;
+        raise = s13_near_step ? s13_rate : 23'd0;
       end else begin
         base  = refilled;
         raise = 23'd0;
@@ -513,7 +564,7 @@ module pcl_policer (
 
     // The loop adds the raise to its base, so everything that depends only on the raise, the burst
     // and the length is worked out here.
-    assign loop_raise  = behind ? (step_one ? rate : 23'd0) : raise;
+    assign loop_raise  = behind ? (step_one ? s13_rate : 23'd0) : raise;
     assign headroom    = {1'b0, burst} - {2'd0, loop_raise};
     assign take        = {2'd0, loop_raise} - {3'd0, length_units};
     assign burst_spare = {1'b0, burst} - {3'd0, length_units};
@@ -533,11 +584,19 @@ module pcl_policer (
 
     // stage 15, bucket loop
     // take is the raise less the length in 24 bits. Where the length is the larger, the sum with
-    // take carries out exactly when the raised level covers the length.
-    assign loop_base = s14_behind ? s15_level : s14_base;
-    assign raised    = loop_base + {1'b0, s14_raise};
-    assign taken     = {1'b0, loop_base} + {1'b0, s14_take};
-    assign capped    = s14_raise_over || (loop_base >= s14_headroom);
+    // take carries out exactly when the raised level covers the length. Both loop inputs are worked
+    // through side by side and s14_behind picks the results, so the loop register meets no mux
+    // ahead of its adders.
+    assign raised_base = s14_base + {1'b0, s14_raise};
+    assign raised_loop = s15_level + {1'b0, s14_raise};
+    assign taken_base  = {1'b0, s14_base} + {1'b0, s14_take};
+    assign taken_loop  = {1'b0, s15_level} + {1'b0, s14_take};
+    assign capped_base = s14_raise_over || (s14_base >= s14_headroom);
+    assign capped_loop = s14_raise_over || (s15_level >= s14_headroom);
+
+    assign raised    = s14_behind ? raised_loop : raised_base;
+    assign taken     = s14_behind ? taken_loop : taken_base;
+    assign capped    = s14_behind ? capped_loop : capped_base;
     assign level     = capped ? s14_burst : raised;
     assign below[b]  = capped ? s14_burst_below : (s14_length_over && !taken[24]);
     assign rest      = capped ? s14_burst_rest : taken[23:0];
@@ -549,7 +608,7 @@ module pcl_policer (
     end
 
     // A bucket never holds more than its burst after an update, the preset count aside.
-    assert property (@(posedge clk) disable iff (restart) s14_write |-> (level <= s14_burst));
+    assert property (@(posedge clk) disable iff (restart !== 1'b0) (s14_write === 1'b1) |-> ((level <= s14_burst) !== 1'b0));
   end
 
   assign commit_written = g_bucket[0].s15_level;

@@ -2,7 +2,9 @@
 // table and the level-2 table, each cut giving the next entry, until a leaf
 // names a rule row. The four lanes then compare the row's rules with the key
 // and the lowest matching rule number wins. Each *_d input is combinational
-// in the cycle ending one edge before the edge named beside it.
+// in the cycle ending one edge before the edge named beside it. The root cut
+// is taken from the key in stage 2, and the level-1 and level-2 cuts register
+// base and cut apart, so their adds move into the next, shorter stage.
 module pcl_slice #(
   /* verilator lint_off UNUSEDPARAM */
   parameter int SLICE = 0
@@ -93,7 +95,11 @@ module pcl_slice #(
   end
 
   // The root register feeds the level-1 address, so it is cleared
-  // synchronously like the macro enables.
+  // synchronously like the macro enables. root_ahead is the same register one
+  // edge earlier, for the root cut in stage 2. root_staged holds from the
+  // switch slot's entry, so both load the same value.
+  logic [13:2] root_ahead;
+
   always_ff @(posedge clk) begin
     if (sync_clear) begin
       root_live <= '0;
@@ -102,15 +108,40 @@ module pcl_slice #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (sync_clear) begin
+      root_ahead <= '0;
+    end else if (root_switch_d) begin
+      root_ahead <= root_staged[13:2];
+    end
+  end
+
+  // root cut, stage 2
+  // A level-1 write takes a zero cut, so its entry is its own address.
+  logic [8:0] root_cut;
+  logic [8:0] s2_root_cut;
+
+  pcl_node_cut #(
+    .MAX_WIDTH (9)
+  ) u_root_cut (
+    .key    (s2_key_d[KEY_BITS-1:0]),
+    .offset (root_ahead[9:2]),
+    .width  (root_ahead[13:10]),
+    .cut    (root_cut)
+  );
+
+  always_ff @(posedge clk) begin
+    s2_root_cut <= wr_l1_d ? 9'd0 : root_cut;
+  end
+
   // The write slot reuses the cut: a zero-width node whose base is the write
   // entry puts that entry on the address without a mux after the adder.
   // Likewise a walk that has already found its leaf passes its row through
   // the later cuts.
 
-  // root cut, stage 3
+  // root entry, stage 3
   logic [8:0] l1_entry;
   logic [8:0] root_base;
-  logic [3:0] root_width;
   logic       root_inner;
   logic       root_leaf;
   logic       l1_read;
@@ -124,17 +155,7 @@ module pcl_slice #(
   assign root_inner = (root_live[1:0] == NODE_INNER);
   assign root_leaf  = (root_live[1:0] == NODE_LEAF);
   assign root_base  = s2_wr_l1 ? cmd_addr : root_live[22:14];
-  assign root_width = s2_wr_l1 ? 4'd0 : root_live[13:10];
-
-  pcl_node_cut #(
-    .MAX_WIDTH (9)
-  ) u_root_cut (
-    .key    (s2_key),
-    .offset (root_live[9:2]),
-    .width  (root_width),
-    .base   (root_base),
-    .child  (l1_entry)
-  );
+  assign l1_entry   = root_base + s2_root_cut;
 
   assign l1_read = s2_hdr && root_inner;
 
@@ -202,6 +223,7 @@ module pcl_slice #(
   logic [8:0]  l2_entry;
   logic [8:0]  l1_base;
   logic [3:0]  l1_width;
+  logic [8:0]  l1_cut;
   logic        l2_read;
 
   always_comb begin
@@ -222,9 +244,10 @@ module pcl_slice #(
     .key    (s4_key),
     .offset (l1_word[9:2]),
     .width  (l1_width),
-    .base   (l1_base),
-    .child  (l2_entry)
+    .cut    (l1_cut)
   );
+
+  assign l2_entry = l1_base + l1_cut;
 
   assign l2_read = s4_pending && (l1_word[1:0] == NODE_INNER);
 
@@ -251,7 +274,8 @@ module pcl_slice #(
   // walk state, edges 5 and 6
   logic [KEY_BITS-1:0] s5_key;
   logic [KEY_BITS-1:0] s6_key;
-  logic [8:0]          s5_row;
+  logic [8:0]          s5_base;
+  logic [8:0]          s5_cut;
   logic [8:0]          s6_row;
   logic                s5_pending;
   logic                s5_found;
@@ -259,10 +283,11 @@ module pcl_slice #(
   logic                s6_found;
 
   always_ff @(posedge clk) begin
-    s5_key <= s4_key;
-    s6_key <= s5_key;
-    s5_row <= l2_entry;
-    s6_row <= s5_row;
+    s5_key  <= s4_key;
+    s6_key  <= s5_key;
+    s5_base <= l1_base;
+    s5_cut  <= l1_cut;
+    s6_row  <= s5_base + s5_cut;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,9 +305,9 @@ module pcl_slice #(
   end
 
   // level-2 cut, stage 7
-  logic [8:0] row;
   logic [8:0] l2_base;
   logic [3:0] l2_width;
+  logic [8:0] l2_cut;
   logic       found;
 
   always_comb begin
@@ -303,15 +328,17 @@ module pcl_slice #(
     .key    (s6_key),
     .offset (l2_word[9:2]),
     .width  (l2_width),
-    .base   (l2_base),
-    .child  (row)
+    .cut    (l2_cut)
   );
 
   // An inner node at level 2 reads as empty.
   assign found = s6_found || (s6_pending && (l2_word[1:0] == NODE_LEAF));
 
-  // Row, key and read enable are copied once for each pair of lanes at edge 7,
-  // so that no lane channel carries the other pair's key.
+  // Base, cut, key and read enable are copied once for each pair of lanes at
+  // edge 7, so that no lane channel carries the other pair's key. Each pair
+  // adds its own row in stage 8, ahead of the rule banks' address pins.
+  logic [8:0]               s7_base  [PAIRS];
+  logic [8:0]               s7_cut   [PAIRS];
   logic [8:0]               s7_row   [PAIRS];
   logic                     s7_found [PAIRS];
   logic [LANE_KEY_BITS-1:0] s7_key   [PAIRS];
@@ -323,11 +350,14 @@ module pcl_slice #(
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     always_ff @(posedge clk) begin
-      s7_row[p] <= row;
-      s7_key[p] <= s6_key[LANE_KEY_BITS-1:0];
-      s8_key[p] <= s7_key[p];
-      s9_key[p] <= s8_key[p];
+      s7_base[p] <= l2_base;
+      s7_cut[p]  <= l2_cut;
+      s7_key[p]  <= s6_key[LANE_KEY_BITS-1:0];
+      s8_key[p]  <= s7_key[p];
+      s9_key[p]  <= s8_key[p];
     end
+
+    assign s7_row[p] = s7_base[p] + s7_cut[p];
 
     always_ff @(posedge clk) begin
       if (sync_clear) begin
@@ -461,9 +491,9 @@ module pcl_slice #(
 
   // A write slot has a pipeline position of its own, so it never meets a
   // header in the same stage.
-  assert property (@(posedge clk) disable iff (sync_clear) !(s2_hdr && (s2_wr_l1 || s2_switch)));
+  assert property (@(posedge clk) disable iff (sync_clear !== 1'b0) !((s2_hdr && (s2_wr_l1 || s2_switch)) === 1'b1));
 
   // Key bits from 246 up are zero, and the cuts rely on it.
-  assert property (@(posedge clk) disable iff (sync_clear) s2_hdr_d |-> (s2_key_d[255:KEY_BITS] == '0));
+  assert property (@(posedge clk) disable iff (sync_clear !== 1'b0) (s2_hdr_d === 1'b1) |-> (s2_key_d[255:KEY_BITS] == '0));
 
 endmodule

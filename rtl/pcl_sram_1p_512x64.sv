@@ -24,7 +24,6 @@ module pcl_sram_1p_512x64 (
 );
 
   logic [63:0] dout;
-  logic        read_done;
 
   // A_DLY must be tied high. The BIST clock is the functional clock, because
   // the Liberty times the read data from A_CLK only.
@@ -49,21 +48,28 @@ module pcl_sram_1p_512x64 (
   );
 
   // read register at the macro
+  // It loads at every edge, with no enable mux between DOUT and D. Every user
+  // takes it only in the cycle after its read, and the macro holds DOUT
+  // between reads.
   always_ff @(posedge clk) begin
-    read_done <= bist_en ? (bist_men & bist_ren) : (men & ren);
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rdata <= dout;
-    end
+    rdata <= dout;
   end
 
   // collar compare on the registered data
+  // The data is reduced on its own and bist_expect only picks the result, so
+  // the expect bit, which reaches all 23 collars, has one load here.
+  logic all_ones;
+  logic any_one;
+  logic mismatch;
+
+  assign all_ones = &rdata;
+  assign any_one  = |rdata;
+  assign mismatch = bist_expect ? !all_ones : any_one;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && (rdata != {64{bist_expect}})) begin
+    end else if (bist_check && mismatch) begin
       bist_fail <= 1'b1;
     end
   end

@@ -29,10 +29,10 @@ module pcl_sram_2p_512x32 (
 );
 
   logic [31:0] b_dout;
-  logic        read_done;
 
   // BIST writes through port A and reads through port B. A_DLY and B_DLY
   // must be tied high, and the BIST clocks are the functional clock.
+  /* verilator lint_off PINCONNECTEMPTY */
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (a_men),
@@ -69,23 +69,31 @@ module pcl_sram_2p_512x32 (
     .B_BIST_DIN  ({32{1'b0}}),
     .B_BIST_BM   ({32{1'b0}})
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // read register at the macro
+  // It loads at every edge, with no enable mux between DOUT and D. Every user
+  // takes it only in the cycle after its read, and the macro holds DOUT
+  // between reads.
   always_ff @(posedge clk) begin
-    read_done <= bist_en ? (bist_men & bist_ren) : (b_men & b_ren);
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      b_rdata <= b_dout;
-    end
+    b_rdata <= b_dout;
   end
 
   // collar compare on the registered data
+  // The data is reduced on its own and bist_expect only picks the result, so
+  // the expect bit, which reaches all 23 collars, has one load here.
+  logic all_ones;
+  logic any_one;
+  logic mismatch;
+
+  assign all_ones = &b_rdata;
+  assign any_one  = |b_rdata;
+  assign mismatch = bist_expect ? !all_ones : any_one;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && (b_rdata != {32{bist_expect}})) begin
+    end else if (bist_check && mismatch) begin
       bist_fail <= 1'b1;
     end
   end

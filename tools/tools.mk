@@ -11,6 +11,9 @@ SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
 # Floorplan to placement: laypnr runs the flow's OpenROAD Tcl scripts
 PNR_RUN = $(LAYPNR) -exit
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it
+export CTS_EXTRA_ARGS = -max_skew $(CTS_MAX_SKEW)
+
 # Detailed routing starts only if the last global route pass left no gcell edge short of tracks
 CHECK_GLOBAL_ROUTE = tools/check_global_route.sh
 

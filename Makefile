@@ -2,13 +2,14 @@
 
 NUM_THREADS ?= 8
 DESIGN_TOP := pcl_top
-BUILD := build/pcl
+BUILD ?= build/pcl
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 include tools/tools.mk
+include flow/settings.mk
 
 # RTL in the order that design.json gives, or packages first
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -25,8 +26,8 @@ export NUM_THREADS DESIGN_TOP PLATFORM_DIR FLOW_SDC
 export FLOW_DIR := flow
 export REPORTS_DIR := $(REPORTS)
 
-.PHONY: all synth floorplan place picture check-floorplan early clean FORCE
-all: place
+.PHONY: all synth floorplan place cts global_route route final gds picture congestion-map check-floorplan early signoff-partial clean FORCE
+all: gds
 
 # Stage stamps hold the hash of each stage's inputs and settings, and change only when that content does,
 # so make restarts from the first stage whose inputs changed.
@@ -57,12 +58,12 @@ $(NETLIST): $(STAMPS)/synth
 synth: $(NETLIST)
 
 # Floorplan, scan swap, power grid, global placement, scan stitch, detailed placement
-STAGE_COMMON := $(FLOW_DIR)/read_libraries.tcl $(CONSTRAINTS) tools/tools.mk
+STAGE_COMMON := $(FLOW_DIR)/read_libraries.tcl $(FLOW_DIR)/route_layers.tcl $(CONSTRAINTS) tools/tools.mk
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(FLOW_DIR)/floorplan.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(DIE_AREA_UM2))
+	$(call stamp,$(NETLIST) $(FLOW_DIR)/floorplan.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(FLOORPLAN_SETTINGS))
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
-	$(call stage,floorplan,,SYNTH_NETLIST=$(NETLIST) $(if $(DIE_AREA_UM2),DIE_AREA_UM2=$(DIE_AREA_UM2)))
+	$(call stage,floorplan,,SYNTH_NETLIST=$(NETLIST) DIE_AREA_UM2=$(DIE_AREA_UM2))
 
 $(STAMPS)/scan_swap: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.def $(FLOW_DIR)/scan_swap.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
@@ -75,7 +76,7 @@ $(BUILD)/pdn.odb: $(STAMPS)/pdn
 	$(call stage,pdn,$(BUILD)/scan_swap.odb,STAGE_TAPS=$(BUILD)/supply_taps.txt)
 
 $(STAMPS)/global_place: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.def $(FLOW_DIR)/global_place.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+	$(call stamp,$(BUILD)/pdn.def $(FLOW_DIR)/global_place.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(PLACE_SETTINGS))
 $(BUILD)/global_place.odb: $(STAMPS)/global_place
 	$(call stage,global_place,$(BUILD)/pdn.odb)
 
@@ -85,7 +86,7 @@ $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call stage,scan_stitch,$(BUILD)/global_place.odb,STAGE_CHAINS=$(REPORTS)/scan_chains.txt)
 
 $(STAMPS)/detail_place: $(BUILD)/scan_stitch.odb FORCE
-	$(call stamp,$(BUILD)/scan_stitch.def $(FLOW_DIR)/detail_place.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+	$(call stamp,$(BUILD)/scan_stitch.def $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/rebuffer_chains.tcl $(FLOW_DIR)/port_buffers.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(DETAIL_PLACE_SETTINGS))
 $(BUILD)/detail_place.odb: $(STAMPS)/detail_place
 	$(call stage,detail_place,$(BUILD)/scan_stitch.odb)
 	@cat $(REPORTS)/place_wns.txt $(REPORTS)/place_tns.txt
@@ -94,12 +95,58 @@ $(BUILD)/detail_place.odb: $(STAMPS)/detail_place
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/detail_place.odb
 
+# Clock tree, global and detailed route, filler and the final database
+$(STAMPS)/cts: $(BUILD)/detail_place.odb FORCE
+	$(call stamp,$(BUILD)/detail_place.def $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/early_clocks.tcl $(FLOW_DIR)/repair_hold.tcl $(FLOW_DIR)/modes.tcl \
+		$(FLOW_DIR)/port_buffers.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(CTS_SETTINGS))
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(call stage,cts,$(BUILD)/detail_place.odb)
+	@cat $(REPORTS)/cts_wns.txt $(REPORTS)/cts_clock.txt | grep -v "^  "
+
+$(STAMPS)/global_route: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.def $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/repair_hold.tcl $(FLOW_DIR)/modes.tcl \
+		$(FLOW_DIR)/port_buffers.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) \
+		$(CTS_SETTINGS))
+$(BUILD)/global_route.odb: $(STAMPS)/global_route
+	$(call stage,global_route,$(BUILD)/cts.odb,STAGE_GUIDES=$(BUILD)/global_route.guide)
+	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/global_route.log > $(REPORTS)/route_overflow.txt
+	@cat $(REPORTS)/route_overflow.txt $(REPORTS)/route_wns.txt
+	@$(CHECK_GLOBAL_ROUTE) $(LOGS)/global_route.log
+
+$(STAMPS)/detail_route: $(BUILD)/global_route.odb FORCE
+	$(call stamp,$(BUILD)/global_route.def $(FLOW_DIR)/detail_route.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(ROUTE_SETTINGS))
+$(BUILD)/detail_route.odb: $(STAMPS)/detail_route
+	$(call stage,detail_route,$(BUILD)/global_route.odb,PREVIOUS_GUIDES=$(BUILD)/global_route.guide)
+
+$(STAMPS)/final: $(BUILD)/detail_route.odb FORCE
+	$(call stamp,$(BUILD)/detail_route.def $(FLOW_DIR)/final.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+$(BUILD)/final.odb: $(STAMPS)/final
+	$(call stage,final,$(BUILD)/detail_route.odb,STAGE_SPEF=$(BUILD)/final.spef)
+	@cat $(REPORTS)/final_wns.txt
+
+# Stream out: the routed DEF merged with the cells' and SRAMs' layouts
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --gds $@ > $(LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/detail_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
 # Picture of the placed design
 $(BUILD)/pcl_placed.png: $(BUILD)/detail_place.odb
 	@PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$@ $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -20 $(LOGS)/picture.log; exit 1; }
 	@echo "picture: $@"
 picture: $(BUILD)/pcl_placed.png
+
+# Global-route congestion of the placed design over the macro outlines
+$(BUILD)/pcl_congestion.png: $(BUILD)/detail_place.odb scripts/congestion_map.py
+	@python3 scripts/congestion_map.py --def $(BUILD)/detail_place.def --congestion $(REPORTS)/place_congestion.rpt --png $@
+congestion-map: $(BUILD)/pcl_congestion.png
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/detail_place.odb
@@ -109,7 +156,15 @@ check-floorplan: $(BUILD)/detail_place.odb
 early: $(BUILD)/detail_place.odb
 	signoff run signoff/pcl.toml --early $(BUILD)/detail_place.def
 
+# Sign-off checks of the layout that need no simulation; the whole run is `signoff run signoff/pcl.toml`
+signoff-partial: $(BUILD)/final.gds
+	signoff run signoff/pcl.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
+		--out build/signoff-partial
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Own sign-off checks
+include signoff/checks.mk

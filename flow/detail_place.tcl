@@ -7,13 +7,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set reports $::env(REPORTS_DIR)
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dl* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source $::env(FLOW_DIR)/route_layers.tcl
 
 # Slew, capacitance and fanout; scan_en and the tied resets get their buffer trees here
 estimate_parasitics -placement
 repair_design
-
 detailed_placement
+
+# Setup with ideal clocks, on legal places
+# Legalizing moves some cells by 200 um out of full channels, so setup is repaired after it and not before.
+if {$::env(REPAIR_TIMING_AT_PLACE)} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    source $::env(FLOW_DIR)/rebuffer_chains.tcl
+    source $::env(FLOW_DIR)/port_buffers.tcl
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 
@@ -31,9 +40,4 @@ report_design_area > $reports/place_area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
 # Global-route congestion
-# Crowding Metal2 slows detailed routing most, so it gets the largest reserve.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $reports/place_congestion.rpt -allow_congestion -verbose

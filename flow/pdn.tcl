@@ -24,13 +24,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Metal1 and Metal5 both run east-west, so the rails are fed by via stacks from every TopMetal1 strap;
+# Metal1 and Metal5 both run east-west, so the rails are fed by via stacks from TopMetal1 straps;
 # Metal5 straps in the bands and channels add lateral paths; each lies on a Metal1 rail of its own net, so
 # that it never blocks the other net's via stacks. TopMetal2 straps are 10 um wide and keep
 # at least 5 um to each other everywhere (TM2.bR).
+# Only every other TopMetal1 strap pair (80 um pitch) drops stacks to the rails. Each stack blocks about eight
+# Metal2 and Metal4 tracks in every second row, which cost a lane channel a fifth of its vertical tracks;
+# half of the stacks still hold about five times the Via1 cuts that the rails' current needs.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 10.0 -spacing 16.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 80.0 -offset 10.0 -spacing 16.0
 
 # TopMetal2 pairs from the bottom to the top edge of the core, so that the outer pairs carry the taps
 set tm2_width 10.0
@@ -72,6 +75,47 @@ define_pdn_grid -name lateral -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid lateral -layer Metal5 -width 1.6 -pitch 30.24 -offset 2.98 -spacing 9.74
 add_pdn_stripe -grid lateral -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 10.0 -spacing 16.0
 add_pdn_connect -grid lateral -layers {Metal5 TopMetal1}
+add_pdn_connect -grid lateral -layers {TopMetal1 TopMetal2}
+pdngen
+
+# Strap ends
+# Where a core strap meets an SRAM grid's strap of the same net, the two passes can leave their ends about 1 um
+# apart, below TopMetal1's spacing; such gaps are closed with a piece of strap.
+set closed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set straps {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+            dict lappend straps "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax] [$box getTechLayer]]
+        }
+    }
+    dict for {span pieces} $straps {
+        lassign $span x0 x1
+        set pieces [lsort -integer -index 0 $pieces]
+        foreach lower [lrange $pieces 0 end-1] upper [lrange $pieces 1 end] {
+            set gap [expr {[lindex $upper 0] - [lindex $lower 1]}]
+            if {$gap > 0 && $gap < 3 * $dbu} {
+                odb::dbSBox_create $swire [lindex $lower 2] $x0 [lindex $lower 1] $x1 [lindex $upper 0] STRIPE
+                incr closed
+            }
+        }
+    }
+}
+puts "strap ends: $closed gaps closed"
+
+# Metal5 straps
+# Built in a second pass: with Metal1 rails and Metal5 straps in one grid the generator takes every stretch of rail
+# between two Metal5 straps for an unconnected channel, although the rails reach TopMetal1 through their own stacks.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name lateral -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid lateral -layer Metal5 -width 1.6 -pitch 30.24 -offset 2.98 -spacing 9.74
+add_pdn_stripe -grid lateral -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 10.0 -spacing 16.0
+add_pdn_connect -grid lateral -layers {Metal5 TopMetal1}
+add_pdn_connect -grid lateral -layers {TopMetal1 TopMetal2}
 pdngen
 
 # Supply taps

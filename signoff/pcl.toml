@@ -27,8 +27,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # Supply taps on the outermost TopMetal2 strap pairs: north at W/6, W/2, 5W/6 and south at W/3, 2W/3
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 545.52, 2003.55], ["TopMetal2", 1636.56, 2003.55], ["TopMetal2", 2727.60, 2003.55], ["TopMetal2", 1091.04, 11.34], ["TopMetal2", 2182.08, 11.34]]
-sources.VSS = [["TopMetal2", 545.52, 2023.55], ["TopMetal2", 1636.56, 2023.55], ["TopMetal2", 2727.60, 2023.55], ["TopMetal2", 1091.04, 31.34], ["TopMetal2", 2182.08, 31.34]]
+sources.VDD = [["TopMetal2", 557.52, 2048.76], ["TopMetal2", 1672.56, 2048.76], ["TopMetal2", 2787.60, 2048.76], ["TopMetal2", 1115.04, 11.34], ["TopMetal2", 2230.08, 11.34]]
+sources.VSS = [["TopMetal2", 557.52, 2068.76], ["TopMetal2", 1672.56, 2068.76], ["TopMetal2", 2787.60, 2068.76], ["TopMetal2", 1115.04, 31.34], ["TopMetal2", 2230.08, 31.34]]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -53,3 +53,8 @@ scheme = "other"
 from = ["pkt_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer during scan shift"
+
+# A stuck bit in the single-port tables, which the memory BIST run must report
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench:run/test=bist"

@@ -1,0 +1,33 @@
+# Filler, final database and DEF, timing on extracted wires at both corners
+
+source $::env(FLOW_DIR)/read_libraries.tcl
+read_db $::env(PREVIOUS_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS_DIR)
+
+# Filler only: decap went in before routing
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
+
+# Router checks and extracted timing
+drt::check_drc -output_file $reports/final_drc.rpt
+check_antennas -report_file $reports/final_antenna.rpt
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $::env(STAGE_SPEF)
+read_spef $::env(STAGE_SPEF)
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $reports/final_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.txt
+report_worst_slack -max > $reports/final_wns.txt
+report_tns -max >> $reports/final_wns.txt
+report_worst_slack -min >> $reports/final_wns.txt
+report_tns -min >> $reports/final_wns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_clock_skew > $reports/final_skew.txt
+report_design_area > $reports/final_area.txt

@@ -1,0 +1,48 @@
+# Global route, antenna diodes and timing on the routes
+
+source $::env(FLOW_DIR)/read_libraries.tcl
+read_db $::env(PREVIOUS_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/modes.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set reports $::env(REPORTS_DIR)
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr*
+    sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
+source $::env(FLOW_DIR)/route_layers.tcl
+
+global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
+
+# Repair on the global routes, then antenna diodes with margin for what detailed routing adds
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+source $::env(FLOW_DIR)/repair_hold.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+check_placement -verbose
+puts "global route: last pass"
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+puts "global route: last pass done"
+
+write_guides $::env(STAGE_GUIDES)
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $reports/route_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/route_hold.txt
+report_worst_slack -max > $reports/route_wns.txt
+report_tns -max >> $reports/route_wns.txt
+report_worst_slack -min >> $reports/route_wns.txt
+report_tns -min >> $reports/route_wns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt

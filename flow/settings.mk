@@ -1,0 +1,46 @@
+# Layout settings by stage, in OpenROAD-flow-scripts' names where the flow scripts have one.
+# Each stage's stamp holds the settings it reads, so a change reruns that stage and those after it.
+
+# Floorplan
+# Lane channels follow R9 and take what the 7 mm2 outline leaves; the row gap gets the rest of the height.
+LANE_CHANNEL ?= 136
+MACRO_PLACE_HALO ?= 8
+FLOORPLAN_SETTINGS = $(LANE_CHANNEL) $(MACRO_PLACE_HALO) $(DIE_AREA_UM2)
+
+# Global placement
+PLACE_DENSITY ?= 0.70
+GPL_TIMING_DRIVEN ?= 1
+GPL_ROUTABILITY_DRIVEN ?= 1
+# The placer swells cells until routes use 70% of the tracks: the tree, its trunk rule and the repairs after
+# placement take much of the rest in the lane channels.
+GPL_ROUTABILITY_TARGET_RC_METRIC ?= 0.7
+PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(GPL_ROUTABILITY_TARGET_RC_METRIC)
+
+# Repair and detailed placement
+SETUP_SLACK_MARGIN ?= 0.0
+REPAIR_TIMING_AT_PLACE ?= 1
+DETAIL_PLACE_SETTINGS = $(SETUP_SLACK_MARGIN) $(REPAIR_TIMING_AT_PLACE)
+
+# Clock tree
+CTS_CLUSTER_SIZE ?= 8
+CTS_BUF_LIST ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUF ?= sg13g2_buf_16
+CTS_TRUNK_NDR ?= 1
+CTS_MAX_SKEW ?= 0.45
+CTS_EARLY_MACROS ?= 0.3
+HOLD_SLACK_MARGIN ?= 0.05
+MACRO_HOLD_SLACK_MARGIN ?= 0.1
+CTS_SETTINGS = $(CTS_CLUSTER_SIZE) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_TRUNK_NDR) $(CTS_MAX_SKEW) $(CTS_EARLY_MACROS) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) \
+	$(SETUP_SLACK_MARGIN)
+
+# Routing
+# Decap is counted in sg13g2_decap_8 cells, since the Liberty gives no capacitance for it; 1,000 take about
+# 12,700 um2, under 2% of the cell area.
+DECAP_TARGET ?= 1000
+# The router stops after this many iterations with its violations left, for a run that does not converge
+DETAILED_ROUTE_END_ITERATION ?= 64
+ROUTE_SETTINGS = $(DECAP_TARGET) $(DETAILED_ROUTE_END_ITERATION)
+
+export LANE_CHANNEL MACRO_PLACE_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC
+export SETUP_SLACK_MARGIN REPAIR_TIMING_AT_PLACE CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_ROOT_BUF CTS_TRUNK_NDR CTS_MAX_SKEW CTS_EARLY_MACROS HOLD_SLACK_MARGIN
+export MACRO_HOLD_SLACK_MARGIN DECAP_TARGET DETAILED_ROUTE_END_ITERATION

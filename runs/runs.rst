@@ -1,0 +1,118 @@
+Layout runs
+===========
+
+Every run below starts from the netlist of the RTL state named in the second column. ``HEAD`` is commit
+a6ce044, whose RTL hashes to 426cf93d (31,461 cells). ``rtl a252f26a`` is the RTL work tree with the first
+long-path fixes in the lane and policer (28,860 cells, 10,479 registers), and ``rtl 428066f1`` a later state
+of it (28,861 cells, 10,456 registers). The RTL hash is the SHA-256 of the
+``rtl/`` lines in the synthesis stamp, cut to eight digits.
+
+Timing is at the slow corner for setup and the fast corner for hold, with ideal clocks up to detailed
+placement and propagated clocks after the tree. Overflow is the global router's total over the layer reserves
+(tracks), at placement unless the stage column names the post-tree route. Area is the design area that the
+place-and-route tool reports (macros included), and utilization is the specification's (cells over the core
+less macros and halos, from ``make check-floorplan``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+   * - run01 first placement (R7)
+     - HEAD
+     - detailed placement
+     - -1.71
+     - -55.19
+     - not run
+     - 21,237
+     - not run
+     - 4,417,549
+     - 34.9%
+   * - run02 lane channels 136 um (R9)
+     - HEAD
+     - detailed placement
+     - -0.49
+     - -5.75
+     - not run
+     - 14,886
+     - not run
+     - 4,417,160
+     - 31.5%
+   * - run03 lane fences (failed)
+     - HEAD
+     - detailed placement, no scan stitch
+     - -2.15
+     - not read
+     - not run
+     - 41,256
+     - not run
+     - not read
+     - not read
+   * - run04 reserves, row stacks, repair
+     - rtl a252f26a
+     - detailed placement
+     - 0.00
+     - 0.00
+     - not run
+     - 32
+     - not run
+     - 4,403,079
+     - 31.0%
+   * - run05 routability aim 0.7
+     - rtl a252f26a
+     - post-tree global route
+     - 0.21
+     - 0.00
+     - 0.05
+     - 33
+     - not run
+     - 4,417,396
+     - 31.5%
+   * - first routed run (in run06)
+     - rtl a252f26a
+     - final, GDS, sign-off groups
+     - 0.20
+     - 0.00
+     - 0.03
+     - 30
+     - 0
+     - 4,467,659
+     - 31.5%
+   * - run06 routed
+     - rtl 428066f1
+     - final, GDS, sign-off groups
+     - 0.08
+     - 0.00
+     - 0.07
+     - 91
+     - 1
+     - 4,480,947
+     - 31.2%
+
+The timing of run05 is after the tree with placement wires. That of the routed runs is on extracted wires
+after detailed routing, in the functional mode, and their overflow is that of the last global-route pass
+(every edge with free tracks left).
+
+Records
+-------
+
+* ``run01_first_placement.rst``, the outline and the first placement (review finding R7)
+* ``run02_lane_channels.rst``, congestion in the lane channels before their width was fixed (R9)
+* ``run03_lane_fences.rst``, region constraints for the lane logic, which made congestion worse
+* ``run04_reserves_and_stacks.rst``, track reserves, row via stacks and setup repair at placement
+* ``run05_routability.rst``, the placer's routability aim against the clock tree's wires
+* ``run06_routed.rst``, clock tree, routing, GDS and the sign-off groups
+* ``run06_signoff.rst``, the sign-off groups on both routed runs
+
+The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
+and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro
+outlines). The pictures of run01 were drawn before the picture resolution was lowered and were shrunk with
+ImageMagick (``convert -resize 900x -colors 64``).

@@ -295,12 +295,22 @@ module pcl_regs #(
     end
   end
 
+  // The answer's error flag has no reset. A packet reset that lands just
+  // after ack rises must not turn an ERROR answer into OKAY while the fabric
+  // side is still taking it.
+  always_ff @(posedge clk) begin
+    if ((state == EXECUTE) && !new_command) begin
+      ack_error <= answer_error;
+    end else if ((state == WAIT_SLOT) && cmd_done) begin
+      ack_error <= 1'b0;
+    end
+  end
+
   // handshake and commands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       ack         <= 1'b0;
-      ack_error   <= 1'b0;
       pkt_busy    <= 1'b0;
       cmd_request <= 1'b0;
     end else begin
@@ -325,14 +335,12 @@ module pcl_regs #(
             state       <= WAIT_SLOT;
           end else begin
             ack       <= 1'b1;
-            ack_error <= answer_error;
             state     <= ANSWER;
           end
         end
         WAIT_SLOT: begin
           if (cmd_done) begin
             ack       <= 1'b1;
-            ack_error <= 1'b0;
             state     <= ANSWER;
           end
         end

@@ -1,10 +1,14 @@
 include = "signoff/pcl.limits.toml"
 design = "design.json"
 
+# Build folder of the layout; another one is judged with -D build=FOLDER
+[vars]
+build = "build/pcl"
+
 [files]
-synth = "build/pcl/synth/pcl_top.v"
-def = "build/pcl/final.def"
-gds = "build/pcl/final.gds"
+synth = "$build/synth/pcl_top.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -58,3 +62,52 @@ reason = "test_mode bypasses the reset synchronizer during scan shift"
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench:run/test=bist"
+
+# Header bits that no key field needs at any L3 offset: byte 19 bits 1:0
+# (ECN, or the identification or a skipped tag), byte 24 bits 7:6 (reserved
+# and DF, or a checksum or length byte) and bytes 62 and 63 (the last port
+# bytes start at byte 58, since L4 offsets are 2 modulo 4).
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[152]", "hdr_data[153]", "hdr_data[198]", "hdr_data[199]", "hdr_data[496]", "hdr_data[497]", "hdr_data[498]", "hdr_data[499]", "hdr_data[500]", "hdr_data[501]", "hdr_data[502]", "hdr_data[503]", "hdr_data[504]", "hdr_data[505]", "hdr_data[506]", "hdr_data[507]", "hdr_data[508]", "hdr_data[509]", "hdr_data[510]", "hdr_data[511]"]
+reason = "no key field reads these header bits at any L3 offset"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] matters"
+
+# Clock-domain crossings of the AHB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack", "u_regs.pkt_busy"]
+reason = "four-phase request and acknowledge, each level through pcl_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_regs.u_fab_reset_sync.first"]
+reason = "the packet side sees the fabric reset through pcl_sync and clears the staged pieces"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.second"]
+reason = "the packet-domain reset state reaches the fabric side through pcl_sync for STATUS and the ERROR answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_wdata", "u_ahb.req_addr"]
+to = ["u_regs.hand_write", "u_regs.hand_wdata", "u_regs.hand_addr"]
+reason = "held by the fabric while req is high and sampled only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_error", "u_regs.ack_rdata"]
+to = ["u_ahb.hrdata", "u_ahb.state"]
+reason = "held by the packet side while ack is high and used only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.req_addr"]
+to = ["scan_out"]
+reason = "the last flops of the sixteenth scan chain reach scan_out, which carries data only in the shift mode, where both clocks are timed together"

@@ -279,5 +279,49 @@ Resets.
        bucket and writes both with the current tick.
      - bench run fill
 
+   * - L1
+     - The north key copy feeds lanes 0 and 2 in two channels, and the placer
+       put its registers and most of lane 0's and lane 1's compare logic in
+       channel chB, which then carried four lanes and overflowed.
+     - moderate
+     - Lane channels widened to 136 um, the row gap to 61 um, reserves and
+       row via stacks retuned; overflow at placement fell from 21,237 to 84.
+       A last key register per lane, which would let each lane's logic stay in
+       its own channel, is not built.
+     - layout runs run02 and run04
+   * - L2
+     - A packet reset landing just after the answer's acknowledge rose could
+       clear the error flag while the fabric side still took it, so an ERROR
+       answer could read as OKAY.
+     - moderate
+     - The error flag has no reset.
+     - not yet covered (found by reading; no directed test of that window)
+   * - L3
+     - The last functional memory access can come up to 4 edges after
+       ``pkt_rst_n`` falls, inside the 3 cycles the strap margin allowed
+       before a change of the memories' BIST enable.
+     - moderate
+     - The strap may change only 5 cycles after the fall.
+     - bench run bist (its strap timing)
+   * - L4
+     - The grid's row via stacks carry up to 2.4 times the electromigration
+       limit near the north supply taps.
+     - serious
+     - Not fixed yet.
+     - project check check-em on the routed run
+   * - L5
+     - The synthesized logic is a third of the planned size, and the macro
+       columns fix the outline, so the utilization is about 31% against the
+       62% target.
+     - moderate
+     - None yet. It would take another macro arrangement.
+     - scripts/utilization on the routed run
+   * - L6
+     - The strap ``mbist_en`` reaches the 46 BIST enables of the memories
+       without a buffer tree, with slews up to 1.74 ns against 1 ns.
+     - moderate
+     - Not fixed yet.
+     - sign-off electrical check
+
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

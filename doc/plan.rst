@@ -362,6 +362,21 @@ sides, 3 rows at the top and bottom) take 0.12 mm2, and columns placed back
 to back share 0.06 mm2 of halo. At the trial outline the core less macros and
 halos is 3.01 mm2, and 1.2 x 1.59 mm2 of placed cells fill it to 63%.
 
+The trial synthesis gave far less logic than planned: 28,861 cells and about
+0.69 mm2 of cell area at the RTL of the routed runs, against about
+95,000 cells planned. The rule then asks for only about 5.2 mm2, but an
+outline of 1.6:1 that small cannot hold the macro columns with lane channels
+wide enough to route (review finding R9 and the congestion record of run02 in
+runs/), because the width is fixed by the columns::
+
+   width    2,800.7 + 4 x 136 = 3,345 um,   height 3,345 / 1.6 = 2,090 um
+
+So the columns, not the cell area, set the outline, which is 3,345.12 x
+2,090.34 um (6.99 mm2) from run02 on, with 136 um lane channels and 61.4 um
+between the macro rows. The utilization that follows is about 31%, far below
+the 62% target. Meeting it would take a different macro arrangement (three
+rows, or columns shared between the slices), which has not been tried.
+
 Utilization is standard-cell area over the core area less the macros and
 their halos. The target is 62%, measured on the placed design by the
 project's own script.

@@ -390,8 +390,10 @@ module pcl_regs #(
 
   // staging data
   always_ff @(posedge clk) begin
-    if (state == EXECUTE && table_piece && !answer_error) begin
-      cmd_data[32*piece +: 32] <= hand_wdata;
+    for (int i = 0; i < 4; i++) begin
+      if (state == EXECUTE && table_piece && !answer_error && (piece == 2'(i))) begin
+        cmd_data[32*i +: 32] <= hand_wdata;
+      end
     end
     if (state == EXECUTE && table_piece && !commit) begin
       staged_tag <= word_tag;

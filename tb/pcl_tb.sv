@@ -172,8 +172,10 @@ module pcl_tb;
   logic    outputs_defined;
   longint  pkt_fall_edge;
   longint  pkt_rise_edge;
+  longint  strap_edge;
   realtime pkt_fall_time;
   realtime pkt_rise_time;
+  realtime fab_fall_time;
   logic    swept;
   longint  ready_edge;
   int      sweep_length;
@@ -559,10 +561,12 @@ module pcl_tb;
     pkt_reset_request = 1'b0;
     mbist_request = 1'b0;
     outputs_defined = 1'b0;
-    pkt_fall_edge = 0;
+    pkt_fall_edge = 1;
     pkt_rise_edge = 0;
+    strap_edge = 0;
     pkt_fall_time = 0;
     pkt_rise_time = 0;
+    fab_fall_time = 0;
     swept = 1'b0;
     ready_edge = 0;
     sweep_length = -1;
@@ -600,6 +604,9 @@ module pcl_tb;
     hdr_len = '0;
   end
 
+  // Edge k is the rising edge just after falling edge k, so a header accepted at edge k was offered
+  // here at falling edge k, and a pin changed here is first sampled by rising edge k. The domain
+  // enters or leaves reset at edge k + 1 or k + 2, and its registers show it from falling edge k + 3.
   always @(negedge pkt_clk) begin
     logic ready, accepted, pin_low;
     expect_t entry;
@@ -608,7 +615,7 @@ module pcl_tb;
     pin_low = !pkt_rst_n;
 
     // outputs defined once the first reset has acted
-    if (pin_low && edge_now >= pkt_fall_edge + 4) outputs_defined = 1'b1;
+    if (pin_low && edge_now >= pkt_fall_edge + 3) outputs_defined = 1'b1;
 
     // verdicts
     if (outputs_defined) begin
@@ -633,8 +640,7 @@ module pcl_tb;
       end
 
       // memory BIST outputs
-      if (!mbist_en && (mbist_done !== 1'b0 || mbist_fail !== 1'b0) &&
-          !(edge_now < pkt_fall_edge + 4 && edge_now >= pkt_fall_edge))
+      if (!mbist_en && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
         fail($sformatf("mbist_done %b mbist_fail %b while mbist_en is low", mbist_done, mbist_fail));
       if (mbist_en && !pin_low) begin
         if (mbist_fail !== 1'b0) fail("mbist_fail raised");
@@ -661,7 +667,7 @@ module pcl_tb;
       if (ready !== 1'b0 && ready !== 1'b1) begin
         fail("hdr_ready unknown");
       end else if (pin_low) begin
-        if (ready && edge_now >= pkt_fall_edge + 4) fail("hdr_ready high in packet-domain reset");
+        if (ready && edge_now >= pkt_fall_edge + 3) fail("hdr_ready high in packet-domain reset");
       end else if (mbist_en) begin
         if (ready) fail("hdr_ready high while mbist_en is high");
       end else if (!swept) begin
@@ -730,12 +736,16 @@ module pcl_tb;
     if (pkt_reset_request != pkt_rst_n) begin
       pkt_rst_n = pkt_reset_request;
       if (!pkt_reset_request) begin
-        pkt_fall_edge = edge_now + 1;
+        pkt_fall_edge = edge_now;
         pkt_fall_time = $realtime;
         packet_reset_fall();
         note($sformatf("pkt_rst_n falls before edge %0d", pkt_fall_edge));
       end else begin
-        pkt_rise_edge = edge_now + 1;
+        if ($realtime - pkt_fall_time < pkt_reset_cycles * pkt_period)
+          fail($sformatf("bench: packet reset held for %0.1f ns only", $realtime - pkt_fall_time));
+        if (strap_edge > pkt_fall_edge && edge_now < strap_edge + 3)
+          fail("bench: pkt_rst_n rises within 3 cycles of a strap change");
+        pkt_rise_edge = edge_now;
         note($sformatf("pkt_rst_n rises before edge %0d", pkt_rise_edge));
         pkt_rise_time = $realtime;
         accepted_since_reset = 0;
@@ -745,8 +755,10 @@ module pcl_tb;
       end
     end
     if (mbist_request != mbist_en) begin
-      if (pkt_rst_n || edge_now < pkt_fall_edge + 3) fail("bench: strap change outside reset");
+      if (pkt_rst_n || edge_now < pkt_fall_edge + 5) fail("bench: strap change outside reset");
       mbist_en = mbist_request;
+      strap_edge = edge_now;
+      note($sformatf("mbist_en changes before edge %0d", strap_edge));
     end
   end
 
@@ -846,6 +858,7 @@ module pcl_tb;
 
   task automatic fab_reset_assert();
     fab_rst_n = 1'b0;
+    fab_fall_time = $realtime;
     staged_pieces = '0;
     status_sticky = 1'b0;
     status_known = 1'b1;
@@ -855,25 +868,38 @@ module pcl_tb;
   task automatic fab_reset_release();
     @(posedge fab_clk);
     #0.5;
+    if ($realtime - fab_fall_time < fab_reset_cycles * fab_period)
+      fail($sformatf("bench: bus reset held for %0.1f ns only", $realtime - fab_fall_time));
     fab_rst_n = 1'b1;
   endtask
 
+  // the shortest bus reset, asserted just after a rising edge
   task automatic fab_reset_pulse();
     @(posedge fab_clk);
-    #1;
+    #0.5;
     fab_reset_assert();
     repeat (fab_reset_cycles - 1) @(posedge fab_clk);
     fab_reset_release();
   endtask
 
+  // Requests are placed at a rising edge of pkt_clk, so the packet process applies them at the next
+  // falling edge whichever of the two processes resumes first there.
   task automatic pkt_reset_assert();
+    @(posedge pkt_clk);
     pkt_reset_request = 1'b0;
-    while (pkt_rst_n) @(negedge pkt_clk);
+    wait (!pkt_rst_n);
   endtask
 
   task automatic pkt_reset_release();
+    @(posedge pkt_clk);
     pkt_reset_request = 1'b1;
-    while (!pkt_rst_n) @(negedge pkt_clk);
+    wait (pkt_rst_n);
+  endtask
+
+  task automatic set_strap(logic value);
+    @(posedge pkt_clk);
+    mbist_request = value;
+    wait (mbist_en == value);
   endtask
 
   task automatic pkt_reset_pulse(int cycles);
@@ -1749,6 +1775,12 @@ module pcl_tb;
     write(rule_address(0, PROBE_ROW, PROBE_LANE, 0), probe_rule(1)[31:0], "piece");
     write(rule_address(0, PROBE_ROW, PROBE_LANE, 1), probe_rule(1)[63:32], "piece");
     write(rule_address(0, PROBE_ROW, PROBE_LANE, 3), probe_rule(1)[127:96], "commit without piece 2");
+    write(rule_address(0, PROBE_ROW, PROBE_LANE, 0), probe_rule(1)[31:0], "piece");
+    write(rule_address(0, PROBE_ROW, PROBE_LANE, 2), probe_rule(1)[95:64], "piece");
+    write(rule_address(0, PROBE_ROW, PROBE_LANE, 3), probe_rule(1)[127:96], "commit without piece 1");
+    write(rule_address(0, PROBE_ROW, PROBE_LANE, 1), probe_rule(1)[63:32], "piece");
+    write(rule_address(0, PROBE_ROW, PROBE_LANE, 2), probe_rule(1)[95:64], "piece");
+    write(rule_address(0, PROBE_ROW, PROBE_LANE, 3), probe_rule(1)[127:96], "commit without piece 0");
     for (int piece = 0; piece < 3; piece++)
       write(rule_address(0, PROBE_ROW, PROBE_LANE, piece), probe_rule(2)[32*piece +: 32], "piece");
     write(rule_address(0, PROBE_ROW, 2, 0), 32'h0, "piece of another word");
@@ -2004,8 +2036,7 @@ module pcl_tb;
 
   // both resets at their minimum length
   task automatic both_reset_pulse();
-    pkt_reset_request = 1'b0;
-    @(negedge pkt_clk);
+    pkt_reset_assert();
     fab_reset_assert();
     status_sticky = 1'b1;
     fork
@@ -2014,7 +2045,6 @@ module pcl_tb;
         fab_reset_release();
       end
       begin
-        while (pkt_rst_n) @(negedge pkt_clk);
         wait_pkt(pkt_reset_cycles - 1);
         pkt_reset_release();
       end
@@ -2073,11 +2103,11 @@ module pcl_tb;
     background_start(1);
     wait_pkt(500);
 
-    // strap mbist_en under reset
+    // strap mbist_en under reset, 5 cycles after the fall and 3 before the rise
     pkt_reset_assert();
     wait_pkt(4);
-    mbist_request = 1'b1;
-    wait_pkt(6);
+    set_strap(1'b1);
+    wait_pkt(2);
     pkt_reset_release();
     start = edge_now;
 
@@ -2108,8 +2138,8 @@ module pcl_tb;
     // leave BIST mode through another reset
     pkt_reset_assert();
     wait_pkt(4);
-    mbist_request = 1'b0;
-    wait_pkt(6);
+    set_strap(1'b0);
+    wait_pkt(2);
     pkt_reset_release();
     wait_ready();
     read(register_address(REG_BIST_STATUS), "BIST_STATUS after the reset");

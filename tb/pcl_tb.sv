@@ -2224,11 +2224,27 @@ module pcl_tb;
     bucket_probes(301, state_mac, 1'b1);
     bucket_probes(301, state_mac, 1'b0);
 
+    // one-byte headers back to back over a tick boundary
+    // With the committed bucket just emptied, only the first header of each tick is green, so the
+    // colors show the exact edge at which the tick advances.
+    for (int i = 0; i < 100; i++) send(l2_frame(state_mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd1, 0);
+    drain();
+
     wait_pkt(3 * TICK_CYCLES + 5);
     write(state_address(1, 301), 32'h000B_B800, "peak bucket of policer 301");
     wait_pkt(7 * TICK_CYCLES);
     bucket_probes(301, state_mac, 1'b0);
     bucket_probes(301, state_mac, 1'b1);
+
+    // a two-byte policer refilled at 129 units a tick
+    // The odd mantissa sets the low bits of every refill product, which the burst then depends on.
+    write_profile(301, profile_word(129, 0, 129, 0, 2, 0, 2, 0, 8'h3E, 2'd0, 2'd2, 2'd1));
+    wait_pkt(3 * TICK_CYCLES + 9);
+    for (int i = 0; i < 400; i++) send(l2_frame(state_mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd1, 0);
+    drain();
+    for (int i = 0; i < 40; i++)
+      send(l2_frame(state_mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd1, test_range(40, 200));
+    drain(20000);
 
     background_start(1);
     wait_pkt(600);

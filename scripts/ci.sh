@@ -24,12 +24,16 @@ step model python3 tests/model/test_model.py
 step units bash tests/unit/run.sh
 
 # RTL and testbench through sign-off
-step function signoff run signoff/pcl.toml --only lock,design,bench
+step function signoff run signoff/pcl.toml --only lock,design,bench,mutants
 
 # full-size flow through placement, then constraints and floorplan targets on the placed design
 step flow make place picture
 step early make early
 step floorplan make check-floorplan
+
+# the placed netlist proved equal to the RTL, and no control output unknown after reset
+step equiv make equiv FINAL_DEF=build/pcl/detail_place.def
+step xprop make check-xprop-rtl
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

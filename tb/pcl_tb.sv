@@ -2175,7 +2175,7 @@ module pcl_tb;
     logic [23:0] level;
     int bytes;
     wait_tick_offset(TICK_CYCLES - 12);
-    tick = tick_of(edge_now + 14);
+    tick = tick_of(edge_now + 1);
     profile = m_profile[policer];
     if (peak_side)
       level = refill(m_peak[policer], tick - m_stamp[policer], rate_units(profile[19:12], profile[23:20]),
@@ -2188,11 +2188,41 @@ module pcl_tb;
     send(l2_frame(mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'(bytes + 1), 0);
     send(l2_frame(mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'(bytes), 0);
     drain();
+    if (m_stamp[policer] != tick)
+      fail($sformatf("bench: bucket probes of policer %0d taken at tick %0d, not %0d", policer,
+                     m_stamp[policer], tick));
+  endtask
+
+  // queue a header once fewer than eight are waiting
+  task automatic queue_header(logic [511:0] data, logic [13:0] length, int gap);
+    while (source.size() >= 8) @(negedge pkt_clk);
+    send(data, 5'd7, length, gap);
+  endtask
+
+  // unmetered headers in groups, each group followed by idle cycles
+  // Every idle cycle is a refresh slot, so the refresh pointer passes each policer once every
+  // 512 x (headers + idle) / idle cycles, and no header or other slot touches the policers between.
+  task automatic paced_headers(int headers, int idle, int groups);
+    for (int group = 0; group < groups; group++)
+      for (int i = 0; i < headers; i++)
+        queue_header(l2_frame(48'h0200_0000_0008, 48'h8200_0000_0009, 16'h1234, -1), 14'd64, i == 0 ? idle : 0);
+    drain();
+  endtask
+
+  // peak bucket of policer 301 emptied, refilled by refresh slots alone, then probed
+  // Without a committed burst every header is yellow or red, so only the peak bucket decides.
+  task automatic peak_refill(logic [47:0] mac, int headers, int idle, int groups);
+    write_profile(301, profile_word(0, 0, 56, 0, 0, 0, 255, 0, 8'h3F, 2'd0, 2'd2, 2'd1));
+    send(l2_frame(mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd255, 0);
+    drain();
+    paced_headers(headers, idle, groups);
+    bucket_probes(301, mac, 1'b1);
   endtask
 
   task automatic test_fill();
     logic [47:0] fill_mac, state_mac;
     logic [127:0] rule;
+    int red_headers;
 
     load_base_tables();
     background_start(2);
@@ -2246,9 +2276,29 @@ module pcl_tb;
       send(l2_frame(state_mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd1, test_range(40, 200));
     drain(20000);
 
+    // peak refill over 12 and over 24 ticks
+    // A peak mantissa of 56 (bits 3 to 5) times 12 or 24 ticks has partial products that overlap,
+    // which the other profiles of the bench never reach. One header and two idle cycles per group
+    // give a refresh every 768 cycles (12 ticks), two headers and one idle cycle every 1,536.
+    peak_refill(state_mac, 1, 2, 1024);
+    peak_refill(state_mac, 2, 1, 1536);
+
     background_start(1);
     wait_pkt(600);
     background_stop();
+    check_counters();
+
+    // RED_COUNT past 16 bits
+    // Policer 300 gets neither rate nor burst, so each of its headers is red. The count since the
+    // reset is brought to exactly 65,536 (0x10000), where a lost carry out of the low 16 bits
+    // reads as zero.
+    write_profile(300, profile_word(0, 0, 0, 0, 0, 0, 0, 0, 8'h3B, 2'd0, 2'd1, 2'd3));
+    red_headers = 65536 - int'(reds_since_reset);
+    for (int i = 0; i < red_headers; i++)
+      queue_header(l2_frame(fill_mac, 48'h0200_0000_0009, 16'h1234, -1), 14'd64, 0);
+    drain();
+    if (reds_since_reset != 65536)
+      fail($sformatf("%0d red verdicts since the reset, expected 65,536", reds_since_reset));
     check_counters();
   endtask
 

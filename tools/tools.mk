@@ -7,6 +7,8 @@ OPENROAD ?= openroad
 # Synthesis: a gatesyn Tcl script; its settings come in through the environment
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
+# the cell count line of the synthesis log
+SYNTH_SUMMARY = grep -h "FLOW-040"
 
 # Floorplan to placement: laypnr runs the flow's OpenROAD Tcl scripts
 PNR_RUN = $(LAYPNR) -exit

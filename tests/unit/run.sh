@@ -20,10 +20,12 @@ passed=0
 failed=0
 for test in pcl_policer_tb pcl_slice_tb pcl_ahb_tb pcl_mbist_tb; do
   log="$build/$test.log"
-  poppy sim -D FUNCTIONAL "${models[@]}" $(printf '%s ' ${sources[$test]}) \
+  list="$build/$test.f"
+  printf '%s\n' "${models[@]}" ${sources[$test]} \
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-    "tests/unit/$test.sv" --top "$test" --seed 1 > "$log" 2>&1
+    "tests/unit/$test.sv" > "$list"
+  tools/simulate.sh "$test" "$list" "$log"
   status=$?
   if [ $status -eq 0 ] && tail -1 "$log" | grep -q PASS; then
     passed=$((passed + 1))

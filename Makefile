@@ -26,7 +26,8 @@ export NUM_THREADS DESIGN_TOP PLATFORM_DIR FLOW_SDC
 export FLOW_DIR := flow
 export REPORTS_DIR := $(REPORTS)
 
-.PHONY: all synth floorplan place cts global_route route final gds picture congestion-map check-floorplan early signoff-partial clean FORCE
+.PHONY: all synth floorplan place cts global_route route final gds picture congestion-map check-floorplan early signoff-partial \
+	ci-layout eco picture-final clean FORCE
 all: gds
 
 # Stage stamps hold the hash of each stage's inputs and settings, and change only when that content does,
@@ -46,14 +47,14 @@ endef
 
 # Synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) Makefile tools/tools.mk,$(TOOL_VERSIONS) $(NUM_THREADS) $(MACROS))
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(NUM_THREADS) $(MACROS))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(BUILD)/synth $(LOGS)
 	@echo "synth: log in $(LOGS)/synth.log"
 	@SYNTH_DIR=$(BUILD)/synth MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 		$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(LOGS)/synth.log || true
+	@$(SYNTH_SUMMARY) $(LOGS)/synth.log || true
 
 synth: $(NETLIST)
 
@@ -71,7 +72,7 @@ $(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap
 	$(call stage,scan_swap,$(BUILD)/floorplan.odb)
 
 $(STAMPS)/pdn: $(BUILD)/scan_swap.odb FORCE
-	$(call stamp,$(BUILD)/scan_swap.def $(FLOW_DIR)/pdn.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+	$(call stamp,$(BUILD)/scan_swap.def $(FLOW_DIR)/pdn.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(PDN_SETTINGS))
 $(BUILD)/pdn.odb: $(STAMPS)/pdn
 	$(call stage,pdn,$(BUILD)/scan_swap.odb,STAGE_TAPS=$(BUILD)/supply_taps.txt)
 
@@ -114,14 +115,22 @@ $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	@$(CHECK_GLOBAL_ROUTE) $(LOGS)/global_route.log
 
 $(STAMPS)/detail_route: $(BUILD)/global_route.odb FORCE
-	$(call stamp,$(BUILD)/global_route.def $(FLOW_DIR)/detail_route.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(ROUTE_SETTINGS))
+	$(call stamp,$(BUILD)/global_route.def $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/route_repair.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) \
+		$(ROUTE_SETTINGS))
 $(BUILD)/detail_route.odb: $(STAMPS)/detail_route
 	$(call stage,detail_route,$(BUILD)/global_route.odb,PREVIOUS_GUIDES=$(BUILD)/global_route.guide)
 
-$(STAMPS)/final: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$(BUILD)/detail_route.def $(FLOW_DIR)/final.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+$(STAMPS)/eco: $(BUILD)/detail_route.odb FORCE
+	$(call stamp,$(BUILD)/detail_route.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/repair_hold.tcl \
+		$(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/modes.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(ECO_SETTINGS))
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	$(call stage,eco,$(BUILD)/detail_route.odb)
+	@cat $(REPORTS)/eco_after.txt
+
+$(STAMPS)/final: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract_corners.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
 $(BUILD)/final.odb: $(STAMPS)/final
-	$(call stage,final,$(BUILD)/detail_route.odb,STAGE_SPEF=$(BUILD)/final.spef)
+	$(call stage,final,$(BUILD)/eco.odb,STAGE_SPEF=$(BUILD)/final.spef)
 	@cat $(REPORTS)/final_wns.txt
 
 # Stream out: the routed DEF merged with the cells' and SRAMs' layouts
@@ -133,6 +142,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -142,6 +152,13 @@ $(BUILD)/pcl_placed.png: $(BUILD)/detail_place.odb
 		|| { tail -20 $(LOGS)/picture.log; exit 1; }
 	@echo "picture: $@"
 picture: $(BUILD)/pcl_placed.png
+
+# Picture of the final layout
+$(BUILD)/pcl_final.png: $(BUILD)/final.odb
+	@PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl > $(LOGS)/picture_final.log 2>&1 \
+		|| { tail -20 $(LOGS)/picture_final.log; exit 1; }
+	@echo "picture: $@"
+picture-final: $(BUILD)/pcl_final.png
 
 # Global-route congestion of the placed design over the macro outlines
 $(BUILD)/pcl_congestion.png: $(BUILD)/detail_place.odb scripts/congestion_map.py
@@ -159,7 +176,13 @@ early: $(BUILD)/detail_place.odb
 # Sign-off checks of the layout that need no simulation; the whole run is `signoff run signoff/pcl.toml`
 signoff-partial: $(BUILD)/final.gds
 	signoff run signoff/pcl.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
-		--out build/signoff-partial
+		-D build=$(BUILD) -j $(NUM_THREADS) --out build/signoff-partial
+
+# Layout gate for CI: the flow through GDS, then unrouted nets, router markers, antennas, slack and electrical
+# limits. Sign-off applies signoff/pending itself, so only an open item that is listed there passes.
+ci-layout: $(BUILD)/final.gds
+	signoff run signoff/pcl.toml --only routing,antenna,slack,electrical -D build=$(BUILD) -j $(NUM_THREADS) \
+		--out build/signoff/ci
 
 clean:
 	rm -rf $(BUILD)

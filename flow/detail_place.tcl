@@ -10,8 +10,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g
 source $::env(FLOW_DIR)/route_layers.tcl
 
 # Slew, capacitance and fanout; scan_en and the tied resets get their buffer trees here
+# Case analysis holds test_mode, scan_en and mbist_en constant in every mode, and repair passes over constant
+# nets, which left the BIST enables on one weak driver. It is lifted while repair runs, and the constraints are
+# read again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
 repair_design
+read_sdc $::env(FLOW_SDC)
 detailed_placement
 
 # Setup with ideal clocks, on legal places

@@ -18,9 +18,8 @@ write_def $::env(STAGE_DEF)
 # Router checks and extracted timing
 drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.rpt
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(STAGE_SPEF)
-read_spef $::env(STAGE_SPEF)
+source $::env(FLOW_DIR)/extract_corners.tcl
+extract_corners [file rootname $::env(STAGE_SPEF)]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.txt

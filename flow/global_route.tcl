@@ -16,9 +16,15 @@ source $::env(FLOW_DIR)/route_layers.tcl
 global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
 
 # Repair on the global routes, then antenna diodes with margin for what detailed routing adds
+# The mode straps are freed for repair_design as at placement. Detailed routes detour round the denser row
+# stacks, and sign-off's extraction read an SRAM output 25% over its capacitance limit and a long nand4 net
+# 0.3 ns later than the flow did, so slew and capacitance keep a margin here.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+repair_design -slew_margin 20 -cap_margin 25
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 source $::env(FLOW_DIR)/repair_hold.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl

@@ -28,12 +28,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal5 straps in the bands and channels add lateral paths; each lies on a Metal1 rail of its own net, so
 # that it never blocks the other net's via stacks. TopMetal2 straps are 10 um wide and keep
 # at least 5 um to each other everywhere (TM2.bR).
-# Only every other TopMetal1 strap pair (80 um pitch) drops stacks to the rails. Each stack blocks about eight
-# Metal2 and Metal4 tracks in every second row, which cost a lane channel a fifth of its vertical tracks;
-# half of the stacks still hold about five times the Via1 cuts that the rails' current needs.
+# Every TopMetal1 strap pair (40 um pitch) drops stacks to the rails. Each stack blocks about eight Metal2 and
+# Metal4 tracks, a fifth of a lane channel's vertical tracks in all. With stacks at every other pair only,
+# the busiest stacks carried 2.4 times half the Via1 limit at 1.25 times peak power.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 80.0 -offset 10.0 -spacing 16.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $::env(PDN_RAIL_STACK_PITCH) -offset 10.0 -spacing 16.0
 
 # TopMetal2 pairs from the bottom to the top edge of the core, so that the outer pairs carry the taps
 set tm2_width 10.0
@@ -106,17 +106,6 @@ foreach net_name {VDD VSS} {
 }
 puts "strap ends: $closed gaps closed"
 
-# Metal5 straps
-# Built in a second pass: with Metal1 rails and Metal5 straps in one grid the generator takes every stretch of rail
-# between two Metal5 straps for an unconnected channel, although the rails reach TopMetal1 through their own stacks.
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name lateral -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid lateral -layer Metal5 -width 1.6 -pitch 30.24 -offset 2.98 -spacing 9.74
-add_pdn_stripe -grid lateral -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 10.0 -spacing 16.0
-add_pdn_connect -grid lateral -layers {Metal5 TopMetal1}
-add_pdn_connect -grid lateral -layers {TopMetal1 TopMetal2}
-pdngen
 
 # Supply taps
 # Five a rail on TopMetal2, three on the north edge at W/6, W/2, 5W/6 and two on the south edge at W/3, 2W/3,
@@ -146,6 +135,49 @@ foreach tap $taps { puts $file [join $tap " "] }
 close $file
 puts "supply taps:"
 foreach tap $taps { puts "  $tap" }
+
+# North tap straps
+# The three north taps feed the outermost TopMetal2 pair, and at 10 um that pair's voltage falls so steeply
+# away from each tap that the top rows' Metal1 rails carry part of the east-west current, through the via
+# stacks next to the tap. Both straps are widened away from each other: VDD southward, VSS up to 5 um short of
+# the die edge, each keeping 10 um to its neighbour.
+set tap_strap_width 30.0
+foreach net_name {VDD VSS} {
+    set tap_edge($net_name) 0
+    set tap_pieces($net_name) {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+            if {[$box yMax] > $tap_edge($net_name)} {
+                set tap_edge($net_name) [$box yMax]
+                set tap_pieces($net_name) {}
+            }
+            if {[$box yMax] == $tap_edge($net_name)} { lappend tap_pieces($net_name) [list $wire $box] }
+        }
+    }
+}
+set vdd_top $tap_edge(VDD)
+set vss_bottom [[lindex $tap_pieces(VSS) 0 1] yMin]
+if {$vss_bottom < $vdd_top} { error "north tap straps: expected VSS outermost" }
+set vss_top [expr {min($vss_bottom + round($tap_strap_width * $dbu), [$die yMax] - round(5.0 * $dbu))}]
+set vdd_bottom [expr {$vdd_top - round($tap_strap_width * $dbu)}]
+foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box yMax] >= $vss_bottom} continue
+        if {$vdd_bottom - [$box yMax] < round(10.0 * $dbu)} { set vdd_bottom [expr {[$box yMax] + round(10.0 * $dbu)}] }
+    }
+}
+foreach piece $tap_pieces(VSS) {
+    lassign $piece wire box
+    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $vss_top STRIPE
+}
+foreach piece $tap_pieces(VDD) {
+    lassign $piece wire box
+    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] $vdd_bottom [$box xMax] [$box yMax] STRIPE
+}
+puts [format "north tap straps: VDD %.2f to %.2f, VSS %.2f to %.2f, %d and %d pieces" \
+    [expr {$vdd_bottom / double($dbu)}] [expr {$vdd_top / double($dbu)}] [expr {$vss_bottom / double($dbu)}] \
+    [expr {$vss_top / double($dbu)}] [llength $tap_pieces(VDD)] [llength $tap_pieces(VSS)]]
 
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

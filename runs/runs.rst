@@ -96,6 +96,26 @@ less macros and halos, from ``make check-floorplan``).
      - 1
      - 4,480,947
      - 31.2%
+   * - run07 pd3, strap trees, stacks at 40 um
+     - before e82e0df
+     - final, GDS, sign-off groups
+     - 0.19 (sign-off -0.15)
+     - 0.00
+     - 0.10
+     - 404
+     - 0
+     - 4,473,766
+     - not read
+   * - run07 pd3-ci, repair margins
+     - e82e0df
+     - final, GDS, routing, antenna, slack
+     - 0.04 (sign-off -0.007)
+     - 0.00
+     - 0.06
+     - 280
+     - 0
+     - not read
+     - not read
 
 The timing of run05 is after the tree with placement wires. That of the routed runs is on extracted wires
 after detailed routing, in the functional mode, and their overflow is that of the last global-route pass
@@ -111,6 +131,7 @@ Records
 * ``run05_routability.rst``, the placer's routability aim against the clock tree's wires
 * ``run06_routed.rst``, clock tree, routing, GDS and the sign-off groups
 * ``run06_signoff.rst``, the sign-off groups on both routed runs
+* ``run07_signoff_fixes.rst``, strap trees, pin knots, antennas and the row stacks
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

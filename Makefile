@@ -191,3 +191,4 @@ FORCE:
 
 # Own sign-off checks
 include signoff/checks.mk
+include flow/views.mk

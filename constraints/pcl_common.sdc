@@ -45,7 +45,11 @@ switch $pcl_mode {
 }
 
 # Drivers, loads and derates
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without the driving cell, so that no model counts the buffer's delay on the clock
+# ports into its arcs. Their constraints set pcl_input_drivers to 0.
+if {![info exists pcl_input_drivers] || $pcl_input_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 set_timing_derate -early 0.95 -cell_delay

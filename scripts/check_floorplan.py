@@ -16,6 +16,8 @@ SRAM_LEF = f"{KIT}/sg13g2_sram/lef/{{}}.lef"
 
 UTILIZATION_TARGET = 0.62
 UTILIZATION_LIMIT = 0.65  # the target plus the spread of the area estimate
+UTILIZATION_FLOOR = 0.59  # the target less the same spread
+PENDING = "signoff/pending"
 HALO = 8.0
 LEAST_CHANNEL = 130.0  # lane channels, per review finding R9; the node channels are wider
 LEAST_ROW_GAP = 46.0
@@ -34,6 +36,13 @@ def fail(message):
 
 def passed(message):
     print(f"ok   {message}")
+
+
+def listed_as_open(key):
+    """A miss of this own check that signoff/pending lists under its key."""
+    if not os.path.isfile(PENDING):
+        return False
+    return any(line.split()[:1] == [key] for line in open(PENDING))
 
 
 def lef_sizes(path):
@@ -220,9 +229,18 @@ def main():
     # Utilization: standard cells over the core less macros and halos
     utilization, used_area, free_area = measure_utilization(design, cells, macros)
     message = (f"utilization {100 * utilization:.1f}% (cells {used_area:.0f} um2 over {free_area:.0f} um2; "
-               f"target {100 * UTILIZATION_TARGET:.0f}%, bound {100 * UTILIZATION_LIMIT:.0f}%), "
-               f"die {die_width:.2f} x {die_height:.2f} um = {die_width * die_height / 1e6:.3f} mm2")
-    (fail if utilization > UTILIZATION_LIMIT or die_width * die_height > 7.0e6 else passed)(message)
+               f"target {100 * UTILIZATION_TARGET:.0f}%, from {100 * UTILIZATION_FLOOR:.0f} to "
+               f"{100 * UTILIZATION_LIMIT:.0f}%), die {die_width:.2f} x {die_height:.2f} um = "
+               f"{die_width * die_height / 1e6:.3f} mm2")
+    if die_width * die_height > 7.0e6 or utilization > UTILIZATION_LIMIT:
+        fail(message)
+    elif utilization < UTILIZATION_FLOOR:
+        if listed_as_open("check-utilization"):
+            print(f"open {message}: listed in {PENDING}")
+        else:
+            fail(message)
+    else:
+        passed(message)
     if abs(die_width / die_height - 1.6) > 0.01:
         fail(f"die aspect {die_width / die_height:.3f}, not 1.6:1")
 

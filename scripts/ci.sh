@@ -23,16 +23,20 @@ step() {
 step model python3 tests/model/test_model.py
 step units bash tests/unit/run.sh
 
-# RTL and testbench through sign-off
-step function signoff run signoff/pcl.toml --only lock,design,bench,mutants
+# RTL and testbench through sign-off, coverage included from RTL freeze on
+step function signoff run signoff/pcl.toml --only lock,design,bench,coverage,mutants
 
-# full-size flow through placement, then constraints and floorplan targets on the placed design
-step flow make place picture
+# full-size flow through placement, constraints and floorplan targets on the placed design
+step place make place picture
 step early make early
 step floorplan make check-floorplan
 
-# the placed netlist proved equal to the RTL, and no control output unknown after reset
-step equiv make equiv FINAL_DEF=build/pcl/detail_place.def
+# the flow through detailed routing and GDS, then routing, antennas, slack and electrical limits
+step layout make ci-layout
+step views make views
+
+# the last netlist of the flow proved equal to the RTL, and no control output unknown after reset
+step equiv make equiv
 step xprop make check-xprop-rtl
 
 echo "ci: $passed passed, $failed failed"

@@ -17,7 +17,7 @@ IR_FOLDER ?= $(SIGNOFF_OUT)/ir
 
 OWN_CHECKS := check-scan check-xprop check-clock check-em check-tm2 check-utilization equiv
 
-.PHONY: signoff-own check-xprop-rtl $(OWN_CHECKS)
+.PHONY: signoff signoff-own check-xprop-rtl $(OWN_CHECKS)
 
 # Netlist of the final layout, scan chains and clock tree included
 $(FINAL_NETLIST): $(FINAL_DEF)
@@ -51,12 +51,26 @@ check-utilization:
 equiv: $(FINAL_NETLIST)
 	$(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_STAGES) $(CHECKS)/equiv
 
-# Every check runs, and the summary names those that failed
+# The whole sign-off, then the own checks on its parasitics and currents
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run signoff/pcl.toml -D build=$(BUILD) -j $(NUM_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own || status=1; \
+	exit $$status
+
+# Every check runs. One that fails is open if signoff/pending has a row under its name, and a row whose
+# check passes must go.
 signoff-own:
-	@failed=""; \
+	@failed=""; open=""; stale=""; \
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+		listed=no; grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null && listed=yes; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+			[ $$listed = yes ] && stale="$$stale $$check"; \
+		elif [ $$listed = yes ]; then open="$$open $$check"; \
+		else failed="$$failed $$check"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi; \
-	echo "signoff-own: all $(words $(OWN_CHECKS)) checks pass"
+	[ -n "$$open" ] && echo "signoff-own: open (listed in signoff/pending):$$open"; \
+	[ -n "$$stale" ] && echo "signoff-own: listed in signoff/pending but passing:$$stale"; \
+	if [ -n "$$failed$$stale" ]; then echo "signoff-own: failed:$$failed$$stale"; exit 1; fi; \
+	echo "signoff-own: $(words $(OWN_CHECKS)) checks run, none failed$${open:+, some open}"

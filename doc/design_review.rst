@@ -307,21 +307,56 @@ Resets.
      - The grid's row via stacks carry up to 2.4 times the electromigration
        limit near the north supply taps.
      - serious
-     - Not fixed yet.
-     - project check check-em on the routed run
+     - Stacks at every TopMetal1 strap pair (40 um), and the north tap pair
+       widened so the top rows' rails no longer carry the edge's current.
+       Seven stacks are still over, worst 1.21 times beside the packet
+       clock's root buffer (open, signoff/pending).
+     - project check check-em (run07 2.44 to 1.63, run08 1.21)
    * - L5
      - The synthesized logic is a third of the planned size, and the macro
        columns fix the outline, so the utilization is about 31% against the
        62% target.
      - moderate
-     - None yet. It would take another macro arrangement.
+     - None yet. It would take another macro arrangement (33.1% on run08,
+       open in signoff/pending).
      - scripts/utilization on the routed run
    * - L6
      - The strap ``mbist_en`` reaches the 46 BIST enables of the memories
        without a buffer tree, with slews up to 1.74 ns against 1 ns.
      - moderate
-     - Not fixed yet.
-     - sign-off electrical check
+     - Repair at placement, on the global routes and in the routed ECO runs
+       with the case analysis on the mode straps lifted, so they get a
+       buffer tree.
+     - sign-off electrical check (run08: 28 of 28 items pass)
+   * - L7
+     - The flow timed its routed wires at nominal capacitance, while sign-off
+       reads the kit's extraction 12% higher at the slow corner, so a layout
+       that met setup in the flow by 0.04 ns missed it in sign-off by
+       0.007 ns (weak drivers on 130 fF nets).
+     - moderate
+     - The final stage and a new routed ECO stage time the same scaled
+       extraction, and the ECO repairs slew, capacitance, setup and hold on
+       it and routes only the touched nets again.
+     - sign-off slack check (run08: setup +0.085 ns, hold +0.048 ns)
+   * - L8
+     - Five mutants survived the bench: the red counter's carry into its
+       upper half, bit 7 of the peak refill product, the BIST read order, the
+       sweep counter's enable and the timebase start.
+     - minor
+     - The fill run now counts exactly 65,536 red verdicts and reads
+       RED_COUNT, and refills a peak bucket with mantissa 56 over 12 and 24
+       ticks, which catches the first two. The other three cannot be shown
+       by legal stimulus of the top level. The BIST read order shows only
+       with a failing memory, which the bench cannot plant (the unit bench of
+       pcl_mbist does and fails on that mutant). The sweep counter is read
+       only while the sweep runs outside BIST, the mutant only lets it count
+       in BIST or after the sweep, and the strap changes only inside a reset,
+       which clears the count. With the
+       timebase started at reset every tick moves by exactly 8 edges, so
+       every elapsed time between two operations stays the same, and the
+       first operation after the sweep finds a full bucket whatever the
+       elapsed time.
+     - bench run fill; signoff mutants, 29 of 30 and 18 of 20 caught
 
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

@@ -381,6 +381,17 @@ Utilization is standard-cell area over the core area less the macros and
 their halos. The target is 62%, measured on the placed design by the
 project's own script.
 
+Measured on the routed layout of run08, the standard cells take
+1,013,711 um2 (47,329 logic cells, 1,011,659 um2, and 377 antenna diodes),
+decap cells 12,811 um2 more, and the core outside the macros and halos is
+3,058,704 um2, so the utilization is 33.1%. With the same macros, halos and
+core margins, 62% would need a core of 3.82 + 1.01 / 0.62 = 5.45 mm2, that is
+a die of about 2,988 x 1,867 um (5.58 mm2) at 1.6:1, with the north taps at
+x = 498, 1,494 and 2,490 um and the south taps at x = 996 and 1,992 um, each
+on the outermost TopMetal2 pair as now. That die is 357 um narrower than the
+macro columns and their channels, so it cannot be built with this macro
+arrangement.
+
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -615,7 +626,14 @@ pairs. Three are on the north edge at W/6, W/2 and 5W/6 and two on the south
 edge at W/3 and 2W/3, with the VDD and VSS taps side by side. Each tap sits on
 a 10 um strap, which carries the current of a south tap in both directions
 within the half limit (see Electromigration). The taps are the power sources
-for sign-off. TopMetal2 lines wider than 5 um must keep 5 um to a neighbor
+for sign-off.
+
+On the north edge the outermost pair is widened, VDD to 30 um southward and
+VSS to 21.6 um up to 5 um short of the die edge. At 10 um the pair's voltage
+fell away from each north tap so steeply (about 1.6 mV over 500 um) that the
+Metal1 rails of the top rows, which lie beside it, carried part of the edge's
+east-west current through the via stacks next to the tap, up to 1.6 times the
+derated via limit. The tap points themselves stay where they are. TopMetal2 lines wider than 5 um must keep 5 um to a neighbor
 where they run side by side for over 50 um (the kit's TM2.bR). This applies to
 every strap here, including the tap pairs, which are 10 um apart.
 

@@ -8,8 +8,9 @@ foreach cell {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros over the supply straps, which would hide them
+# Cells and macros over the supply straps, which would hide them; fill would hide the cells
 save_image -resolution 3.7 \
+    -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     $::env(PICTURE_PNG)

@@ -116,10 +116,20 @@ less macros and halos, from ``make check-floorplan``).
      - 0
      - not read
      - not read
+   * - run08 routed ECO, north tap straps
+     - 772aabc
+     - whole sign-off, SIGNOFF PASS
+     - 0.085
+     - 0.00
+     - 0.048
+     - 325
+     - 0
+     - 4,467,161
+     - 33.1%
 
 The timing of run05 is after the tree with placement wires. That of the routed runs is on extracted wires
 after detailed routing, in the functional mode, and their overflow is that of the last global-route pass
-(every edge with free tracks left).
+(every edge with free tracks left). The timing of run08 is sign-off's own.
 
 Records
 -------
@@ -132,6 +142,7 @@ Records
 * ``run06_routed.rst``, clock tree, routing, GDS and the sign-off groups
 * ``run06_signoff.rst``, the sign-off groups on both routed runs
 * ``run07_signoff_fixes.rst``, strap trees, pin knots, antennas and the row stacks
+* ``run08_signoff.rst``, the routed ECO, the north tap straps and the whole sign-off
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

@@ -8,30 +8,39 @@ policer and returns a verdict exactly 17 cycles later. It is hardened flat in
 IHP SG13G2 with 23 SRAM macros; software loads it over an AHB-Lite slave on an
 asynchronous 80 MHz fabric clock.
 
-![Placed layout of run06](runs/run06_placed_layout.png)
+![Routed layout of run08, cells and macros](runs/run08_final_layout.png)
 
 ## Status
 
-The design is not signed off. The figures below come from the whole sign-off
-run on the routed layout of run06 (flow of commit 385a6ba, RTL of commit
-c8b03f5); that run was stopped during the DRC deck, so drc, goals, faults and
-record have no verdict. RTL changes after it (the AHB answer's error flag and
-the staged-piece writes) are not yet in a routed layout. RTL freeze is not
-declared.
+The routed layout of run08 is signed off: `signoff run signoff/pcl.toml`
+ends in SIGNOFF PASS (30 checks pass, 4 do not apply), in the func, mbist
+and shift modes at the slow, typical and fast corners. The figures below come
+from that run, made by `make signoff` on the flow of commit 518fb5b and the
+RTL of commit 772aabc.
 
-Closed: the bench's twelve runs, mutants (both draws), coverage (lines 98.7%,
-branches 98.1%), gate-level simulation, equivalence, rtl, structure and
-crossings, setup and hold in every mode and corner, clocks, power, static IR
-drop, LVS, placement, macros and grid.
+RTL freeze is declared at commit 772aabc: `rtl/` is frozen as it stands
+there. From now on a change to `rtl/` needs a reason from a report, a review
+finding or a failing test, written in its commit message.
 
-Open: one Metal2 spacing marker and one antenna net in run06's routing, slew
-over the limit at 22 memory BIST-enable pins, supply electromigration of the
-row via stacks near the north taps (2.44 times the derated limit in run06), the
-specification's 62% utilization (31%, because the logic came out at 28,861
-cells against about 95,000 planned and the macro columns set the outline),
-and the KLayout DRC deck. Fixes for the first three and a denser via-stack
-pitch (1.63 times) have been tried in later runs but are not in the committed
-flow. The design-review table lists every finding with what covers it.
+Closed: the bench's twelve runs, coverage, mutants, gate-level simulation of
+both netlists, equivalence, structure and crossings, setup and hold in every
+mode and corner, electrical limits, clocks, routing, antennas, power, static
+IR drop, DRC with the kit's main rules, LVS, and the project's own scan
+shift, X-propagation, clock tree, TopMetal2 spacing and equivalence checks.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Supply electromigration (own check `check-em`): 7 of 20,626 row via
+  stacks are over half the Via1 limit at 1.25 times peak power, worst 1.21
+  times beside the packet clock's root buffer. The rest of the grid passes.
+- Utilization (own check `check-utilization`): 33.1% against the 62%
+  target, because the synthesized logic is a third of the planned size and
+  the macro columns set the outline (see the plan's outline section).
+
+Not run: the kit's extra DRC rules (left out as a release leaves them out
+over 10,000 cells; their latch-up deck did not finish in 180 minutes in
+run06) and the density rules. The constraints set no clock slew limit, so
+there is no own clock slew check.
 
 ## Targets and results
 
@@ -39,17 +48,19 @@ flow. The design-review table lists every finding with what covers it.
 |---|---|---|---|
 | Throughput | at least 124 Mpps | 124.98 Mpps | bench workload |
 | Latency | 17 cycles, fixed | 17, every header | every bench run |
-| Packet clock | 8.0 ns at the slow corner | setup and hold met, 63 of 63 slack items | run06 sign-off |
-| Clock insertion delay | at most 3.0 ns | 1.91 to 2.30 ns slow | run06, own clock check |
-| Clock skew | at most 0.6 ns | 0.386 ns slow, 0.157 ns fast | run06, own clock check |
-| Port budgets | hdr 3.2, vd 4.0, fd 3.6, AHB 6.25 ns | sdc and slack pass | run06 sign-off |
-| Static IR drop | at most 1.6% at peak | pass | run06 sign-off |
-| Supply electromigration | under half the LEF limit at 1.25 x peak | 2.44 x on row via stacks: open | run06, own EM check |
-| Outline | at most 7 mm2, 1.6:1 | 3,345.12 x 2,090.34 um, 6.99 mm2 | run06 |
-| Utilization | 62% | 31%: open | run06, own check |
-| Cells | about 95,000 planned | 28,861 synthesized, NUM_SLICES = 2 | synthesis at c8b03f5 |
-| Routing DRC and antennas | none | 2 Metal2 markers, 1 antenna net: open | run06 sign-off |
-| LVS | clean | pass | run06 sign-off |
+| Packet clock | 8.0 ns at the slow corner | setup +0.085 ns, hold +0.048 ns, 63 of 63 slack items | run08 sign-off |
+| Clock insertion delay | at most 3.0 ns | 1.76 to 2.24 ns slow, 0.75 to 0.99 ns fast | run08, own clock check |
+| Clock skew | at most 0.6 ns | 0.481 ns slow, 0.245 ns fast | run08, own clock check |
+| Port budgets | hdr 3.2, vd 4.0, fd 3.6, AHB 6.25 ns | sdc and slack pass | run08 sign-off |
+| Static IR drop | at most 1.6% at peak | 0.40% (4.74 mV) | run08 sign-off |
+| Supply electromigration | under half the LEF limit at 1.25 x peak | 1.21 x at 7 stacks: open | run08, own EM check |
+| Outline | at most 7 mm2, 1.6:1 | 3,345.12 x 2,090.34 um, 6.99 mm2 | run08 |
+| Utilization | 62% | 33.1%: open | run08, own check |
+| Cells | about 95,000 planned | 28,851 synthesized, 47,706 placed; 1,013,711 um2 of cells after routing | run08 |
+| Routing DRC and antennas | none | 0 router violations, antennas pass, DRC pass | run08 sign-off |
+| LVS | clean | pass | run08 sign-off |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.3% branches | run08 sign-off |
+| Mutants | at least 85%, control 70% | 96.7%, control 90% | run08 sign-off |
 
 ## Running it
 
@@ -58,16 +69,24 @@ The test command, which CI runs from a clean checkout:
     bash scripts/ci.sh
 
 It runs the reference model's self-checks, the unit tests, the sign-off
-command's lock, design and bench checks, the full-size flow through placement,
-the early constraint checks on the placed design and the floorplan check, and
-ends with a line counting passed and failed steps. `make place` builds the
-layout through detailed placement under `build/`; stages restart from the first
-one whose inputs changed.
+command's lock, design, bench, coverage and mutant checks, the full-size
+flow through placement with the early constraint checks and the floorplan
+check, then the flow through detailed routing, the routed ECO and GDS with
+sign-off's routing, antenna, slack and electrical checks (`make ci-layout`),
+the hand-off views (`make views`), equivalence of the final netlist to the
+RTL and the reset X-check. It ends with a line counting passed and failed
+steps. A miss fails CI unless `signoff/pending` lists it.
+
+Other targets: `make gds` builds the layout under `build/`, restarting from
+the first stage whose inputs changed; `make views` writes the abstract LEF,
+the netlist, the SDC, and SPEF and a timing model for each corner;
+`make signoff` runs the whole sign-off and then the own checks.
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the synthesis, place-and-route, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD for the
-pictures, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
+pictures and the clock and supply checks, KLayout, Python 3 and the IHP SG13G2
+kit under `$PDK_ROOT`.
 
 ## Where things are
 
@@ -81,4 +100,4 @@ pictures, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `flow/`, `Makefile` | one Tcl script per stage of the layout flow |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
-| `runs/` | the runs table and a record of each run that decided something |
+| `runs/` | the runs table, a record of each run that decided something, and the sign-off figures (`signoff.csv`, written by `make signoff`) |

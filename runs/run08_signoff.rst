@@ -111,7 +111,25 @@ Own checks
      - pass, the final netlist equals the RTL
 
 The worst stack feeds the row of the packet clock's root buffer (``clkbuf_0_port_buffer21517``,
-a ``buf_16`` that switches 196 fF), which draws 41 uA of the 70 uA through that stack.
+a ``buf_16`` that switches 196 fF), which draws 41 uA of the 70 uA through that stack. The six VSS stacks
+lie under the middle north tap, where the clock port's first buffers, the leaf buffers of the top rows and
+the header ports' input buffers sit. There the top rows' VSS rails still carry current away from the tap,
+since the VSS strap of the north pair could only be widened to 21.6 um before the die edge.
+
+Trial with wider straps
+-----------------------
+
+A trial in ``build/pd5`` widened every TopMetal1 strap from 4 to 6 um (14 cuts a stack instead of 10). It
+routed clean and passed slack (+0.058 ns setup, +0.059 ns hold), electrical, antenna and static drop, but
+global routing ended 6,712 tracks over the layer reserves instead of 325, since the stacks' Metal2 to Metal4
+pads block more vertical tracks. Its worst stack moved to the middle north tap, at 1.161 times the limit,
+because the wider strap under the tap draws more of the tap's current. It was not adopted.
+
+The trial also showed a fault in ``scripts/em_check``: the grid analysis splits a wide via array into
+parallel segments, and each was held to the whole array's cut area, which read 0.42 where the sum is 1.16.
+The check now sums the segments of each array. On run08 that changes only the TopVia figures (TopVia1
+0.231 to 0.289, TopVia2 0.067 to 0.079). Wide straps are still judged a segment at a time over their
+whole width, which the TopMetal ratios of 0.17 and below leave room for.
 
 Not run or not checked
 ----------------------

@@ -72,7 +72,7 @@ $(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap
 	$(call stage,scan_swap,$(BUILD)/floorplan.odb)
 
 $(STAMPS)/pdn: $(BUILD)/scan_swap.odb FORCE
-	$(call stamp,$(BUILD)/scan_swap.def $(FLOW_DIR)/pdn.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(PDN_SETTINGS))
+	$(call stamp,$(BUILD)/scan_swap.def $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/row_stacks.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(PDN_SETTINGS))
 $(BUILD)/pdn.odb: $(STAMPS)/pdn
 	$(call stage,pdn,$(BUILD)/scan_swap.odb,STAGE_TAPS=$(BUILD)/supply_taps.txt)
 
@@ -99,7 +99,7 @@ place: $(BUILD)/detail_place.odb
 # Clock tree, global and detailed route, filler and the final database
 $(STAMPS)/cts: $(BUILD)/detail_place.odb FORCE
 	$(call stamp,$(BUILD)/detail_place.def $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/early_clocks.tcl $(FLOW_DIR)/repair_hold.tcl $(FLOW_DIR)/modes.tcl \
-		$(FLOW_DIR)/port_buffers.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(CTS_SETTINGS))
+		$(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/row_stacks.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(CTS_SETTINGS))
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(call stage,cts,$(BUILD)/detail_place.odb)
 	@cat $(REPORTS)/cts_wns.txt $(REPORTS)/cts_clock.txt | grep -v "^  "

@@ -60,6 +60,11 @@ source $::env(FLOW_DIR)/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 
+# Wide row stacks beside the tree's drive-16 buffers, which switch the largest loads every cycle (run08: the root
+# buffer drew 41 uA of the 70 uA through the stack next to it, 1.21 times the limit)
+source $::env(FLOW_DIR)/row_stacks.tcl
+widen_clock_buffer_stacks [ord::get_db_block] $::row_stack_cuts
+
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
 

@@ -136,12 +136,34 @@ close $file
 puts "supply taps:"
 foreach tap $taps { puts "  $tap" }
 
+# Wide row stacks next to the north taps
+# In the rows within 160 um of the core's top edge and 200 um east or west of a north tap, the straps nearest the
+# tap sit lower than their neighbours and the rails carry part of the tap's east-west current into their stacks
+# (run08: six VSS stacks there at 1.00 to 1.09 times the limit, every other stack of those rows under 0.9).
+source $::env(FLOW_DIR)/row_stacks.tcl
+set ::north_tap_x {}
+foreach tap $taps {
+    if {[lindex $tap 1] eq "north"} { lappend ::north_tap_x [lindex $tap 2] }
+}
+set ::north_band_bottom [expr {$core_top - 160.0}]
+proc near_north_tap {x y} {
+    if {$y < $::north_band_bottom} { return 0 }
+    foreach tap_x $::north_tap_x {
+        if {abs($x - $tap_x) <= 200.0} { return 1 }
+    }
+    return 0
+}
+puts "row stacks: [widen_row_stacks $block $::row_stack_cuts near_north_tap] widened next to the north taps"
+
 # North tap straps
 # The three north taps feed the outermost TopMetal2 pair, and at 10 um that pair's voltage falls so steeply
 # away from each tap that the top rows' Metal1 rails carry part of the east-west current, through the via
-# stacks next to the tap. Both straps are widened away from each other: VDD southward, VSS up to 5 um short of
-# the die edge, each keeping 10 um to its neighbour.
-set tap_strap_width 30.0
+# stacks next to the tap. Both straps are widened: VDD southward, VSS toward VDD and up to 5 um short of the
+# die edge, each keeping 6 um to its neighbour (TM2.bR asks for 5 um). The lateral current in those rails falls
+# as the strap's width grows: with 10 um gaps (run08) VSS had only 21.6 um, and the top VSS rail next to the
+# middle tap reached 0.79 to 1.07 times the Metal1 limit.
+set tap_strap_width 35.0
+set tap_strap_space 6.0
 foreach net_name {VDD VSS} {
     set tap_edge($net_name) 0
     set tap_pieces($net_name) {}
@@ -159,17 +181,20 @@ foreach net_name {VDD VSS} {
 set vdd_top $tap_edge(VDD)
 set vss_bottom [[lindex $tap_pieces(VSS) 0 1] yMin]
 if {$vss_bottom < $vdd_top} { error "north tap straps: expected VSS outermost" }
+set vss_bottom [expr {$vdd_top + round($tap_strap_space * $dbu)}]
 set vss_top [expr {min($vss_bottom + round($tap_strap_width * $dbu), [$die yMax] - round(5.0 * $dbu))}]
 set vdd_bottom [expr {$vdd_top - round($tap_strap_width * $dbu)}]
 foreach wire [[$block findNet VSS] getSWires] {
     foreach box [$wire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box yMax] >= $vss_bottom} continue
-        if {$vdd_bottom - [$box yMax] < round(10.0 * $dbu)} { set vdd_bottom [expr {[$box yMax] + round(10.0 * $dbu)}] }
+        if {$vdd_bottom - [$box yMax] < round($tap_strap_space * $dbu)} {
+            set vdd_bottom [expr {[$box yMax] + round($tap_strap_space * $dbu)}]
+        }
     }
 }
 foreach piece $tap_pieces(VSS) {
     lassign $piece wire box
-    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $vss_top STRIPE
+    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] $vss_bottom [$box xMax] $vss_top STRIPE
 }
 foreach piece $tap_pieces(VDD) {
     lassign $piece wire box

@@ -47,8 +47,10 @@ DETAILED_ROUTE_END_ITERATION ?= 64
 ROUTE_SETTINGS = $(DECAP_TARGET) $(DETAILED_ROUTE_END_ITERATION)
 
 # Routed ECO
-# A little margin for the cells the ECO itself adds, whose wires it only estimates
-ECO_SETUP_MARGIN ?= 0.03
+# Margin for the cells the ECO itself adds, whose wires it only estimates, and for the hold buffers that follow:
+# with 0.03 a path to a rule register that the ECO had left at +0.045 ns came out at +0.001 ns in sign-off (run09
+# trials), so the margin covers that 0.044 ns with some to spare
+ECO_SETUP_MARGIN ?= 0.08
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) $(DETAILED_ROUTE_END_ITERATION)
 
 export LANE_CHANNEL MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC

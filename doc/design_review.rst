@@ -307,17 +307,18 @@ Resets.
      - The grid's row via stacks carry up to 2.4 times the electromigration
        limit near the north supply taps.
      - serious
-     - Stacks at every TopMetal1 strap pair (40 um), and the north tap pair
-       widened so the top rows' rails no longer carry the edge's current.
-       Seven stacks are still over, worst 1.21 times beside the packet
-       clock's root buffer (open, signoff/pending).
-     - project check check-em (run07 2.44 to 1.63, run08 1.21)
+     - Stacks at every TopMetal1 strap pair (40 um); the north tap pair
+       widened to 35 um (VDD) and 25.6 um (VSS), 6 um apart; twenty-cut
+       stacks in the top rows next to the north taps and beside the clock
+       tree's drive-16 buffers. All pass, worst 0.94 (run09); the margin is
+       small and depends on placement near the north taps.
+     - project check check-em (run07 2.44 to 1.63, run08 1.21, run09 0.94)
    * - L5
      - The synthesized logic is a third of the planned size, and the macro
        columns fix the outline, so the utilization is about 31% against the
        62% target.
      - moderate
-     - None yet. It would take another macro arrangement (33.1% on run08,
+     - None yet. It would take another macro arrangement (33.3% on run09,
        open in signoff/pending).
      - scripts/utilization on the routed run
    * - L6

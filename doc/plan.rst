@@ -381,12 +381,13 @@ Utilization is standard-cell area over the core area less the macros and
 their halos. The target is 62%, measured on the placed design by the
 project's own script.
 
-Measured on the routed layout of run08, the standard cells take
-1,013,711 um2 (47,329 logic cells, 1,011,659 um2, and 377 antenna diodes),
-decap cells 12,811 um2 more, and the core outside the macros and halos is
-3,058,704 um2, so the utilization is 33.1%. With the same macros, halos and
-core margins, 62% would need a core of 3.82 + 1.01 / 0.62 = 5.45 mm2, that is
-a die of about 2,988 x 1,867 um (5.58 mm2) at 1.6:1, with the north taps at
+Measured on the routed layout of run09, the standard cells take
+1,019,283 um2 (47,806 placed cells; run08 had 1,013,711 um2, of which 377
+antenna diodes, and 12,811 um2 of decap cells more), and the core outside the
+macros and halos is 3,058,704 um2, so the utilization is 33.3%. With the same
+macros, halos and core margins, 62% would need a core of
+3.82 + 1.02 / 0.62 = 5.46 mm2, that is a die of about 2,987 x 1,867 um
+(5.58 mm2) at 1.6:1, with the north taps at
 x = 498, 1,494 and 2,490 um and the south taps at x = 996 and 1,992 um, each
 on the outermost TopMetal2 pair as now. That die is 357 um narrower than the
 macro columns and their channels, so it cannot be built with this macro
@@ -628,14 +629,26 @@ a 10 um strap, which carries the current of a south tap in both directions
 within the half limit (see Electromigration). The taps are the power sources
 for sign-off.
 
-On the north edge the outermost pair is widened, VDD to 30 um southward and
-VSS to 21.6 um up to 5 um short of the die edge. At 10 um the pair's voltage
-fell away from each north tap so steeply (about 1.6 mV over 500 um) that the
-Metal1 rails of the top rows, which lie beside it, carried part of the edge's
-east-west current through the via stacks next to the tap, up to 1.6 times the
-derated via limit. The tap points themselves stay where they are. TopMetal2 lines wider than 5 um must keep 5 um to a neighbor
-where they run side by side for over 50 um (the kit's TM2.bR). This applies to
-every strap here, including the tap pairs, which are 10 um apart.
+On the north edge the outermost pair is widened, VDD to 35 um southward and
+VSS to 25.6 um, from 6 um above VDD up to 5 um short of the die edge. At 10 um
+the pair's voltage fell away from each north tap so steeply (about 1.6 mV over
+500 um) that the Metal1 rails of the top rows, which lie beside it, carried
+part of the edge's east-west current through the via stacks next to the tap,
+up to 1.6 times the derated via limit. The tap points themselves stay where
+they are. TopMetal2 lines wider than 5 um must keep 5 um to a neighbor where
+they run side by side for over 50 um (the kit's TM2.bR). This applies to
+every strap here: the strap pairs keep 10 um, and the widened north pair keeps
+6 um between its straps and to the next strap south.
+
+A row stack under a 4 um TopMetal1 strap holds ten cuts on each of Via1 to
+Via4. Two kinds of stack carry more than ten cuts allow (see
+Electromigration): those in the top 160 um of the core within 200 um of a
+north tap, where the rails still carry some of the tap's east-west current,
+and those beside a clock buffer of drive 16, which switches the largest loads
+every cycle. These stacks have twenty cuts a level, 8 um along the rail under
+the same strap (about 1,290 next to the taps, set with the grid, and about 180
+beside the clock buffers, set once the tree is built). Each blocks about nine
+more vertical Metal2 and Metal4 tracks than a ten-cut stack.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -744,7 +757,8 @@ the binding ones::
      - 0.0072 mA a cut
      - 0.12 to 0.16 A for the cells
      - 15,900 to 21,600 cuts
-     - 10 a stack, about 10,000 stacks
+     - 10 a stack, about 10,000 stacks; 20 in the stacks next to the north
+       taps and the clock tree's drive-16 buffers
    * - TopMetal2 tap strap
      - 8 mA/um
      - 45 mA each way from a south tap

@@ -126,10 +126,20 @@ less macros and halos, from ``make check-floorplan``).
      - 0
      - 4,467,161
      - 33.1%
+   * - run09 wide row stacks, tap pair 6 um apart
+     - 772aabc
+     - whole sign-off, SIGNOFF PASS
+     - 0.088
+     - 0.00
+     - 0.068
+     - 406
+     - 0
+     - 4,472,733
+     - 33.3%
 
 The timing of run05 is after the tree with placement wires. That of the routed runs is on extracted wires
 after detailed routing, in the functional mode, and their overflow is that of the last global-route pass
-(every edge with free tracks left). The timing of run08 is sign-off's own.
+(every edge with free tracks left). The timing of run08 and run09 is sign-off's own.
 
 Records
 -------
@@ -143,6 +153,7 @@ Records
 * ``run06_signoff.rst``, the sign-off groups on both routed runs
 * ``run07_signoff_fixes.rst``, strap trees, pin knots, antennas and the row stacks
 * ``run08_signoff.rst``, the routed ECO, the north tap straps and the whole sign-off
+* ``run09_signoff.rst``, wide row stacks, the north tap pair 6 um apart, the ECO margin and the whole sign-off
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

@@ -8,14 +8,14 @@ policer and returns a verdict exactly 17 cycles later. It is hardened flat in
 IHP SG13G2 with 23 SRAM macros; software loads it over an AHB-Lite slave on an
 asynchronous 80 MHz fabric clock.
 
-![Routed layout of run08, cells and macros](runs/run08_final_layout.png)
+![Routed layout of run09, cells and macros](runs/run09_final_layout.png)
 
 ## Status
 
-The routed layout of run08 is signed off: `signoff run signoff/pcl.toml`
+The routed layout of run09 is signed off: `signoff run signoff/pcl.toml`
 ends in SIGNOFF PASS (30 checks pass, 4 do not apply), in the func, mbist
 and shift modes at the slow, typical and fast corners. The figures below come
-from that run, made by `make signoff` on the flow of commit 518fb5b and the
+from that run, made by `make signoff` on the flow of commit 0164ac3 and the
 RTL of commit 772aabc.
 
 RTL freeze is declared at commit 772aabc: `rtl/` is frozen as it stands
@@ -26,21 +26,23 @@ Closed: the bench's twelve runs, coverage, mutants, gate-level simulation of
 both netlists, equivalence, structure and crossings, setup and hold in every
 mode and corner, electrical limits, clocks, routing, antennas, power, static
 IR drop, DRC with the kit's main rules, LVS, and the project's own scan
-shift, X-propagation, clock tree, TopMetal2 spacing and equivalence checks.
+shift, X-propagation, clock tree, supply electromigration, TopMetal2 spacing
+and equivalence checks.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Supply electromigration (own check `check-em`): 7 of 20,626 row via
-  stacks are over half the Via1 limit at 1.25 times peak power, worst 1.21
-  times beside the packet clock's root buffer. The rest of the grid passes.
-- Utilization (own check `check-utilization`): 33.1% against the 62%
+- Utilization (own check `check-utilization`): 33.3% against the 62%
   target, because the synthesized logic is a third of the planned size and
   the macro columns set the outline (see the plan's outline section).
 
 Not run: the kit's extra DRC rules (left out as a release leaves them out
 over 10,000 cells; their latch-up deck did not finish in 180 minutes in
 run06) and the density rules. The constraints set no clock slew limit, so
-there is no own clock slew check.
+the own clock check holds the tree only to Liberty's max_transition.
+
+Weak spots: the electromigration margin is small (worst 0.94 of the limit,
+0.91 on the top VSS rail beside the middle north tap) and depends on where
+cells land near the north taps; see runs/run09_signoff.rst.
 
 ## Targets and results
 
@@ -48,19 +50,19 @@ there is no own clock slew check.
 |---|---|---|---|
 | Throughput | at least 124 Mpps | 124.98 Mpps | bench workload |
 | Latency | 17 cycles, fixed | 17, every header | every bench run |
-| Packet clock | 8.0 ns at the slow corner | setup +0.085 ns, hold +0.048 ns, 63 of 63 slack items | run08 sign-off |
-| Clock insertion delay | at most 3.0 ns | 1.76 to 2.24 ns slow, 0.75 to 0.99 ns fast | run08, own clock check |
-| Clock skew | at most 0.6 ns | 0.481 ns slow, 0.245 ns fast | run08, own clock check |
-| Port budgets | hdr 3.2, vd 4.0, fd 3.6, AHB 6.25 ns | sdc and slack pass | run08 sign-off |
-| Static IR drop | at most 1.6% at peak | 0.40% (4.74 mV) | run08 sign-off |
-| Supply electromigration | under half the LEF limit at 1.25 x peak | 1.21 x at 7 stacks: open | run08, own EM check |
-| Outline | at most 7 mm2, 1.6:1 | 3,345.12 x 2,090.34 um, 6.99 mm2 | run08 |
-| Utilization | 62% | 33.1%: open | run08, own check |
-| Cells | about 95,000 planned | 28,851 synthesized, 47,706 placed; 1,013,711 um2 of cells after routing | run08 |
-| Routing DRC and antennas | none | 0 router violations, antennas pass, DRC pass | run08 sign-off |
-| LVS | clean | pass | run08 sign-off |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.3% branches | run08 sign-off |
-| Mutants | at least 85%, control 70% | 96.7%, control 90% | run08 sign-off |
+| Packet clock | 8.0 ns at the slow corner | setup +0.088 ns, hold +0.068 ns, 63 of 63 slack items | run09 sign-off |
+| Clock insertion delay | at most 3.0 ns | 1.68 to 2.11 ns slow, 0.73 to 0.96 ns fast | run09, own clock check |
+| Clock skew | at most 0.6 ns | 0.432 ns slow, 0.230 ns fast | run09, own clock check |
+| Port budgets | hdr 3.2, vd 4.0, fd 3.6, AHB 6.25 ns | sdc and slack pass | run09 sign-off |
+| Static IR drop | at most 1.6% at peak | 0.41% (4.88 mV) | run09 sign-off |
+| Supply electromigration | under half the LEF limit at 1.25 x peak | 0.94 of it at worst (Via1) | run09, own EM check |
+| Outline | at most 7 mm2, 1.6:1 | 3,345.12 x 2,090.34 um, 6.99 mm2 | run09 |
+| Utilization | 62% | 33.3%: open | run09, own check |
+| Cells | about 95,000 planned | 28,851 synthesized, 47,806 placed; 1,019,283 um2 of cells after routing | run09 |
+| Routing DRC and antennas | none | 0 router violations, antennas pass, DRC pass | run09 sign-off |
+| LVS | clean | pass | run09 sign-off |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.3% branches | run09 sign-off |
+| Mutants | at least 85%, control 70% | 96.7%, control 90% | run09 sign-off |
 
 ## Running it
 

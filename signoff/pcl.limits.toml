@@ -2,8 +2,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 95,000 cells; this ceiling is twice that
-cells = 190000
+# Planned size, corrected at the trial synthesis with NUM_SLICES at its
+# maximum of 2: about 29,000 synthesized cells (1.02 mm2 of placed cells),
+# against the first estimate of about 95,000. This ceiling is twice that.
+cells = 58000
 
 [limits]
 # 2% per rail at 1.25 times peak power, and signoff reads the drop at
@@ -99,10 +101,13 @@ load_ff = 20.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
-# The outline stays within 7 mm2
+# The outline at 62% utilization: 1.02 mm2 of cells over 62% is 1.64 mm2
+# of core outside the SRAMs and their 8 um halos (3.82 mm2), with the core
+# margins a die of about 2,990 x 1,870 um at 1.6:1. This is within the
+# 7 mm2 that the outline may never exceed.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5600000
 
 # One header per cycle at 125 MHz; the switch needs 83 Mpps
 [[goal]]

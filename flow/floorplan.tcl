@@ -50,22 +50,16 @@ set sp_width [expr {[[[macro u_policer.u_profile_table.u_macro] getMaster] getHe
 set sp_height [expr {[[[macro u_policer.u_profile_table.u_macro] getMaster] getWidth] / double($dbu)}]
 set tp_width [expr {[[[macro u_policer.u_state_commit.u_macro] getMaster] getHeight] / double($dbu)}]
 set tp_height [expr {[[[macro u_policer.u_state_commit.u_macro] getMaster] getWidth] / double($dbu)}]
-set node_channel 200.0
-set least_lane_channel 130.0
-set lane_target $::env(LANE_CHANNEL)
-if {$lane_target < $least_lane_channel} { error "LANE_CHANNEL $lane_target is below $least_lane_channel um" }
+set node_channel $::env(NODE_CHANNEL)
+set least_lane_channel $::env(LANE_CHANNEL)
 set fixed_width [expr {11 * $sp_width + $tp_width + 7 * $halo + 2 * $node_channel + 2 * $margin_x}]
 
 # North and south bands; the gap between the macro rows takes the rest of the height
-set north_band 240.0
-set south_band 220.0
+set north_band $::env(NORTH_BAND)
+set south_band $::env(SOUTH_BAND)
 set least_gap 46.0
-set least_height [expr {$north_band + $south_band + 2 * $sp_height + $least_gap}]
-set least_area [expr {1.6 * $least_height * $least_height}]
-set least_area [expr {max($least_area, ($fixed_width + 4 * $lane_target) ** 2 / 1.6)}]
-set die_area [expr {max($die_area, $least_area)}]
 if {[info exists ::env(DIE_AREA_UM2)] && $::env(DIE_AREA_UM2) ne ""} { set die_area $::env(DIE_AREA_UM2) }
-if {$die_area > 7.0e6} { error "the outline of [format %.0f $die_area] um2 is over 7 mm2" }
+if {$die_area > 5.6e6} { error "the outline of [format %.0f $die_area] um2 is over 5.6 mm2" }
 set die_width [expr {ceil(sqrt(1.6 * $die_area) / $site_width - 1e-9) * $site_width}]
 set die_height [expr {floor($die_width / 1.6 / 0.42) * 0.42}]
 set lane_channel [expr {($die_width - $fixed_width) / 4.0}]
@@ -73,6 +67,7 @@ set row_gap [expr {$die_height - $north_band - $south_band - 2 * $sp_height}]
 puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, die %.2f x %.2f um (%.3f mm2), lane channels %.1f um, row gap %.1f um" \
     $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height / 1e6}] $lane_channel $row_gap]
 if {$lane_channel < $least_lane_channel} { error "lane channels of $lane_channel um are below $least_lane_channel um" }
+if {$row_gap < $least_gap} { error "a row gap of $row_gap um is below $least_gap um" }
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -48,7 +48,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grids
 # Turned portrait, the macros' Metal4 supply rails run east-west like Metal5, so TopMetal1 straps cross them
-# with via stacks. Each macro's straps continue the core's 40 um pattern; a pattern of their own clashes
+# with via stacks; landscape, Metal5 straps cross them. Each macro's straps continue the core's 40 um pattern; a pattern of their own clashes
 # with the core straps where two columns stand back to back.
 set core_left [expr {[$core xMin] / double($dbu)}]
 set index 0
@@ -60,7 +60,14 @@ foreach inst [$block getInsts] {
     define_pdn_grid -name $grid -macro -instances [list "^[regsub -all {[][\\.]} [$inst getName] .]\$"] \
         -voltage_domains CORE -starts_with POWER -halo 4.0
     add_pdn_stripe -grid $grid -layer TopMetal1 -width 4.0 -pitch 40.0 -offset $offset -spacing 16.0
-    add_pdn_connect -grid $grid -layers {Metal4 TopMetal1}
+    if {[$inst getOrient] in {R0 MX R180 MY}} {
+        # Landscape, the rails run north-south under the TopMetal1 straps: Metal5 straps cross both
+        add_pdn_stripe -grid $grid -layer Metal5 -width 3.0 -pitch 30.0 -offset 6.0 -spacing 12.0
+        add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+        add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+    } else {
+        add_pdn_connect -grid $grid -layers {Metal4 TopMetal1}
+    }
     add_pdn_connect -grid $grid -layers {TopMetal1 TopMetal2}
 }
 

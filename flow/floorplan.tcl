@@ -60,34 +60,29 @@ set core_right [expr {$die_width - $margin_x}]
 set core_bottom $margin_y
 set core_top [expr {$die_height - $margin_y}]
 
-# Lane stacks
-# Each slice's eight rule banks lie landscape at its edge of the die, west for slice 0 and east for slice 1, from
-# the core's top to its bottom. A lane's low bank faces south and its high bank north onto the lane's pin channel,
-# where its compare logic sits; the channel opens onto the vertical channel next to the stack.
-set stack_height [expr {$core_top - $core_bottom - 2 * $halo}]
-set pin_channel [expr {($stack_height - 8 * $sp_short - 3 * $halo) / 4.0}]
-set least_pin_channel $::env(LANE_CHANNEL)
-if {$pin_channel < $least_pin_channel} { error "lane pin channels of $pin_channel um are below $least_pin_channel um" }
-set west_stack_x [expr {ceil(($core_left + $halo) / 0.48 - 1e-9) * 0.48}]
-set east_stack_x [expr {floor(($core_right - $halo - $sp_long) / 0.48 + 1e-9) * 0.48}]
-
-# Node and policer columns
-# Between the stacks the level-1 (north) and level-2 (south) tables of each slice, both state macros and the
-# profile table stand portrait in two rows as before: W5 chC0 P1 | P2 chC1 E5. The vertical channels V1 and V2
-# between a stack and its node column take what the node channels leave.
-set node_channel $::env(NODE_CHANNEL)
-set inner_width [expr {$east_stack_x - $west_stack_x - $sp_long}]
-set vertical_channel [expr {($inner_width - 3 * $sp_short - $tp_short - $halo - 2 * $node_channel) / 2.0}]
-if {$vertical_channel < 2 * $halo + 40} { error "vertical channels of $vertical_channel um are too narrow" }
+# Columns and stacks
+# Each slice's rule banks stand portrait in four columns at its edge of the die, in a north and a south row,
+# W1 chA W2 | W3 chB W4 for slice 0 and the mirror image for slice 1, each lane's banks facing its lane channel.
+# The node tables and the policer's macros lie landscape in one stack in the middle, in pairs facing each other
+# across pin channels that open onto the vertical channels V1 and V2 on both sides: level-1 tables of both
+# slices, level-2 tables, the two state macros, and the profile table facing the south band.
+set lane_channel $::env(LANE_CHANNEL)
+set west_x [expr {ceil(($core_left + $halo) / 0.48 - 1e-9) * 0.48}]
+set stack_x [expr {round(($die_width - $sp_long) / 2 / 0.48) * 0.48}]
+set vertical_channel [expr {$stack_x - ($west_x + 4 * $sp_short + 2 * $lane_channel + $halo)}]
+if {$vertical_channel < 2 * $halo + 60} { error "vertical channels of $vertical_channel um are too narrow" }
 
 set north_band $::env(NORTH_BAND)
 set south_band $::env(SOUTH_BAND)
 set least_gap 46.0
 set row_gap [expr {$die_height - $north_band - $south_band - 2 * $sp_long}]
-puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, die %.2f x %.2f um (%.3f mm2), lane pin channels %.1f um, vertical channels %.1f um, node channels %.1f um, row gap %.1f um" \
-    $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height / 1e6}] $pin_channel $vertical_channel \
-    $node_channel $row_gap]
+set stack_bottom [expr {$core_bottom + $halo + $::env(STACK_SOUTH_ROWS)}]
+set pin_channel [expr {($die_height - $north_band - $stack_bottom - 5 * $sp_short - 2 * $tp_short - 3 * $halo) / 3.0}]
+puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, die %.2f x %.2f um (%.3f mm2), lane channels %.1f um, vertical channels %.1f um, stack pin channels %.1f um, row gap %.1f um" \
+    $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height / 1e6}] $lane_channel $vertical_channel \
+    $pin_channel $row_gap]
 if {$row_gap < $least_gap} { error "a row gap of $row_gap um is below $least_gap um" }
+if {$pin_channel < 2 * $halo + 40} { error "stack pin channels of $pin_channel um are too narrow" }
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -131,41 +126,48 @@ proc place_facing {name x y facing} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
-# Lane stacks, lane 0 at the top
-foreach slice {0 1} stack_x [list $west_stack_x $east_stack_x] {
+# Lane columns
+set south_y $south_band
+set north_y [expr {$die_height - $north_band - $sp_long}]
+set x $west_x
+foreach column {W1 W2 W3 W4} channel [list $lane_channel $halo $lane_channel 0] {
+    set column_x($column) $x
+    set x [expr {ceil(($x + $sp_short + $channel) / 0.48 - 1e-9) * 0.48}]
+}
+set x [expr {$die_width - $west_x - $sp_short}]
+foreach column {E1 E2 E3 E4} channel [list $lane_channel $halo $lane_channel 0] {
+    set column_x($column) [expr {floor($x / 0.48 + 1e-9) * 0.48}]
+    set x [expr {$column_x($column) - $channel - $sp_short}]
+}
+foreach slice {0 1} {
     set unit "g_slice\[$slice\].u_slice"
-    set y [expr {$core_top - $halo}]
-    foreach lane {0 1 2 3} {
-        set y [expr {$y - $sp_short}]
-        place_facing $unit.g_lane\[$lane\].u_rule_lo.u_macro $stack_x $y south
-        set y [expr {$y - $pin_channel - $sp_short}]
-        place_facing $unit.g_lane\[$lane\].u_rule_hi.u_macro $stack_x $y north
-        set y [expr {$y - $halo}]
+    set lanes [expr {$slice == 0 ? {W1 W2 0 1 W3 W4 2 3} : {E1 E2 0 1 E3 E4 2 3}}]
+    foreach {low high north south} $lanes {
+        set low_facing [expr {$column_x($low) < $column_x($high) ? "east" : "west"}]
+        set high_facing [expr {$low_facing eq "east" ? "west" : "east"}]
+        place_facing $unit.g_lane\[$north\].u_rule_lo.u_macro $column_x($low) $north_y $low_facing
+        place_facing $unit.g_lane\[$north\].u_rule_hi.u_macro $column_x($high) $north_y $high_facing
+        place_facing $unit.g_lane\[$south\].u_rule_lo.u_macro $column_x($low) $south_y $low_facing
+        place_facing $unit.g_lane\[$south\].u_rule_hi.u_macro $column_x($high) $south_y $high_facing
     }
 }
 
-# Node columns W5 and E5, the policer's P1 and P2
-set south_y $south_band
-set north_y [expr {$die_height - $north_band - $sp_long}]
-set x [expr {ceil(($west_stack_x + $sp_long + $vertical_channel) / 0.48 - 1e-9) * 0.48}]
-set column_x(W5) $x
-set x [expr {ceil(($x + $sp_short + $node_channel) / 0.48 - 1e-9) * 0.48}]
-set column_x(P1) $x
-set x [expr {ceil(($x + $tp_short + $halo) / 0.48 - 1e-9) * 0.48}]
-set column_x(P2) $x
-set x [expr {ceil(($x + $sp_short + $node_channel) / 0.48 - 1e-9) * 0.48}]
-set column_x(E5) $x
-if {$x + $sp_short + 2 * $halo > $east_stack_x + 0.01} { error "the node columns overlap the east lane stack" }
-
-place_facing g_slice\[0\].u_slice.u_l1_table.u_macro $column_x(W5) $north_y east
-place_facing g_slice\[0\].u_slice.u_l2_table.u_macro $column_x(W5) $south_y east
-place_facing g_slice\[1\].u_slice.u_l1_table.u_macro $column_x(E5) $north_y west
-place_facing g_slice\[1\].u_slice.u_l2_table.u_macro $column_x(E5) $south_y west
-
-# Policer: both state macros in P1 facing chC0, the profile table north in P2 facing chC1
-place_facing u_policer.u_state_commit.u_macro $column_x(P1) [expr {$north_y + $sp_long - $tp_long}] west
-place_facing u_policer.u_state_peak.u_macro $column_x(P1) $south_y west
-place_facing u_policer.u_profile_table.u_macro $column_x(P2) $north_y east
+# Middle stack, from the south band up
+set tp_x [expr {round(($die_width - $tp_long) / 2 / 0.48) * 0.48}]
+set y $stack_bottom
+place_facing u_policer.u_profile_table.u_macro $stack_x $y south
+set y [expr {$y + $sp_short + $halo}]
+place_facing u_policer.u_state_peak.u_macro $tp_x $y north
+set y [expr {$y + $tp_short + $pin_channel}]
+place_facing u_policer.u_state_commit.u_macro $tp_x $y south
+set y [expr {$y + $tp_short + $halo}]
+place_facing g_slice\[1\].u_slice.u_l2_table.u_macro $stack_x $y north
+set y [expr {$y + $sp_short + $pin_channel}]
+place_facing g_slice\[0\].u_slice.u_l2_table.u_macro $stack_x $y south
+set y [expr {$y + $sp_short + $halo}]
+place_facing g_slice\[1\].u_slice.u_l1_table.u_macro $stack_x $y north
+set y [expr {$y + $sp_short + $pin_channel}]
+place_facing g_slice\[0\].u_slice.u_l1_table.u_macro $stack_x $y south
 
 foreach inst [dict values $macros] {
     $inst setPlacementStatus FIRM
@@ -175,8 +177,8 @@ foreach inst [dict values $macros] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pins
-# Header north in byte order and verdict, AHB, test and clocks south with pkt_clk in the middle, all between the
-# lane stacks; frame data west in and east out, over the stacks on Metal5.
+# Header north in byte order, verdict, AHB, test and clocks south with pkt_clk in the middle,
+# frame data west in and east out within the height of the macro rows.
 proc bits {name width} {
     set names {}
     for {set i 0} {$i < $width} {incr i} { lappend names "$name\[$i\]" }
@@ -203,10 +205,10 @@ proc spread {pins edge layer from to} {
 }
 
 set header [concat hdr_valid hdr_ready [bits hdr_port 5] [bits hdr_len 14] [bits hdr_data 512]]
-spread $header north Metal2 [expr {$west_stack_x + $sp_long + 20}] [expr {$east_stack_x - 20}]
+spread $header north Metal2 [expr {$margin_x + 20}] [expr {$die_width - $margin_x - 20}]
 
-set rows_bottom [expr {$core_bottom + 20}]
-set rows_top [expr {$core_top - 20}]
+set rows_bottom [expr {$south_y + 20}]
+set rows_top [expr {$north_y + $sp_long - 20}]
 spread [bits fd_in 288] west Metal3 $rows_bottom $rows_top
 spread [bits fd_out 288] east Metal3 $rows_bottom $rows_top
 

@@ -77,7 +77,8 @@ set south_band $::env(SOUTH_BAND)
 set least_gap 46.0
 set row_gap [expr {$die_height - $north_band - $south_band - 2 * $sp_long}]
 set stack_bottom [expr {$core_bottom + $halo + $::env(STACK_SOUTH_ROWS)}]
-set pin_channel [expr {($die_height - $north_band - $stack_bottom - 5 * $sp_short - 2 * $tp_short - 3 * $halo) / 3.0}]
+set stack_top [expr {$die_height - $north_band}]
+set pin_channel [expr {floor(($stack_top - $stack_bottom - 5 * $sp_short - 2 * $tp_short - 3 * $halo) / 3.0 / 0.42 - 2) * 0.42}]
 puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, die %.2f x %.2f um (%.3f mm2), lane channels %.1f um, vertical channels %.1f um, stack pin channels %.1f um, row gap %.1f um" \
     $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height / 1e6}] $lane_channel $vertical_channel \
     $pin_channel $row_gap]
@@ -115,7 +116,7 @@ proc place_facing {name x y facing} {
     global dbu
     set inst [macro $name]
     set x [expr {round($x / 0.48) * 0.48}]
-    set y [expr {round($y / 0.42) * 0.42}]
+    set y [expr {ceil($y / 0.42 - 1e-9) * 0.42}]
     set orients [expr {$facing in {north south} ? {R0 MX R180 MY} : {R90 MXR90 R270 MYR90}}]
     foreach orient $orients {
         $inst setOrient $orient
@@ -152,22 +153,21 @@ foreach slice {0 1} {
     }
 }
 
-# Middle stack, from the south band up
+# Middle stack, from the south band up; each macro starts a halo or a pin channel above the top of the last
 set tp_x [expr {round(($die_width - $tp_long) / 2 / 0.48) * 0.48}]
 set y $stack_bottom
-place_facing u_policer.u_profile_table.u_macro $stack_x $y south
-set y [expr {$y + $sp_short + $halo}]
-place_facing u_policer.u_state_peak.u_macro $tp_x $y north
-set y [expr {$y + $tp_short + $pin_channel}]
-place_facing u_policer.u_state_commit.u_macro $tp_x $y south
-set y [expr {$y + $tp_short + $halo}]
-place_facing g_slice\[1\].u_slice.u_l2_table.u_macro $stack_x $y north
-set y [expr {$y + $sp_short + $pin_channel}]
-place_facing g_slice\[0\].u_slice.u_l2_table.u_macro $stack_x $y south
-set y [expr {$y + $sp_short + $halo}]
-place_facing g_slice\[1\].u_slice.u_l1_table.u_macro $stack_x $y north
-set y [expr {$y + $sp_short + $pin_channel}]
-place_facing g_slice\[0\].u_slice.u_l1_table.u_macro $stack_x $y south
+foreach {name x facing space} [list \
+        u_policer.u_profile_table.u_macro $stack_x south $halo \
+        u_policer.u_state_peak.u_macro $tp_x north $pin_channel \
+        u_policer.u_state_commit.u_macro $tp_x south $halo \
+        g_slice\[1\].u_slice.u_l2_table.u_macro $stack_x north $pin_channel \
+        g_slice\[0\].u_slice.u_l2_table.u_macro $stack_x south $halo \
+        g_slice\[1\].u_slice.u_l1_table.u_macro $stack_x north $pin_channel \
+        g_slice\[0\].u_slice.u_l1_table.u_macro $stack_x south 0] {
+    place_facing $name $x $y $facing
+    set y [expr {[[[macro $name] getBBox] yMax] / double($dbu) + $space}]
+}
+if {$y > $stack_top + 0.01} { error "the middle stack ends at $y um, above $stack_top um" }
 
 foreach inst [dict values $macros] {
     $inst setPlacementStatus FIRM

@@ -22,6 +22,7 @@ step() {
 # reference model and unit tests
 step model python3 tests/model/test_model.py
 step units bash tests/unit/run.sh
+step em-check bash tests/em/run.sh
 
 # RTL and testbench through sign-off, coverage included from RTL freeze on
 step function signoff run signoff/pcl.toml --only lock,design,bench,coverage,mutants

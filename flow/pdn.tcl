@@ -12,6 +12,48 @@ set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
+# Tap keep-outs
+# No rows, so no rails, row stacks or cells, in a box at each tap's edge of the core. A tap's current then spreads
+# through the TopMetal2 and TopMetal1 straps before any stack takes it down to the rails; with rows up to the tap,
+# the top rails carried part of the strap's east-west current through the stacks beside it (run08, run09).
+set keepout_width $::env(TAP_KEEPOUT_WIDTH)
+set keepout_depth $::env(TAP_KEEPOUT_DEPTH)
+set keepouts {}
+if {$keepout_width > 0 && $keepout_depth > 0} {
+    foreach {edge fractions} {north {1 3 5} south {2 4}} {
+        foreach sixth $fractions {
+            set x [expr {$die_width * $sixth / 6.0}]
+            set y0 [expr {$edge eq "north" ? $core_top - $keepout_depth : $core_bottom}]
+            lappend keepouts [list [expr {$x - $keepout_width / 2}] $y0 [expr {$x + $keepout_width / 2}] \
+                [expr {$y0 + $keepout_depth}]]
+        }
+    }
+}
+set cut 0
+foreach box $keepouts {
+    lassign [lmap v $box {expr {round($v * $dbu)}}] bx0 by0 bx1 by1
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMax] <= $by0 || [$rbox yMin] >= $by1 || [$rbox xMax] <= $bx0 || [$rbox xMin] >= $bx1} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set x0 [$rbox xMin]
+        set x1 [$rbox xMax]
+        set y [$rbox yMin]
+        odb::dbRow_destroy $row
+        set left [expr {($bx0 - $x0) / $site_width}]
+        if {$left > 0} { odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $left $site_width }
+        set right_x [expr {$x0 + int(ceil(double($bx1 - $x0) / $site_width)) * $site_width}]
+        set right [expr {($x1 - $right_x) / $site_width}]
+        if {$right > 0} { odb::dbRow_create $block ${name}_e $site $right_x $y $orient HORIZONTAL $right $site_width }
+        incr cut
+    }
+    odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1
+}
+puts "tap keep-outs: [llength $keepouts] boxes of $keepout_width x $keepout_depth um, $cut rows cut"
+
 # Supply nets
 # The SRAMs' array supply VDDARRAY! joins VDD; there is one supply in this block.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -62,7 +104,7 @@ foreach inst [$block getInsts] {
     add_pdn_stripe -grid $grid -layer TopMetal1 -width 4.0 -pitch 40.0 -offset $offset -spacing 16.0
     if {[$inst getOrient] in {R0 MX R180 MY}} {
         # Landscape, the rails run north-south under the TopMetal1 straps: Metal5 straps cross both
-        add_pdn_stripe -grid $grid -layer Metal5 -width 3.0 -pitch 30.0 -offset 6.0 -spacing 12.0
+        add_pdn_stripe -grid $grid -layer Metal5 -width 5.0 -pitch 30.0 -offset 5.0 -spacing 10.0
         add_pdn_connect -grid $grid -layers {Metal4 Metal5}
         add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
     } else {
@@ -86,8 +128,11 @@ add_pdn_connect -grid lateral -layers {TopMetal1 TopMetal2}
 pdngen
 
 # Strap ends
-# Where a core strap meets an SRAM grid's strap of the same net, the two passes can leave their ends about 1 um
-# apart, below TopMetal1's spacing; such gaps are closed with a piece of strap.
+# Where a core strap meets an SRAM grid's strap of the same net, the two passes leave their ends 1 to 30 um apart
+# across the macro's halo. Each such gap is closed with a piece of strap, so that every strap runs unbroken from
+# the north band over the macros to the south band. With the gaps open (run09, run10) only the straps over the
+# channels ran through, and the bands' rails carried the current from the straps over the macro columns into
+# them: the stacks in the rows next to the macro rows reached 4 to 5 times half the Via1 limit in run10.
 set closed 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -104,7 +149,7 @@ foreach net_name {VDD VSS} {
         set pieces [lsort -integer -index 0 $pieces]
         foreach lower [lrange $pieces 0 end-1] upper [lrange $pieces 1 end] {
             set gap [expr {[lindex $upper 0] - [lindex $lower 1]}]
-            if {$gap > 0 && $gap < 3 * $dbu} {
+            if {$gap > 0 && $gap < 40 * $dbu} {
                 odb::dbSBox_create $swire [lindex $lower 2] $x0 [lindex $lower 1] $x1 [lindex $upper 0] STRIPE
                 incr closed
             }

@@ -1,37 +1,59 @@
 # Hand-off views of the final layout for the top level
 
 VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func mbist shift
 VIEWS_SDC := constraints/pcl_views.sdc
 
-LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN_TOP),.lef .v .sdc $(VIEW_CORNERS:%=_%.spef))
+# Every view names the run and the commit it came from. A release names its run: make views RUN_NAME=run10
+RUN_NAME ?= $(notdir $(BUILD))
+VIEWS_COMMIT := $(shell git rev-parse --short=7 HEAD 2>/dev/null)
+VIEWS_COMMIT := $(VIEWS_COMMIT)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -dirty)
+VIEW_STAMP = Cressida-PCL $(DESIGN_TOP): run $(RUN_NAME), commit $(VIEWS_COMMIT)
+
+LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN_TOP),.lef .v .def .gds _scan.txt $(VIEW_MODES:%=_%.sdc) \
+	$(VIEW_CORNERS:%=_%.spef))
 TIMING_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN_TOP)_%.lib)
+VIEWS_MANIFEST := $(VIEWS)/$(DESIGN_TOP).sha256
 
 .PHONY: views
 
-# Abstract, netlist, constraints and parasitics
-$(LAYOUT_VIEWS) &: $(BUILD)/final.odb $(FLOW_DIR)/write_views.tcl $(FLOW_DIR)/extract_corners.tcl \
-		$(FLOW_DIR)/read_libraries.tcl $(CONSTRAINTS) tools/tools.mk
+# A new run name or commit writes every view again
+$(STAMPS)/views: FORCE
+	$(call stamp,$(FLOW_DIR)/views.mk,$(VIEW_STAMP))
+
+# Abstract, netlist, parasitics, constraints of each mode, DEF, GDS and scan chains
+$(LAYOUT_VIEWS) &: $(BUILD)/final.odb $(BUILD)/final.gds $(STAMPS)/views $(FLOW_DIR)/write_views.tcl \
+		$(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/read_libraries.tcl $(CONSTRAINTS) tools/tools.mk
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: log in $(LOGS)/views.log"
-	@FINAL_ODB=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS) $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(LOGS)/views.log 2>&1 \
+	@FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def FINAL_GDS=$(BUILD)/final.gds VIEWS_DIR=$(VIEWS) \
+		VIEW_STAMP='$(VIEW_STAMP)' $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(LOGS)/views.log 2>&1 \
 		|| { tail -20 $(LOGS)/views.log; exit 1; }
 
 # Timing models, one session a corner: with several corners loaded, the fast model takes the slow corner's
-# clock-to-output and hides hold misses at the top
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef $(BUILD)/final.odb $(FLOW_DIR)/write_timing_view.tcl $(VIEWS_SDC) \
-		constraints/pcl_common.sdc tools/tools.mk
+# clock-to-output and hides hold misses at the top. The model leaves out the path exceptions, which
+# model_exceptions.py puts back from the same session's constraints.
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef $(BUILD)/final.odb $(FLOW_DIR)/write_timing_view.tcl \
+		$(FLOW_DIR)/model_exceptions.py $(VIEWS_SDC) constraints/pcl_common.sdc tools/tools.mk
+	@mkdir -p $(VIEWS_WORK)
 	@echo "views $*: log in $(LOGS)/views_$*.log"
-	@FINAL_ODB=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) MACROS="$(MACROS)" \
-		$(PNR_RUN) $(FLOW_DIR)/write_timing_view.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	@FINAL_ODB=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) \
+		MACROS="$(MACROS)" $(PNR_RUN) $(FLOW_DIR)/write_timing_view.tcl > $(LOGS)/views_$*.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	@python3 $(FLOW_DIR)/model_exceptions.py --model $(VIEWS_WORK)/$(DESIGN_TOP)_$*.lib \
+		--ideal $(VIEWS_WORK)/$(DESIGN_TOP)_$*.ideal.lib --sdc $(VIEWS_WORK)/$(DESIGN_TOP)_$*.sdc --cell $(DESIGN_TOP) \
+		--stamp '$(VIEW_STAMP)' --out $@ >> $(LOGS)/views_$*.log 2>&1 || { tail -5 $(LOGS)/views_$*.log; exit 1; }
 	@grep "^worst slack" $(LOGS)/views_$*.log
 
-$(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(VIEWS_MANIFEST): $(LAYOUT_VIEWS) $(TIMING_VIEWS)
+	@cd $(VIEWS) && { echo "# $(VIEW_STAMP)"; sha256sum $(notdir $^); } > $(notdir $@).new
+	@mv $@.new $@
 
-views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(VIEWS)/$(DESIGN_TOP).gds scripts/check_views.py
+views: $(VIEWS_MANIFEST) scripts/check_views.py
 	@mkdir -p $(REPORTS)
-	@python3 scripts/check_views.py $(VIEWS) --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) > $(REPORTS)/views.txt \
-		|| { cat $(REPORTS)/views.txt; exit 1; }
+	@python3 scripts/check_views.py $(VIEWS) --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+		--run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' --chains $(CHAIN_REPORT) --layout $(BUILD) \
+		> $(REPORTS)/views.txt || { cat $(REPORTS)/views.txt; exit 1; }
 	@cat $(REPORTS)/views.txt

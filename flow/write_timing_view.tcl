@@ -2,6 +2,7 @@
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
+set work $::env(VIEWS_WORK)
 set top $::env(DESIGN_TOP)
 
 # Liberty of the corner; the SRAMs are characterized at -55 C where the cells have -40 C
@@ -24,6 +25,14 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $views/${top}_$corner.spef
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $work/${top}_$corner.lib
+write_sdc -no_timestamp $work/${top}_$corner.sdc
 report_worst_slack -max
 report_worst_slack -min
+
+# The same model on ideal clocks
+# write_timing_model times each port path as a plain clocked check: it leaves out exceptions with -to, and its
+# setup arcs credit the block's clock tree even where a max delay ignores clock latency. model_exceptions.py
+# takes the arcs of such paths from this model, whose arcs count no clock latency, and drops false paths.
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name ${top}_$corner -cell_name $top $work/${top}_$corner.ideal.lib

@@ -1,18 +1,35 @@
 #!/usr/bin/env python3
-"""Sanity of the block's hand-off views: every file present, complete and naming the same ports.
+"""Sanity of the block's hand-off views: every file present, complete, stamped alike and naming the same ports.
 
-Seen to fail on a copy of the views whose LEF was cut off after 400 kB (no complete MACRO pcl_top), and on one with
-the slow model relabelled as the fast one (367 clock-to-output arcs not shorter at fast than at slow).
+Seen to fail on copies of the views with the LEF cut off after 400 kB, the slow model without its exceptions, two
+flops of chain 3 swapped, the DEF stamped with another commit, and a DEF pin 0.42 um off the abstract's.
 """
 
 import argparse
+import hashlib
 import mmap
 import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from model_exceptions import HOLD, read_sdc  # noqa: E402
+
 # Nominal voltage and temperature that each timing view must carry
 CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+
+# Clock periods and strap values of each mode
+MODES = {
+    "func": ({"pkt_clk": 8.0, "fab_clk": 12.5}, {"test_mode": 0, "scan_en": 0, "mbist_en": 0}),
+    "mbist": ({"pkt_clk": 8.0, "fab_clk": 12.5}, {"test_mode": 0, "scan_en": 0, "mbist_en": 1}),
+    "shift": ({"pkt_clk": 50.0, "fab_clk": 50.0}, {"test_mode": 1, "scan_en": 1, "mbist_en": 0}),
+}
+
+# The abstract closes every layer that the block uses over the whole die
+CLOSED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+STAMP = re.compile(r"Cressida-PCL (\S+): run (\S+), commit ([0-9a-f]{7,40}(?:-dirty)?)\b")
+SCAN_CHAINS = 16
 
 failures = []
 
@@ -26,8 +43,23 @@ def passed(message):
     print(f"ok   {message}")
 
 
-def netlist_ports(path, top):
-    text = open(path).read()
+def plain(name):
+    return name.replace("\\", "")
+
+
+def stamp_of(line):
+    match = STAMP.search(line)
+    if not match:
+        raise ValueError(f"no stamp with run and commit in the first line: {line[:100]!r}")
+    return match.group(0)
+
+
+def first_line(path):
+    with open(path, "rb") as handle:
+        return handle.readline(4096).decode(errors="replace")
+
+
+def netlist_ports(text, top):
     header = re.search(rf"^module {re.escape(top)}\s*\(", text, re.M)
     if not header:
         raise ValueError(f"no module {top}")
@@ -43,18 +75,66 @@ def netlist_ports(path, top):
                     ports[f"{name}[{bit}]"] = direction
             else:
                 ports[name] = direction
-    spacers = len(re.findall(r"^\s*sg13g2_(?:fill|decap)_\d+\s", text, re.M))
-    return ports, spacers
+    return ports
 
 
 def check_netlist(path, top):
-    ports, spacers = netlist_ports(path, top)
+    text = open(path).read()
+    ports = netlist_ports(text, top)
     if not ports:
         raise ValueError("no ports")
+    instances = {}
+    pins = {}
+    for master, name, body in re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", text,
+                                         re.M | re.S):
+        name = plain(name.lstrip("\\"))
+        instances[name] = master
+        pins[name] = {pin: plain(net.strip().lstrip("\\")) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+    spacers = sum(1 for master in instances.values() if re.match(r"sg13g2_(fill|decap)_", master))
     if spacers:
         raise ValueError(f"{spacers} fill or decap instances left in")
-    passed(f"{os.path.basename(path)}: module {top} with {len(ports)} port bits")
-    return ports
+    scan = sum(1 for master in instances.values() if master.startswith("sg13g2_sdf"))
+    if not scan:
+        raise ValueError("no scan flops")
+    roots = [f"clkbuf_0_{clock}" for clock in ("pkt_clk", "fab_clk")]
+    missing = [root for root in roots if root not in instances]
+    if missing:
+        raise ValueError(f"no clock tree root {missing[0]}")
+    if not instances.get("scan_lockup", "").startswith("sg13g2_dllrq"):
+        raise ValueError("no lockup latch scan_lockup")
+    passed(f"{os.path.basename(path)}: module {top} with {len(ports)} port bits, {len(instances)} instances, "
+           f"{scan} scan flops, clock tree roots and the lockup latch")
+    return ports, instances, pins
+
+
+def scan_successors(net, instances, pins, loads):
+    """(kind, name, inverters) of the scan elements and scan outputs that a net reaches through buffers."""
+    found = []
+    nets = [(net, 0)]
+    for _ in range(16):
+        following = []
+        for net, inverters in nets:
+            if net.startswith("scan_out["):
+                found.append(("port", net, inverters))
+            for name, pin in loads.get(net, []):
+                master = instances[name]
+                if master.startswith("sg13g2_sdf") and pin == "SCD":
+                    found.append(("flop", name, inverters))
+                elif master.startswith("sg13g2_dllrq") and pin == "D":
+                    found.append(("lockup", name, inverters))
+                elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                    following.append((pins[name]["X"], inverters))
+                elif master.startswith("sg13g2_inv_") and pin == "A":
+                    following.append((pins[name]["Y"], inverters + 1))
+        if not following:
+            break
+        nets = following
+    return found
+
+
+def lef_rects(body):
+    return [tuple(float(value) for value in rect)
+            for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", body)]
 
 
 def check_lef(path, top, ports):
@@ -65,10 +145,17 @@ def check_lef(path, top, ports):
     if not re.search(r"^END LIBRARY\s*$", text, re.M):
         raise ValueError("no END LIBRARY")
     body = macro.group(1)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    if not size:
+        raise ValueError("no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
     pins = {}
+    shapes = {}
     for name, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
         use = re.search(r"USE (\w+)", pin_body)
         pins[name] = use.group(1) if use else "SIGNAL"
+        layers = re.findall(r"LAYER (\S+) ;", pin_body)
+        shapes[name] = (layers[0] if layers else None, lef_rects(pin_body))
     missing = sorted(set(ports) - set(pins))
     if missing:
         raise ValueError(f"{len(missing)} ports without a PIN, first {missing[0]}")
@@ -79,11 +166,172 @@ def check_lef(path, top, ports):
     if supplies != {"POWER", "GROUND"}:
         raise ValueError(f"supply pins {sorted(supplies)}, not POWER and GROUND")
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
-    layers = set(re.findall(r"LAYER (\S+)", obstruction.group(1))) if obstruction else set()
-    if not layers:
+    if not obstruction:
         raise ValueError("no obstructions")
-    passed(f"{os.path.basename(path)}: MACRO {top}, {len(pins)} pins with supplies, "
-           f"obstructions on {len(layers)} layers")
+    closed = {}
+    for layer, rects in re.findall(r"LAYER (\S+) ;(.*?)(?=LAYER|\Z)", obstruction.group(1), re.S):
+        closed[layer] = any(x0 <= 0 and y0 <= 0 and x1 >= width - 1e-3 and y1 >= height - 1e-3
+                            for x0, y0, x1, y1 in lef_rects(rects))
+    open_layers = [layer for layer in CLOSED_LAYERS if not closed.get(layer)]
+    if open_layers:
+        raise ValueError(f"{', '.join(open_layers)} not closed over the whole block")
+    passed(f"{os.path.basename(path)}: MACRO {top} {width} x {height} um, {len(pins)} pins with supplies, "
+           f"{CLOSED_LAYERS[0]} to {CLOSED_LAYERS[-1]} closed over the block")
+    return (width, height), shapes
+
+
+def check_def(path, top, lef_size, lef_shapes, layout):
+    sections = {}
+    pins = {}
+    with open(path) as handle:
+        stamp_of(handle.readline())
+        section = None
+        count = 0
+        block = ""
+        for line in handle:
+            if section is None:
+                if line.startswith("DESIGN "):
+                    sections["DESIGN"] = line.split()[1]
+                elif line.startswith("DIEAREA"):
+                    sections["DIEAREA"] = [int(value) for value in re.findall(r"-?\d+", line)]
+                elif line.startswith("UNITS DISTANCE MICRONS"):
+                    sections["UNITS"] = int(line.split()[3])
+                match = re.match(r"(COMPONENTS|PINS|SPECIALNETS|NETS) (\d+) ;", line)
+                if match:
+                    section, declared, count = match.group(1), int(match.group(2)), 0
+                continue
+            if line.startswith(f"END {section}"):
+                if section == "PINS" and block:
+                    pins.update([parse_def_pin(block)])
+                if count != declared:
+                    raise ValueError(f"{section} declares {declared} and holds {count}")
+                sections[section] = count
+                section = None
+                continue
+            if line.startswith("    - "):
+                count += 1
+                if section == "PINS":
+                    if block:
+                        pins.update([parse_def_pin(block)])
+                    block = line
+                    continue
+            if section == "PINS":
+                block += line
+        if not line.startswith("END DESIGN"):
+            raise ValueError("does not end with END DESIGN")
+    if sections.get("DESIGN") != top:
+        raise ValueError(f"design {sections.get('DESIGN')}, not {top}")
+    missing = [name for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS") if name not in sections]
+    if missing:
+        raise ValueError(f"no {missing[0]} section")
+    unit = sections.get("UNITS", 1000)
+    die = [value / unit for value in sections.get("DIEAREA", [])]
+    if len(die) != 4 or abs(die[2] - lef_size[0]) > 1e-3 or abs(die[3] - lef_size[1]) > 1e-3:
+        raise ValueError(f"die {die} against the abstract's {lef_size}")
+    moved = []
+    for name, (layer, rect) in pins.items():
+        if name not in lef_shapes or lef_shapes[name][0] is None:
+            continue
+        lef_layer, lef_rect = lef_shapes[name]
+        scaled = tuple(value / unit for value in rect)
+        if layer != lef_layer or not any(all(abs(a - b) < 1e-3 for a, b in zip(scaled, other)) for other in lef_rect):
+            moved.append(name)
+    if moved:
+        raise ValueError(f"{len(moved)} of {len(pins)} pins differ from the abstract, first {moved[0]}")
+    same = ""
+    if layout:
+        compare_body(path, os.path.join(layout, "final.def"), text=True)
+        same = ", the layout's own DEF below the stamp"
+    passed(f"{os.path.basename(path)}: {top} {die[2]} x {die[3]} um, {sections['COMPONENTS']} components, "
+           f"{sections['PINS']} pins as in the abstract, {sections['NETS']} nets{same}")
+
+
+def parse_def_pin(block):
+    name = block.split()[1]
+    shape = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
+    place = re.search(r"(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", block)
+    if not shape or not place:
+        return name, (None, None)
+    if place.group(3) != "N":
+        raise ValueError(f"pin {name} in orientation {place.group(3)}")
+    x, y = int(place.group(1)), int(place.group(2))
+    x0, y0, x1, y1 = (int(value) for value in shape.groups()[1:])
+    return name, (shape.group(1), (x + x0, y + y0, x + x1, y + y1))
+
+
+def compare_body(view, original, text):
+    """The view holds the original file, with the stamp as its first line or as its GDS library name."""
+    with open(view, "rb") as ours, open(original, "rb") as theirs:
+        if text:
+            ours.readline()
+        else:
+            skip_gds_head(ours)
+            skip_gds_head(theirs)
+        while True:
+            mine, other = ours.read(1 << 22), theirs.read(1 << 22)
+            if mine != other:
+                raise ValueError(f"differs from {original}")
+            if not mine:
+                return
+
+
+def skip_gds_head(handle):
+    for expected in (0x0002, 0x0102, 0x0206):
+        head = handle.read(4)
+        length, kind = int.from_bytes(head[:2], "big"), int.from_bytes(head[2:], "big")
+        if kind != expected:
+            raise ValueError(f"GDS record {kind:04x} where {expected:04x} was expected")
+        data = handle.read(length - 4)
+    return data
+
+
+def check_gds(path, top, layout):
+    with open(path, "rb") as handle:
+        libname = skip_gds_head(handle).rstrip(b"\0").decode(errors="replace")
+    stamp = stamp_of(libname)
+    with open(path, "rb") as handle, mmap.mmap(handle.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        if data[-4:] != b"\x00\x04\x04\x00" and b"\x00\x04\x04\x00" not in data[-2048:]:
+            raise ValueError("no ENDLIB record at the end")
+        name = top.encode()
+        name += b"\x00" * (len(name) % 2)
+        if data.find(bytes([0, len(name) + 4, 6, 6]) + name) < 0:
+            raise ValueError(f"no structure {top}")
+        size = len(data)
+    same = ""
+    if layout:
+        compare_body(path, os.path.join(layout, "final.gds"), text=False)
+        same = ", the layout's own GDS below the library name"
+    passed(f"{os.path.basename(path)}: structure {top}, {size / 1e6:.1f} MB, library name stamped{same}")
+    return stamp
+
+
+def check_sdc(path, top, ports, mode):
+    text = open(path).read()
+    if not re.search(rf"^current_design {re.escape(top)}\s*$", text, re.M):
+        raise ValueError(f"no current_design {top}")
+    periods, straps = MODES[mode]
+    clocks = {}
+    created = r"^create_clock -name (\S+) -period ([\d.]+) .*\[get_ports \{?([\w\[\]]+)\}?\]"
+    for name, period, port in re.findall(created, text, re.M):
+        if port not in ports:
+            raise ValueError(f"clock on {port}, which is no port")
+        clocks[name] = float(period)
+    if set(clocks) != set(periods) or any(abs(clocks[name] - periods[name]) > 1e-6 for name in periods):
+        raise ValueError(f"clocks {clocks}, not {periods}")
+    for port, value in straps.items():
+        if not re.search(rf"^set_case_analysis {value} \[get_ports \{{?{port}\}}?\]", text, re.M):
+            raise ValueError(f"{port} not held at {value}")
+    inputs, outputs, exceptions = read_sdc(path)
+    starts = set().union(*(exception.lists["from"][1] for exception in exceptions)) if exceptions else set()
+    unconstrained = [port for port, direction in ports.items()
+                     if port not in clocks and port not in straps and port not in starts
+                     and port not in (inputs if direction == "input" else outputs)]
+    if unconstrained:
+        raise ValueError(f"{len(unconstrained)} ports without a delay, first {unconstrained[0]}")
+    named = ", ".join(f"{name} {period:g} ns" for name, period in clocks.items())
+    passed(f"{os.path.basename(path)}: {mode}, clocks {named}, "
+           f"straps {' '.join(f'{port}={value}' for port, value in straps.items())}, {len(exceptions)} exceptions")
+    return list(clocks), exceptions, inputs
 
 
 def parse_liberty(text):
@@ -123,8 +371,10 @@ def first_value(table):
     return float(re.search(r"[-\d.eE+]+", table[2]["values"][0]).group(0))
 
 
-def check_liberty(path, top, corner, ports, clocks):
-    root = parse_liberty(open(path).read())
+def check_liberty(path, top, corner, ports, clocks, sdc):
+    text = open(path).read()
+    stamp_of(text.split("\n", 1)[0])
+    root = parse_liberty(text)
     libraries = [node for node in root[3] if node[0] == "library"]
     if len(libraries) != 1:
         raise ValueError("no single library group")
@@ -148,6 +398,23 @@ def check_liberty(path, top, corner, ports, clocks):
         if pins[clock][2].get("clock") != "true":
             raise ValueError(f"{clock} is not a clock pin")
 
+    # Every exception is accounted for in the header, and no hold arc of a false path is left
+    _, exceptions, inputs = sdc
+    for exception in exceptions:
+        if f"exception: {exception.describe()}: " not in text[:20000]:
+            raise ValueError(f"header does not account for {exception.describe()}")
+        if exception.command != "set_false_path" or "hold" not in exception.sides():
+            continue
+        for name, pin in pins.items():
+            starts = {"clocks": inputs[name]} if name in inputs else {"ports": {name}}
+            if not exception.starts_at(starts):
+                continue
+            for arc in pin[3]:
+                if arc[0] == "timing" and arc[2].get("timing_type") in HOLD and \
+                        exception.ends_at(arc[2].get("related_pin")):
+                    raise ValueError(f"{name} keeps a hold arc to {arc[2].get('related_pin')} under "
+                                     f"{exception.describe()}")
+
     # Latest clock-to-output of each output at the smallest slew and load
     clock_to_output = {}
     for name, pin in pins.items():
@@ -164,7 +431,7 @@ def check_liberty(path, top, corner, ports, clocks):
         raise ValueError("no clock-to-output arcs")
     worst = max(clock_to_output.values())
     passed(f"{os.path.basename(path)}: cell({top}) with {len(pins)} pins, {voltage} V, "
-           f"clock-to-output up to {worst:.3f} ns")
+           f"clock-to-output up to {worst:.3f} ns, {len(exceptions)} exceptions applied")
     return clock_to_output
 
 
@@ -184,6 +451,7 @@ def compare_corners(fast, slow):
 
 def check_spef(path, top):
     with open(path, "rb") as handle, mmap.mmap(handle.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        stamp_of(data[:4096].split(b"\n", 1)[0].decode(errors="replace"))
         if not re.search(rb'^\*DESIGN "' + re.escape(top.encode()) + rb'"', data[:4096], re.M):
             raise ValueError(f"no *DESIGN \"{top}\"")
         unit = re.search(rb"^\*C_UNIT (\S+) (\w+)", data[:4096], re.M)
@@ -194,40 +462,126 @@ def check_spef(path, top):
     if not nets or nets != ends:
         raise ValueError(f"{nets} nets against {ends} *END lines")
     passed(f"{os.path.basename(path)}: {nets} nets, capacitance in {unit.group(1).decode()} {unit.group(2).decode()}")
+    return float(unit.group(1))
 
 
-def check_sdc(path, top, ports):
-    text = open(path).read()
-    if not re.search(rf"^current_design {re.escape(top)}\s*$", text, re.M):
-        raise ValueError(f"no current_design {top}")
-    clocks = re.findall(r"^create_clock .*\[get_ports \{?([\w\[\]]+)\}?\]", text, re.M)
-    if not clocks:
-        raise ValueError("no clocks")
-    unknown = [clock for clock in clocks if clock not in ports]
-    if unknown:
-        raise ValueError(f"clock on {unknown[0]}, which is no port")
-    passed(f"{os.path.basename(path)}: clocks on {', '.join(clocks)}")
-    return clocks
+def check_scan(path, instances, pins, report):
+    chains = {}
+    listed = {}
+    lockups = {}
+    ends = {}
+    inverted = 0
+    with open(path) as handle:
+        stamp_of(handle.readline())
+        for line in handle:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 6 or not fields[4].isdigit():
+                raise ValueError(f"unread line: {line.strip()[:100]}")
+            chain, position, kind, clock, inverters, name = fields
+            chain = int(chain)
+            listed.setdefault(chain, []).append((kind, name, int(inverters)))
+            inverted += int(inverters) % 2
+            if chain in ends:
+                raise ValueError(f"chain {chain} goes on after {ends[chain]}")
+            if kind == "port":
+                if name != f"scan_out[{chain}]":
+                    raise ValueError(f"chain {chain} ends at {name}")
+                ends[chain] = name
+                continue
+            if kind == "lockup":
+                if chain in lockups:
+                    raise ValueError(f"chain {chain} has two lockup latches")
+                lockups[chain] = len(chains.get(chain, []))
+                if not instances.get(name, "").startswith("sg13g2_dllrq"):
+                    raise ValueError(f"lockup {name} is no latch of the netlist")
+                continue
+            members = chains.setdefault(chain, [])
+            if kind != "flop" or int(position) != len(members) + 1:
+                raise ValueError(f"chain {chain} position {position} out of order")
+            if not instances.get(name, "").startswith("sg13g2_sdf"):
+                raise ValueError(f"{name} in chain {chain} is no scan flop of the netlist")
+            members.append((name, clock))
+    unended = sorted(set(chains) - set(ends))
+    if unended:
+        raise ValueError(f"chain {unended[0]} does not reach its scan_out")
+    if sorted(chains) != list(range(SCAN_CHAINS)):
+        raise ValueError(f"chains {sorted(chains)}, not 0 to {SCAN_CHAINS - 1}")
+    names = [name for members in chains.values() for name, _ in members]
+    if len(set(names)) != len(names):
+        raise ValueError(f"{len(names) - len(set(names))} flops in more than one place")
+    scan_flops = sum(1 for master in instances.values() if master.startswith("sg13g2_sdf"))
+    if len(names) != scan_flops:
+        raise ValueError(f"{len(names)} flops in the chains, {scan_flops} scan flops in the netlist")
+    for chain, members in chains.items():
+        clocks = [clock for _, clock in members]
+        split = lockups.get(chain, len(members))
+        if set(clocks[:split]) - {"pkt_clk"} or set(clocks[split:]) - {"fab_clk"}:
+            raise ValueError(f"chain {chain} mixes clocks other than packet flops, lockup latch, fabric flops")
+        if chain in lockups and split == len(members):
+            raise ValueError(f"chain {chain} ends on its lockup latch")
+    # The order as the netlist connects it, from each scan_in through buffers and inverters
+    loads = {}
+    for name, connections in pins.items():
+        for pin, net in connections.items():
+            if pin not in ("X", "Y", "Q", "Q_N", "L_HI", "L_LO"):
+                loads.setdefault(net, []).append((name, pin))
+    for chain in range(SCAN_CHAINS):
+        net = f"scan_in[{chain}]"
+        for index, element in enumerate(listed[chain]):
+            found = scan_successors(net, instances, pins, loads)
+            if found != [element]:
+                raise ValueError(f"chain {chain} element {index + 1} is {element[1]} ({element[2]} inverters) in the "
+                                 f"file and {', '.join(f'{name} ({count})' for _, name, count in found) or 'nothing'} "
+                                 f"in the netlist")
+            if element[0] != "port":
+                net = pins[element[1]]["Q"]
+    lengths = [len(chains[chain]) for chain in range(SCAN_CHAINS)]
+    if max(lengths) > 1.05 * min(lengths):
+        raise ValueError(f"chains of {min(lengths)} to {max(lengths)} flops, more than 5% apart")
+    if report:
+        for line in open(report):
+            match = re.match(r"chain (\d+) flops (\d+) first (\S+) last (\S+)", line)
+            if not match:
+                raise ValueError(f"unread line in {report}: {line.strip()[:100]}")
+            chain = int(match.group(1))
+            ours = chains[chain]
+            if int(match.group(2)) != len(ours) or plain(match.group(3)) != ours[0][0] or \
+                    plain(match.group(4)) != ours[-1][0]:
+                raise ValueError(f"chain {chain} differs from the stitch report")
+    fabric = sum(1 for name in names if dict(chains[SCAN_CHAINS - 1]).get(name) == "fab_clk")
+    passed(f"{os.path.basename(path)}: {SCAN_CHAINS} chains of {min(lengths)} to {max(lengths)} flops, "
+           f"{len(names)} in all, {len(lockups)} lockup latch ahead of {fabric} fabric flops, {inverted} inverting "
+           f"links, "
+           f"order as the netlist connects it{', ends as in the stitch report' if report else ''}")
 
 
-def check_gds(path, top):
-    with open(path, "rb") as handle, mmap.mmap(handle.fileno(), 0, access=mmap.ACCESS_READ) as data:
-        if data[:4] != b"\x00\x06\x00\x02":
-            raise ValueError("no GDSII header")
-        if data[-4:] != b"\x00\x04\x04\x00" and b"\x00\x04\x04\x00" not in data[-2048:]:
-            raise ValueError("no ENDLIB record at the end")
-        name = top.encode()
-        name += b"\x00" * (len(name) % 2)
-        if data.find(bytes([0, len(name) + 4, 6, 6]) + name) < 0:
-            raise ValueError(f"no structure {top}")
-        size = len(data)
-    passed(f"{os.path.basename(path)}: structure {top}, {size / 1e6:.1f} MB")
+def check_manifest(path, views, names):
+    lines = open(path).read().splitlines()
+    stamp = stamp_of(lines[0])
+    listed = {}
+    for line in lines[1:]:
+        digest, name = line.split()
+        listed[name.lstrip("*")] = digest
+    missing = sorted(set(names) - set(listed))
+    if missing:
+        raise ValueError(f"{len(missing)} views not listed, first {missing[0]}")
+    for name, digest in listed.items():
+        sha = hashlib.sha256()
+        with open(os.path.join(views, name), "rb") as handle:
+            for chunk in iter(lambda: handle.read(1 << 22), b""):
+                sha.update(chunk)
+        if sha.hexdigest() != digest:
+            raise ValueError(f"{name} changed since the manifest was written")
+    passed(f"{os.path.basename(path)}: {len(listed)} views, every hash matches")
+    return stamp
 
 
 def run(label, check, *args):
     try:
         return check(*args)
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, IndexError, KeyError) as error:
         fail(f"{label}: {error}")
         return None
 
@@ -237,43 +591,87 @@ def main():
     parser.add_argument("views", help="folder of the views")
     parser.add_argument("--top", default="pcl_top")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--run", help="run name that every view must carry")
+    parser.add_argument("--commit", help="commit that every view must carry")
+    parser.add_argument("--chains", help="stitch report to hold the scan chains against")
+    parser.add_argument("--layout", help="build folder whose final.def and final.gds the views must hold")
     args = parser.parse_args()
     top = args.top
 
     def path(name):
         return os.path.join(args.views, name)
 
-    names = [f"{top}.v", f"{top}.lef", f"{top}.sdc", f"{top}.gds"]
+    names = [f"{top}.{suffix}" for suffix in ("v", "lef", "def", "gds")] + [f"{top}_scan.txt"]
+    names += [f"{top}_{mode}.sdc" for mode in args.modes]
     names += [f"{top}_{corner}.{suffix}" for corner in args.corners for suffix in ("lib", "spef")]
-    for name in names:
+    for name in names + [f"{top}.sha256"]:
         if not os.path.isfile(path(name)) or os.path.getsize(path(name)) == 0:
             fail(f"{name}: missing or empty")
     if failures:
         sys.exit(1)
 
-    ports = run(f"{top}.v", check_netlist, path(f"{top}.v"), top)
-    if ports is None:
+    # One stamp on every view
+    stamps = {}
+    for name in names:
+        if name.endswith(".gds"):
+            continue
+        stamps[name] = run(name, stamp_of, first_line(path(name)))
+    stamps[f"{top}.sha256"] = run(f"{top}.sha256", check_manifest, path(f"{top}.sha256"), args.views, names)
+
+    netlist = run(f"{top}.v", check_netlist, path(f"{top}.v"), top)
+    if netlist is None:
         sys.exit(1)
-    run(f"{top}.lef", check_lef, path(f"{top}.lef"), top, ports)
-    clocks = run(f"{top}.sdc", check_sdc, path(f"{top}.sdc"), top, ports) or []
-    run(f"{top}.gds", check_gds, path(f"{top}.gds"), top)
+    ports, instances, pins = netlist
+    lef = run(f"{top}.lef", check_lef, path(f"{top}.lef"), top, ports)
+    if lef:
+        run(f"{top}.def", check_def, path(f"{top}.def"), top, lef[0], lef[1], args.layout)
+    stamps[f"{top}.gds"] = run(f"{top}.gds", check_gds, path(f"{top}.gds"), top, args.layout)
+    run(f"{top}_scan.txt", check_scan, path(f"{top}_scan.txt"), instances, pins, args.chains)
+    sdcs = {mode: run(f"{top}_{mode}.sdc", check_sdc, path(f"{top}_{mode}.sdc"), top, ports, mode)
+            for mode in args.modes if mode in MODES}
+    for mode in set(args.modes) - set(MODES):
+        fail(f"mode {mode} unknown")
+
     arcs = {}
+    units = {}
     for corner in args.corners:
         if corner not in CORNERS:
             fail(f"corner {corner} unknown")
             continue
-        arcs[corner] = run(f"{top}_{corner}.lib", check_liberty, path(f"{top}_{corner}.lib"), top, corner, ports,
-                           clocks)
-        run(f"{top}_{corner}.spef", check_spef, path(f"{top}_{corner}.spef"), top)
+        if sdcs.get("func"):
+            arcs[corner] = run(f"{top}_{corner}.lib", check_liberty, path(f"{top}_{corner}.lib"), top, corner, ports,
+                               sdcs["func"][0], sdcs["func"])
+        else:
+            fail(f"{top}_{corner}.lib: no readable func constraints to check its exceptions against")
+        units[corner] = run(f"{top}_{corner}.spef", check_spef, path(f"{top}_{corner}.spef"), top)
     if arcs.get("fast") and arcs.get("slow"):
         compare_corners(arcs["fast"], arcs["slow"])
     else:
         fail("no fast and slow timing views to compare")
+    if all(units.get(corner) for corner in ("slow", "typ", "fast")):
+        if not units["slow"] > units["typ"] > units["fast"]:
+            fail(f"SPEF capacitance units {units}, not falling from slow to fast")
+        else:
+            passed(f"SPEF capacitance falls from slow to fast ({units['slow']}, {units['typ']}, {units['fast']})")
+
+    found = {stamp for stamp in stamps.values() if stamp}
+    if len(found) > 1:
+        fail(f"views carry {len(found)} different stamps: {'; '.join(sorted(found))}")
+    elif found:
+        stamp = STAMP.search(found.pop())
+        wanted = {"run": args.run, "commit": args.commit}
+        actual = {"run": stamp.group(2), "commit": stamp.group(3)}
+        wrong = [key for key in wanted if wanted[key] and wanted[key] != actual[key]]
+        if stamp.group(1) != top or wrong:
+            fail(f"stamp '{stamp.group(0)}' where {top}, run {args.run} and commit {args.commit} were asked for")
+        else:
+            passed(f"every view stamped with run {actual['run']}, commit {actual['commit']}")
 
     if failures:
         print(f"views: {len(failures)} failed")
         sys.exit(1)
-    print(f"views: all {len(names)} files pass")
+    print(f"views: all {len(names) + 1} files pass")
 
 
 if __name__ == "__main__":

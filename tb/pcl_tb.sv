@@ -204,6 +204,13 @@ module pcl_tb;
   longint  steady_last_edge;
   longint  steady_count;
   logic    steady_window;
+  logic    case_metered;
+  logic    peak_window;
+  longint  peak_first_edge;
+  longint  peak_last_edge;
+  longint  peak_count;
+  realtime peak_first_time;
+  realtime peak_last_time;
 
 
   // ------------------------------------------------------------------
@@ -509,6 +516,7 @@ module pcl_tb;
   function automatic expect_t make_expectation(header_t header);
     expect_t entry;
     commit_t saved;
+    logic [31:0] metered;
     entry.accepted = edge_now;
     entry.due = edge_now + LATENCY;
     entry.index = header.index;
@@ -523,6 +531,14 @@ module pcl_tb;
         entry.alternative = header.alternative;
       end else if (table_case && table_phase == 2) begin
         entry.expected = header.alternative;
+      end
+
+      // The model meters case headers too when later traffic needs its bucket state.
+      if (case_metered) begin
+        metered = model_verdict(header.data, header.port, header.length, tick_of(edge_now), 1'b1);
+        if (metered[24:0] !== entry.expected[24:0])
+          fail($sformatf("header %0d: the model gives %s, the case %s", header.index, verdict_text(metered),
+                         verdict_text(entry.expected)));
       end
     end else begin
       if (header.variant) begin
@@ -589,6 +605,13 @@ module pcl_tb;
     steady_count = 0;
     steady_first_edge = 0;
     steady_last_edge = 0;
+    case_metered = 1'b0;
+    peak_window = 1'b0;
+    peak_count = 0;
+    peak_first_edge = 0;
+    peak_last_edge = 0;
+    peak_first_time = 0;
+    peak_last_time = 0;
     slot_allowance = 0;
     slot_count = 0;
     last_slot_edge = 0;
@@ -726,6 +749,15 @@ module pcl_tb;
           if (steady_count == 0) steady_first_edge = edge_now;
           steady_last_edge = edge_now;
           steady_count++;
+        end
+        if (peak_window) begin
+          if (peak_count == 0) begin
+            peak_first_edge = edge_now;
+            peak_first_time = $realtime + pkt_period / 2;
+          end
+          peak_last_edge = edge_now;
+          peak_last_time = $realtime + pkt_period / 2;
+          peak_count++;
         end
       end
     end else if (outputs_defined && !pin_low && swept && !mbist_en && ready === 1'b1) begin
@@ -1619,8 +1651,76 @@ module pcl_tb;
   // ------------------------------------------------------------------
   // runs
 
+  // Peak load for the power window. Minimum frames come back to back, and each walks both node
+  // levels of both slices to a rule row and is metered, so all 21 single-port tables read and the
+  // bucket loop runs in every cycle. Its headers are case headers that the model's walk picks.
+  // The phase stays below 4,095 headers, so no forced refresh slot breaks it.
+  localparam int PEAK_HEADERS = 4000;
+
+  function automatic logic deep_walk(int slice, logic [255:0] key);
+    logic [22:0] descriptor;
+    int width, entry;
+    descriptor = m_root_live[slice];
+    for (int level = 0; level < 2; level++) begin
+      if (descriptor[1:0] != 2'd1) return 1'b0;
+      width = int'(descriptor[13:10]);
+      if (width > (level == 0 ? 9 : 8)) width = level == 0 ? 9 : 8;
+      entry = (int'(descriptor[22:14]) + int'((key >> descriptor[9:2]) & ((256'd1 << width) - 1))) % 512;
+      descriptor = m_node[slice][level][entry][22:0];
+    end
+    return descriptor[1:0] == 2'd2;
+  endfunction
+
+  task automatic peak_traffic();
+    int picked [$];
+    int slot;
+    int choice;
+    logic [511:0] data;
+    logic [4:0] port;
+    logic [13:0] length;
+    logic [31:0] verdict;
+    longint hits;
+
+    for (int i = 0; i < case_header_count; i++) begin
+      data = case_headers[i][511:0];
+      port = case_headers[i][516:512];
+      length = case_headers[i][530:517];
+      verdict = model_verdict(data, port, length, tick_of(edge_now), 1'b0);
+      if (length == 14'd64 && verdict[12] && deep_walk(0, make_key(data, port, length))
+          && deep_walk(1, make_key(data, port, length)))
+        picked.push_back(i);
+    end
+    if (picked.size() < 64) begin
+      fail($sformatf("only %0d case headers walk both node levels of both slices", picked.size()));
+      return;
+    end
+
+    hits = hits_since_reset;
+    peak_window = 1'b1;
+    for (int i = 0; i < PEAK_HEADERS; i++) begin
+      slot = int'(traffic_random() % 64'(picked.size()));
+      choice = picked[slot];
+      send(case_headers[choice][511:0], case_headers[choice][516:512], 14'd64, 0);
+    end
+    drain();
+    peak_window = 1'b0;
+    if (peak_count != PEAK_HEADERS || peak_last_edge - peak_first_edge + 1 != peak_count)
+      fail($sformatf("peak traffic: %0d headers from edge %0d to %0d, not back to back", peak_count,
+                     peak_first_edge, peak_last_edge));
+    if (hits_since_reset - hits != PEAK_HEADERS)
+      fail($sformatf("peak traffic: %0d of %0d headers hit", hits_since_reset - hits, PEAK_HEADERS));
+
+    // Every stage holds a header in the cycles that end at edges first + 16 to last.
+    $display("FIGURE peak_from_ns %0.1f", peak_first_time + 15 * pkt_period);
+    $display("FIGURE peak_to_ns %0.1f", peak_last_time);
+    note($sformatf("peak: %0d headers from %0d case headers at edges %0d to %0d, %0d hits, %0d cycles with every stage busy",
+                   peak_count, picked.size(), peak_first_edge, peak_last_edge, hits_since_reset - hits,
+                   peak_last_edge - peak_first_edge - 15));
+  endtask
+
   task automatic test_workload();
     real mpps;
+    case_metered = 1'b1;
     run_case("workload");
     drain(4 * MAX_HEADERS);
     steady_window = 1'b0;
@@ -1631,6 +1731,8 @@ module pcl_tb;
     end else begin
       fail("no steady traffic measured");
     end
+    check_counters();
+    peak_traffic();
     check_counters();
   endtask
 
@@ -1905,6 +2007,8 @@ module pcl_tb;
     program_registers();
   endtask
 
+  localparam int REG_UNUSED = 'h2C;
+
   task automatic test_reset_pkt();
     int id, cycles, resp;
     commit_t known, uncertain;
@@ -1965,6 +2069,27 @@ module pcl_tb;
       recover_after_reset();
       send_variant_probes(known, uncertain, resp);
     end
+
+    // a packet reset in each cycle of a refused read
+    // The packet side answers a read of an unused register offset with ERROR. A reset that lands
+    // just after its acknowledge rose must not turn the answer into OKAY while the fabric side
+    // still takes it, so every step must end in ERROR.
+    issue_read(id, register_address(REG_UNUSED), "unused register");
+    ahb.wait_done(id);
+    cycles = int'((ahb.result_end_time[id] - ahb.result_address_time[id]) / pkt_period) + 1;
+    note($sformatf("a refused read takes %0d packet cycles", cycles));
+    for (int step = 0; step <= cycles + 3; step++) begin
+      issue_read(id, register_address(REG_UNUSED), "unused register cut by a reset");
+      ahb.wait_address(id);
+      wait_pkt(step);
+      pkt_reset_pulse(pkt_reset_cycles);
+      ahb.wait_done(id);
+      if (ahb.result_resp[id] != RESP_ERROR)
+        fail($sformatf("read of an unused register answered OKAY with a packet reset %0d cycles into it", step));
+      wait_ready();
+    end
+    program_registers();
+
     probe_base_rules();
     check_counters();
   endtask

@@ -17,6 +17,7 @@ SRAM_LEF = f"{KIT}/sg13g2_sram/lef/{{}}.lef"
 UTILIZATION_TARGET = 0.62
 UTILIZATION_LIMIT = 0.65  # the target plus the spread of the area estimate
 UTILIZATION_FLOOR = 0.59  # the target less the same spread
+PLACED_ALLOWANCE = 0.03  # cell area that the tree and the repairs add after placement
 PENDING = "signoff/pending"
 HALO = 8.0
 LEAST_CHANNEL = 60.0  # the profile table faces a 69 um south band, the middle stack's pin channels are 79 um and the lane channels 92 um
@@ -239,9 +240,11 @@ def main():
                f"target {100 * UTILIZATION_TARGET:.0f}%, from {100 * UTILIZATION_FLOOR:.0f} to "
                f"{100 * UTILIZATION_LIMIT:.0f}%), die {die_width:.2f} x {die_height:.2f} um = "
                f"{die_width * die_height / 1e6:.3f} mm2")
+    # The band's floor is judged on the routed layout (check-utilization): the clock tree, hold buffers and
+    # repairs after placement add 5 to 6% of cell area (run10: 57.8% placed, 61.0% routed).
     if die_width * die_height > DIE_AREA_LIMIT or utilization > UTILIZATION_LIMIT:
         fail(message)
-    elif utilization < UTILIZATION_FLOOR:
+    elif utilization < UTILIZATION_FLOOR - PLACED_ALLOWANCE:
         if listed_as_open("check-utilization"):
             print(f"open {message}: listed in {PENDING}")
         else:

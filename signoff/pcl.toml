@@ -31,8 +31,15 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # Supply taps on the outermost TopMetal2 strap pairs: north at W/6, W/2, 5W/6 and south at W/3, 2W/3
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 557.52, 2048.76], ["TopMetal2", 1672.56, 2048.76], ["TopMetal2", 2787.60, 2048.76], ["TopMetal2", 1115.04, 11.34], ["TopMetal2", 2230.08, 11.34]]
-sources.VSS = [["TopMetal2", 557.52, 2068.76], ["TopMetal2", 1672.56, 2068.76], ["TopMetal2", 2787.60, 2068.76], ["TopMetal2", 1115.04, 31.34], ["TopMetal2", 2230.08, 31.34]]
+sources.VDD = [["TopMetal2", 498.80, 1825.74], ["TopMetal2", 1496.40, 1825.74], ["TopMetal2", 2494.00, 1825.74], ["TopMetal2", 997.60, 11.34], ["TopMetal2", 1995.20, 11.34]]
+sources.VSS = [["TopMetal2", 498.80, 1845.74], ["TopMetal2", 1496.40, 1845.74], ["TopMetal2", 2494.00, 1845.74], ["TopMetal2", 997.60, 31.34], ["TopMetal2", 1995.20, 31.34]]
+
+# Peak power: the workload's back-to-back phase, while every pipeline stage holds a header. It is taken at the
+# typical corner: the IR and EM limits apply at 1.25 times it, which covers the top of the supply range, where
+# switching power grows by (1.32 / 1.2)^2 = 1.21 (the fast corner's window reads 415.8 mW, 1.24 times typical,
+# and leakage is 0.1 mW even at 125 C).
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -24,12 +24,14 @@ $(STAMPS)/views: FORCE
 	$(call stamp,$(FLOW_DIR)/views.mk,$(VIEW_STAMP))
 
 # Abstract, netlist, parasitics, constraints of each mode, DEF, GDS and scan chains
+# The abstract's supply pins are the taps that the power grid stage wrote, where sign-off feeds the block.
+SUPPLY_TAPS := $(BUILD)/supply_taps.txt
 $(LAYOUT_VIEWS) &: $(BUILD)/final.odb $(BUILD)/final.gds $(STAMPS)/views $(FLOW_DIR)/write_views.tcl \
 		$(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/read_libraries.tcl $(CONSTRAINTS) tools/tools.mk
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: log in $(LOGS)/views.log"
 	@FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def FINAL_GDS=$(BUILD)/final.gds VIEWS_DIR=$(VIEWS) \
-		VIEW_STAMP='$(VIEW_STAMP)' $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(LOGS)/views.log 2>&1 \
+		SUPPLY_TAPS=$(SUPPLY_TAPS) VIEW_STAMP='$(VIEW_STAMP)' $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(LOGS)/views.log 2>&1 \
 		|| { tail -20 $(LOGS)/views.log; exit 1; }
 
 # Timing models, one session a corner: with several corners loaded, the fast model takes the slow corner's
@@ -54,6 +56,6 @@ $(VIEWS_MANIFEST): $(LAYOUT_VIEWS) $(TIMING_VIEWS)
 views: $(VIEWS_MANIFEST) scripts/check_views.py
 	@mkdir -p $(REPORTS)
 	@python3 scripts/check_views.py $(VIEWS) --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
-		--run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' --chains $(CHAIN_REPORT) --layout $(BUILD) \
+		--run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' --chains $(CHAIN_REPORT) --layout $(BUILD) --taps $(SUPPLY_TAPS) \
 		> $(REPORTS)/views.txt || { cat $(REPORTS)/views.txt; exit 1; }
 	@cat $(REPORTS)/views.txt

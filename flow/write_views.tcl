@@ -18,9 +18,126 @@ proc stamp_text {source target comment} {
 }
 
 # Abstract with pins, supply pins and obstructions
-# Every layer that the block uses is closed over the whole die, Metal5 too. Besides the 288 frame-data wires
-# the router used Metal5 across the die for other nets, so no track over the block is free for the top.
+# Every layer that the block uses is closed over the whole die, Metal5 too, and TopMetal2 is open only at the
+# supply taps. Besides the 288 frame-data wires the router used Metal5 across the die for other nets, so no track
+# over the block is free for the top.
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
+
+# Supply pins at the taps
+# The abstract writer makes the supply pins of the TopMetal2 strap ends on the west and east edges, where sign-off
+# never fed the block. They are replaced by one port a tap, 10 um of the TopMetal2 strap under the tap and as wide
+# as that strap, and TopMetal2 stays obstructed around the ports.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set port_length [expr {round(10.0 * $dbu)}]
+set ports [dict create VDD {} VSS {}]
+set file [open $::env(SUPPLY_TAPS) r]
+set taps [split [string trim [read $file]] \n]
+close $file
+foreach tap $taps {
+    if {[llength $tap] != 4 || ![dict exists $ports [lindex $tap 0]] || ![string is double -strict [lindex $tap 2]]
+        || ![string is double -strict [lindex $tap 3]]} {
+        error "$::env(SUPPLY_TAPS): unread line '$tap'"
+    }
+    lassign $tap net edge x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set x0 [expr {$x - $port_length / 2}]
+    set x1 [expr {$x0 + $port_length}]
+    set y0 {}
+    set y1 {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+            if {[$box xMin] > $x0 || [$box xMax] < $x1 || [$box yMin] > $y || [$box yMax] < $y} continue
+            set y0 [expr {$y0 eq "" ? [$box yMin] : min($y0, [$box yMin])}]
+            set y1 [expr {$y1 eq "" ? [$box yMax] : max($y1, [$box yMax])}]
+        }
+    }
+    if {$y0 eq ""} { error "no TopMetal2 strap of $net under the $edge tap at $tap" }
+    if {$x0 < [$die xMin] || $x1 > [$die xMax] || $y0 < [$die yMin] || $y1 > [$die yMax]} {
+        error "the port of the $edge tap at $tap leaves the die"
+    }
+    dict lappend ports $net [list $x0 $y0 $x1 $y1]
+}
+puts "supply pins: [llength $taps] taps, [llength [dict get $ports VDD]] VDD and [llength [dict get $ports VSS]] VSS ports"
+
+proc microns {value} {
+    return [string trimright [string trimright [format %.3f [expr {$value / double($::dbu)}]] 0] .]
+}
+
+proc rect_line {rect} {
+    lassign $rect x0 y0 x1 y1
+    return "        RECT  [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;"
+}
+
+# TopMetal2 obstruction: the die less the ports, band by band between the ports' edges
+set pieces [concat {*}[dict values $ports]]
+set edges [list [$die yMin] [$die yMax]]
+foreach rect $pieces { lappend edges [lindex $rect 1] [lindex $rect 3] }
+set edges [lsort -integer -unique $edges]
+set obstruction {}
+foreach lower [lrange $edges 0 end-1] upper [lrange $edges 1 end] {
+    set x [$die xMin]
+    foreach rect [lsort -integer -index 0 $pieces] {
+        lassign $rect x0 y0 x1 y1
+        if {$y0 >= $upper || $y1 <= $lower} continue
+        if {$x0 > $x} { lappend obstruction [list $x $lower $x0 $upper] }
+        set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$die xMax]} { lappend obstruction [list $x $lower [$die xMax] $upper] }
+}
+
+# Rewrite the supply pins' ports and the TopMetal2 obstruction
+set file [open $views/$top.lef r]
+set lines [split [read $file] \n]
+close $file
+set out {}
+set pin {}
+set in_port 0
+set in_obstruction 0
+set replaced {}
+foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)\s*$} $line -> name] && [dict exists $ports $name]} {
+        set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*END (\S+)\s*$} $line -> name] && $name eq $pin} {
+        set pin {}
+    } elseif {$pin ne "" && [string trim $line] eq "PORT"} {
+        if {$pin ni $replaced} {
+            foreach rect [dict get $ports $pin] {
+                lappend out "    PORT" "      LAYER TopMetal2 ;" [rect_line $rect] "    END"
+            }
+            lappend replaced $pin
+        }
+        set in_port 1
+        continue
+    } elseif {$in_port} {
+        if {[string trim $line] eq "END"} { set in_port 0 }
+        continue
+    } elseif {[string trim $line] eq "OBS"} {
+        set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        if {$layer eq "TopMetal2"} {
+            lappend out $line
+            foreach rect $obstruction { lappend out [string range [rect_line $rect] 3 end] }
+            lappend replaced OBS
+            set in_obstruction 2
+            continue
+        }
+        set in_obstruction 1
+    } elseif {$in_obstruction == 2 && [string match RECT* [string trim $line]]} {
+        continue
+    } elseif {$in_obstruction && [string trim $line] eq "END"} {
+        set in_obstruction 0
+    }
+    lappend out $line
+}
+if {[lsort $replaced] ne {OBS VDD VSS}} { error "abstract: replaced only [lsort $replaced] of VDD, VSS and OBS" }
+set file [open $views/$top.lef w]
+puts -nonewline $file [join $out \n]
+close $file
+puts "supply pins: TopMetal2 obstruction in [llength $obstruction] rectangles around the ports"
 stamp_text $views/$top.lef $views/$top.lef #
 
 # Netlist with scan and clock tree, without fill, decap and taps, which carry no signal

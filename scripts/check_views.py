@@ -2,7 +2,9 @@
 """Sanity of the block's hand-off views: every file present, complete, stamped alike and naming the same ports.
 
 Seen to fail on copies of the views with the LEF cut off after 400 kB, the slow model without its exceptions, two
-flops of chain 3 swapped, the DEF stamped with another commit, and a DEF pin 0.42 um off the abstract's.
+flops of chain 3 swapped, the DEF stamped with another commit, a DEF pin 0.42 um off the abstract's, a taps file
+with one north VSS tap moved 20 um east, one without a south VDD tap, and an abstract with a VDD port added at a
+west strap end.
 """
 
 import argparse
@@ -25,8 +27,15 @@ MODES = {
     "shift": ({"pkt_clk": 50.0, "fab_clk": 50.0}, {"test_mode": 1, "scan_en": 1, "mbist_en": 0}),
 }
 
-# The abstract closes every layer that the block uses over the whole die
+# The abstract closes every layer that the block uses over the whole die, TopMetal2 but for the supply ports
 CLOSED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# Supply ports, one a tap, five taps a rail
+SUPPLY_LAYER = "TopMetal2"
+SUPPLY_TAPS = 10
+
+# LEF and DEF coordinates are compared in nanometres
+GRID = 1000
 
 STAMP = re.compile(r"Cressida-PCL (\S+): run (\S+), commit ([0-9a-f]{7,40}(?:-dirty)?)\b")
 SCAN_CHAINS = 16
@@ -137,6 +146,47 @@ def lef_rects(body):
             for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", body)]
 
 
+def nanometres(rect):
+    return tuple(round(value * GRID) for value in rect)
+
+
+def port_shapes(body):
+    """(layer, rectangle) of every shape in a pin's ports, which may hold only layers and rectangles."""
+    ports = re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
+    if not ports:
+        raise ValueError("supply pin without a PORT")
+    shapes = []
+    for port in ports:
+        layer = None
+        for statement in filter(None, (part.strip() for part in port.split(";"))):
+            words = statement.split()
+            if words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "RECT" and len(words) == 5 and layer:
+                shapes.append((layer, nanometres(float(value) for value in words[1:])))
+            else:
+                raise ValueError(f"'{statement}' in a supply port")
+    return shapes
+
+
+def covered(area, rects):
+    """Whether the rectangles together cover the whole area."""
+    x0, y0, x1, y1 = area
+    near = [rect for rect in rects if rect[0] < x1 and rect[2] > x0 and rect[1] < y1 and rect[3] > y0]
+    xs = sorted({x0, x1} | {min(max(value, x0), x1) for rect in near for value in (rect[0], rect[2])})
+    ys = sorted({y0, y1} | {min(max(value, y0), y1) for rect in near for value in (rect[1], rect[3])})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for rect in near):
+                return False
+    return True
+
+
+def overlaps(one, other):
+    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
 def check_lef(path, top, ports):
     text = open(path).read()
     macro = re.search(rf"^MACRO {re.escape(top)}\s*$(.*?)^END {re.escape(top)}\s*$", text, re.M | re.S)
@@ -151,9 +201,13 @@ def check_lef(path, top, ports):
     width, height = float(size.group(1)), float(size.group(2))
     pins = {}
     shapes = {}
+    supply_ports = {}
     for name, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
         use = re.search(r"USE (\w+)", pin_body)
         pins[name] = use.group(1) if use else "SIGNAL"
+        if pins[name] in ("POWER", "GROUND"):
+            supply_ports[name] = port_shapes(pin_body)
+            continue
         layers = re.findall(r"LAYER (\S+) ;", pin_body)
         shapes[name] = (layers[0] if layers else None, lef_rects(pin_body))
     missing = sorted(set(ports) - set(pins))
@@ -170,19 +224,48 @@ def check_lef(path, top, ports):
         raise ValueError("no obstructions")
     closed = {}
     for layer, rects in re.findall(r"LAYER (\S+) ;(.*?)(?=LAYER|\Z)", obstruction.group(1), re.S):
-        closed[layer] = any(x0 <= 0 and y0 <= 0 and x1 >= width - 1e-3 and y1 >= height - 1e-3
-                            for x0, y0, x1, y1 in lef_rects(rects))
-    open_layers = [layer for layer in CLOSED_LAYERS if not closed.get(layer)]
+        closed.setdefault(layer, []).extend(nanometres(rect) for rect in lef_rects(rects))
+    die = nanometres((0, 0, width, height))
+    ports = [rect for net_shapes in supply_ports.values() for layer, rect in net_shapes if layer == SUPPLY_LAYER]
+    open_layers = [layer for layer in CLOSED_LAYERS
+                   if not covered(die, closed.get(layer, []) + (ports if layer == SUPPLY_LAYER else []))]
     if open_layers:
         raise ValueError(f"{', '.join(open_layers)} not closed over the whole block")
+    blocked = [rect for rect in ports if any(overlaps(rect, other) for other in closed.get(SUPPLY_LAYER, []))]
+    if blocked:
+        raise ValueError(f"{len(blocked)} supply ports under the {SUPPLY_LAYER} obstruction")
     passed(f"{os.path.basename(path)}: MACRO {top} {width} x {height} um, {len(pins)} pins with supplies, "
-           f"{CLOSED_LAYERS[0]} to {CLOSED_LAYERS[-1]} closed over the block")
-    return (width, height), shapes
+           f"{CLOSED_LAYERS[0]} to {CLOSED_LAYERS[-1]} closed over the block, {SUPPLY_LAYER} open at "
+           f"{len(ports)} supply ports")
+    return (width, height), shapes, supply_ports
+
+
+def special_wire(line):
+    """Rectangle of a routed special wire, or None for a via."""
+    match = re.match(r"\s*(?:\+ ROUTED|NEW) \S+ (\d+) (?:\+ SHAPE \w+ )?\( (-?\d+) (-?\d+) \) (.*?)\s*;?\s*$", line)
+    if not match:
+        raise ValueError(f"unread special wire: {line.strip()[:100]}")
+    width, x0, y0, rest = int(match.group(1)), int(match.group(2)), int(match.group(3)), match.group(4)
+    if re.fullmatch(r"\w+", rest):
+        return None
+    end = re.fullmatch(r"\( (\*|-?\d+) (\*|-?\d+) \)", rest)
+    if not end:
+        raise ValueError(f"unread special wire: {line.strip()[:100]}")
+    x1 = x0 if end.group(1) == "*" else int(end.group(1))
+    y1 = y0 if end.group(2) == "*" else int(end.group(2))
+    if y0 == y1:
+        return min(x0, x1), y0 - width / 2, max(x0, x1), y0 + width / 2
+    if x0 == x1:
+        return x0 - width / 2, min(y0, y1), x0 + width / 2, max(y0, y1)
+    raise ValueError(f"diagonal special wire: {line.strip()[:100]}")
 
 
 def check_def(path, top, lef_size, lef_shapes, layout):
     sections = {}
     pins = {}
+    straps = {}
+    net = None
+    supply_wire = re.compile(rf"(?:\+ ROUTED|NEW) {SUPPLY_LAYER} ")
     with open(path) as handle:
         stamp_of(handle.readline())
         section = None
@@ -208,6 +291,13 @@ def check_def(path, top, lef_size, lef_shapes, layout):
                 sections[section] = count
                 section = None
                 continue
+            if section == "SPECIALNETS":
+                if line.startswith("    - "):
+                    net = line.split()[1]
+                elif supply_wire.search(line):
+                    rect = special_wire(line)
+                    if rect:
+                        straps.setdefault(net, []).append(rect)
             if line.startswith("    - "):
                 count += 1
                 if section == "PINS":
@@ -243,7 +333,59 @@ def check_def(path, top, lef_size, lef_shapes, layout):
         compare_body(path, os.path.join(layout, "final.def"), text=True)
         same = ", the layout's own DEF below the stamp"
     passed(f"{os.path.basename(path)}: {top} {die[2]} x {die[3]} um, {sections['COMPONENTS']} components, "
-           f"{sections['PINS']} pins as in the abstract, {sections['NETS']} nets{same}")
+           f"{sections['PINS']} pins, the signal pins as in the abstract, {sections['NETS']} nets{same}")
+    scale = GRID / unit
+    return nanometres(die), {name: [tuple(value * scale for value in rect) for rect in rects]
+                             for name, rects in straps.items()}
+
+
+def check_supply(path, supply_ports, straps, die):
+    taps = []
+    for line in open(path):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 4 or not all(re.fullmatch(r"-?\d+(?:\.\d+)?", value) for value in fields[2:]):
+            raise ValueError(f"unread line in {path}: {line.strip()[:100]}")
+        taps.append((fields[0], fields[1], round(float(fields[2]) * GRID), round(float(fields[3]) * GRID)))
+    if len(taps) != SUPPLY_TAPS:
+        raise ValueError(f"{len(taps)} taps in {path}, not {SUPPLY_TAPS}")
+    if {tap[0] for tap in taps} != set(supply_ports):
+        raise ValueError(f"taps of {sorted({tap[0] for tap in taps})}, supply pins {sorted(supply_ports)}")
+
+    def at(x, y):
+        return f"({x / GRID:.2f}, {y / GRID:.2f})"
+
+    def inside(rect, x, y):
+        return rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
+
+    problems = []
+    for net, edge, x, y in taps:
+        if not any(layer == SUPPLY_LAYER and inside(rect, x, y) for layer, rect in supply_ports[net]):
+            problems.append(f"no {net} port over the {edge} tap at {at(x, y)}")
+    sizes = []
+    for net, shapes in supply_ports.items():
+        for layer, rect in shapes:
+            where = f"{net} port {at(rect[0], rect[1])} to {at(rect[2], rect[3])} on {layer}"
+            under = [tap for tap in taps if tap[0] == net and inside(rect, tap[2], tap[3])]
+            if layer != SUPPLY_LAYER:
+                problems.append(f"{where}, off {SUPPLY_LAYER}")
+                continue
+            if len(under) != 1:
+                problems.append(f"{where} over {len(under)} taps of {net}")
+                continue
+            if not covered(rect, [die]):
+                problems.append(f"{where} leaves the die")
+            if not covered(rect, straps.get(net, [])):
+                problems.append(f"{where} not on the DEF's {SUPPLY_LAYER} wires of {net}")
+            sizes.append(((rect[2] - rect[0]) / GRID, (rect[3] - rect[1]) / GRID))
+    if problems:
+        raise ValueError(f"{len(problems)} problems: {'; '.join(problems[:4])}")
+    lengths = sorted({length for length, _ in sizes})
+    widths = sorted({width for _, width in sizes})
+    passed(f"supply pins: each of the {len(taps)} taps of {os.path.basename(path)} under one {SUPPLY_LAYER} port of "
+           f"its net and no other supply port, {'/'.join(f'{value:g}' for value in lengths)} um along the strap and "
+           f"{widths[0]:g} to {widths[-1]:g} um across it, on the DEF's {SUPPLY_LAYER} wires of the net")
 
 
 def parse_def_pin(block):
@@ -596,6 +738,7 @@ def main():
     parser.add_argument("--commit", help="commit that every view must carry")
     parser.add_argument("--chains", help="stitch report to hold the scan chains against")
     parser.add_argument("--layout", help="build folder whose final.def and final.gds the views must hold")
+    parser.add_argument("--taps", help="supply taps of the layout, which the abstract's supply pins must be")
     args = parser.parse_args()
     top = args.top
 
@@ -624,8 +767,13 @@ def main():
         sys.exit(1)
     ports, instances, pins = netlist
     lef = run(f"{top}.lef", check_lef, path(f"{top}.lef"), top, ports)
-    if lef:
-        run(f"{top}.def", check_def, path(f"{top}.def"), top, lef[0], lef[1], args.layout)
+    layout = run(f"{top}.def", check_def, path(f"{top}.def"), top, lef[0], lef[1], args.layout) if lef else None
+    if not args.taps:
+        fail("supply pins: no taps file given (--taps)")
+    elif not lef or not layout:
+        fail("supply pins: no readable abstract and DEF to hold the taps against")
+    else:
+        run("supply pins", check_supply, args.taps, lef[2], layout[1], layout[0])
     stamps[f"{top}.gds"] = run(f"{top}.gds", check_gds, path(f"{top}.gds"), top, args.layout)
     run(f"{top}_scan.txt", check_scan, path(f"{top}_scan.txt"), instances, pins, args.chains)
     sdcs = {mode: run(f"{top}_{mode}.sdc", check_sdc, path(f"{top}_{mode}.sdc"), top, ports, mode)

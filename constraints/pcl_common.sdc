@@ -75,6 +75,10 @@ if {$pcl_mode eq "shift"} {
     set_input_delay {*}$fabric -min 0.0 $ahb_inputs
     set_output_delay {*}$fabric -max 10.0 $ahb_outputs
     set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+    # The tester holds fab_rst_n high through shift, and the packet-side flop that synchronizes it takes scan_in
+    # then, so the port has no hold relation to the packet clock. Checked, this hold bound fought the func bound
+    # of one packet period on the same wire (run12: -0.019 ns hold here, -0.022 ns setup there).
+    set_false_path -hold -from [get_ports fab_rst_n] -to [get_clocks pkt_clk]
 } else {
     # Header from the parser
     set header_inputs [get_ports {hdr_valid hdr_data* hdr_port* hdr_len*}]

@@ -748,6 +748,8 @@ minimum low time is 4 ``fab_clk`` cycles and 4 ``pkt_clk`` cycles, whichever
 is longer, so that the packet side sees it and a request cut short by it has
 either reached the packet side or vanished.
 
+The tester holds both reset pins high through scan shift.
+
 A packet-domain reset alone:
 
 - empties the pipeline: headers in flight get no verdict, ``vd_valid`` is low,

@@ -21,6 +21,7 @@ set keepout_depth $::env(TAP_KEEPOUT_DEPTH)
 set keepouts {}
 if {$keepout_width > 0 && $keepout_depth > 0} {
     foreach {edge fractions} {north {1 3 5} south {2 4}} {
+        if {$edge ni $::env(TAP_KEEPOUT_EDGES)} continue
         foreach sixth $fractions {
             set x [expr {$die_width * $sixth / 6.0}]
             set y0 [expr {$edge eq "north" ? $core_top - $keepout_depth : $core_bottom}]
@@ -75,7 +76,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the busiest stacks carried 2.4 times half the Via1 limit at 1.25 times peak power.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $::env(PDN_RAIL_STACK_PITCH) -offset 10.0 -spacing 16.0
+set tm1_width $::env(PDN_TM1_WIDTH)
+set tm1_spacing [expr {20.0 - $tm1_width}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $::env(PDN_RAIL_STACK_PITCH) -offset 10.0 -spacing $tm1_spacing
 
 # TopMetal2 pairs from the bottom to the top edge of the core, so that the outer pairs carry the taps
 set tm2_width 10.0
@@ -85,7 +88,7 @@ set tm2_pitch [expr {floor(($core_top - $core_bottom - 2 * $tm2_width - $tm2_spa
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 0 -spacing $tm2_spacing \
     -extend_to_boundary
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 10
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grids
@@ -101,10 +104,10 @@ foreach inst [$block getInsts] {
     set grid sram_[incr index]
     define_pdn_grid -name $grid -macro -instances [list "^[regsub -all {[][\\.]} [$inst getName] .]\$"] \
         -voltage_domains CORE -starts_with POWER -halo 4.0
-    add_pdn_stripe -grid $grid -layer TopMetal1 -width 4.0 -pitch 40.0 -offset $offset -spacing 16.0
+    add_pdn_stripe -grid $grid -layer TopMetal1 -width $tm1_width -pitch 40.0 -offset $offset -spacing $tm1_spacing
     if {[$inst getOrient] in {R0 MX R180 MY}} {
         # Landscape, the rails run north-south under the TopMetal1 straps: Metal5 straps cross both
-        add_pdn_stripe -grid $grid -layer Metal5 -width 5.0 -pitch 30.0 -offset 5.0 -spacing 10.0
+        add_pdn_stripe -grid $grid -layer Metal5 -width $::env(PDN_MACRO_M5_WIDTH) -pitch 30.0 -offset 5.0 -spacing 10.0
         add_pdn_connect -grid $grid -layers {Metal4 Metal5}
         add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
     } else {
@@ -122,7 +125,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lateral -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid lateral -layer Metal5 -width 1.6 -pitch 30.24 -offset 2.98 -spacing 9.74
-add_pdn_stripe -grid lateral -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 10.0 -spacing 16.0
+add_pdn_stripe -grid lateral -layer TopMetal1 -width $tm1_width -pitch 40.0 -offset 10.0 -spacing $tm1_spacing
 add_pdn_connect -grid lateral -layers {Metal5 TopMetal1}
 add_pdn_connect -grid lateral -layers {TopMetal1 TopMetal2}
 pdngen

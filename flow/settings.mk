@@ -16,10 +16,18 @@ FLOORPLAN_SETTINGS = $(DIE_AREA_UM2) $(LANE_CHANNEL) $(NODE_CHANNEL) $(NORTH_BAN
 # Power grid
 # Pitch of the TopMetal1 strap pairs that drop via stacks to the Metal1 rails (the other pairs feed Metal5)
 PDN_RAIL_STACK_PITCH ?= 40.0
-# Rows, and so rails and row stacks, are left out of a box at each tap
+# Rows, and so rails and row stacks, are left out of a box at each south tap. At the north taps the boxes took
+# the middle of the header band and the routing did not converge (run11), so the north rows stay.
 TAP_KEEPOUT_WIDTH ?= 200
 TAP_KEEPOUT_DEPTH ?= 80
-PDN_SETTINGS = $(PDN_RAIL_STACK_PITCH) $(TAP_KEEPOUT_WIDTH) $(TAP_KEEPOUT_DEPTH)
+TAP_KEEPOUT_EDGES ?= south
+# Width of the Metal5 straps over landscape macros, which cross their Metal4 rails; 5 um cost the stack's pin
+# channels their Metal5 tracks (run11)
+PDN_MACRO_M5_WIDTH ?= 3.0
+# TopMetal1 strap width: 8 um halves the straps' resistance and doubles the macros' Via4 arrays, whose edge rails
+# near the taps carried 3.7 times half the limit with 4 um (run13); row stacks keep ten cuts a level
+PDN_TM1_WIDTH ?= 8.0
+PDN_SETTINGS = $(PDN_TM1_WIDTH) $(PDN_RAIL_STACK_PITCH) $(TAP_KEEPOUT_WIDTH) $(TAP_KEEPOUT_DEPTH) $(TAP_KEEPOUT_EDGES) $(PDN_MACRO_M5_WIDTH)
 
 # Global placement
 PLACE_DENSITY ?= 0.70
@@ -62,6 +70,6 @@ ROUTE_SETTINGS = $(DECAP_TARGET) $(DETAILED_ROUTE_END_ITERATION)
 ECO_SETUP_MARGIN ?= 0.08
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) $(DETAILED_ROUTE_END_ITERATION)
 
-export DIE_AREA_UM2 LANE_CHANNEL NODE_CHANNEL NORTH_BAND SOUTH_BAND STACK_SOUTH_ROWS MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH TAP_KEEPOUT_WIDTH TAP_KEEPOUT_DEPTH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC
+export DIE_AREA_UM2 LANE_CHANNEL NODE_CHANNEL NORTH_BAND SOUTH_BAND STACK_SOUTH_ROWS MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH PDN_TM1_WIDTH TAP_KEEPOUT_WIDTH TAP_KEEPOUT_DEPTH TAP_KEEPOUT_EDGES PDN_MACRO_M5_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC
 export SETUP_SLACK_MARGIN REPAIR_TIMING_AT_PLACE CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_ROOT_BUF CTS_TRUNK_NDR CTS_MAX_SKEW CTS_EARLY_MACROS HOLD_SLACK_MARGIN
 export MACRO_HOLD_SLACK_MARGIN DECAP_TARGET DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN

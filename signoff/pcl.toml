@@ -115,9 +115,9 @@ reason = "held by the packet side while ack is high and used only after the sync
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb.req_addr"]
+from = ["u_ahb.command_addr"]
 to = ["scan_out"]
-reason = "the last flops of the sixteenth scan chain reach scan_out, which carries data only in the shift mode, where both clocks are timed together"
+reason = "the last flop of the sixteenth scan chain, which the stitch by location picks (command_addr[9] in run14), reaches scan_out, which carries data only in the shift mode, where both clocks are timed together"
 
 # The kit's extra DRC rules run single-threaded over the flat 7 mm2 die: in run06 the latch-up deck (LU.c, LU.c1)
 # had not finished after 180 minutes, while the other extra decks reported no marker. A release of over 10,000

@@ -295,7 +295,8 @@ Resets.
        answer could read as OKAY.
      - moderate
      - The error flag has no reset.
-     - not yet covered (found by reading; no directed test of that window)
+     - bench run reset_pkt: a packet reset at each cycle of a refused read
+       (fails at steps 4 to 7 with a reset on the flag)
    * - L3
      - The last functional memory access can come up to 4 edges after
        ``pkt_rst_n`` falls, inside the 3 cycles the strap margin allowed
@@ -305,22 +306,28 @@ Resets.
      - bench run bist (its strap timing)
    * - L4
      - The grid's row via stacks carry up to 2.4 times the electromigration
-       limit near the north supply taps.
+       limit near the north supply taps (run07). At the sustained peak of
+       332 mW and the 5.6 mm2 outline the worst via reads 5.4 times (run10).
      - serious
-     - Stacks at every TopMetal1 strap pair (40 um); the north tap pair
-       widened to 35 um (VDD) and 25.6 um (VSS), 6 um apart; twenty-cut
-       stacks in the top rows next to the north taps and beside the clock
-       tree's drive-16 buffers. All pass, worst 0.94 (run09); the margin is
-       small and depends on placement near the north taps.
-     - project check check-em (run07 2.44 to 1.63, run08 1.21, run09 0.94)
+     - Stacks at every TopMetal1 strap pair (40 um), a widened north tap pair
+       and twenty-cut stacks near the north taps and the drive-16 clock
+       buffers (run09: 0.94 at 142 mW). For the peak: every TopMetal1 strap
+       unbroken over the macros (the bands' rails had carried the current
+       from the band straps into the channel straps), no rows at the south
+       taps, 8 um straps. Still over at 2.39 (run14), open in
+       signoff/pending: the lane macros' edge rails next to the taps draw
+       the most.
+     - project check check-em (run07 2.44, run09 0.94 at the old power;
+       run10 5.41, run12 3.81, run13 3.74, run14 2.39)
    * - L5
      - The synthesized logic is a third of the planned size, and the macro
        columns fix the outline, so the utilization is about 31% against the
        62% target.
      - moderate
-     - None yet. It would take another macro arrangement (33.3% on run09,
-       open in signoff/pending).
-     - scripts/utilization on the routed run
+     - The macros were arranged again for a 5.6 mm2 die (three arrangements
+       judged, see L12), and the routed layout now fills 61.7% of the core
+       outside the macros and halos (run14).
+     - scripts/utilization on the routed run (run09 33.3%, run14 61.7%)
    * - L6
      - The strap ``mbist_en`` reaches the 46 BIST enables of the memories
        without a buffer tree, with slews up to 1.74 ns against 1 ns.
@@ -358,6 +365,48 @@ Resets.
        first operation after the sweep finds a full bucket whatever the
        elapsed time.
      - bench run fill; signoff mutants, 29 of 30 and 18 of 20 caught
+
+   * - L9
+     - The power check averaged the whole workload run, most of which loads
+       tables, and read 142 mW, below the single-port reads alone (181 mW).
+       IR drop and electromigration were judged at that figure.
+     - serious
+     - The workload ends with 4,000 back-to-back minimum frames and prints
+       their window, which sign-off's power check now uses (335.8 mW on the
+       run09 layout, at the typical corner; 1.25 times it covers the fast
+       corner's 415.8 mW).
+     - bench run workload (peak_from_ns, peak_to_ns); sign-off power
+       (run14: 336.1 mW)
+   * - L10
+     - The EM table of run09 listed six of the thirteen supply layers, and
+       the EM check would have passed a layer whose currents were missing
+       without saying so.
+     - moderate
+     - The check fails when a layer with supply shapes has no judged segment
+       or estimate, or a via array has no segment, and every record gives the
+       whole per-layer table. On run09 all thirteen layers had segments.
+     - tests/em (a file without Via2 to Via4, TopMetal1 and TopVia2 rows
+       fails)
+   * - L11
+     - The flow's final report read -0.15 ns where sign-off read +1.87 ns
+       for the reset tree's recovery.
+     - minor
+     - The -0.15 ns was the worst slack over all path groups, a setup path
+       into s10_rule[2], read beside the asynchronous group that the
+       unsorted report printed first. On the reset path the flow read
+       +1.76 ns; the 0.11 ns gap is the flow's extraction, about 5% more
+       capacitance than sign-off's on long nets. The report is now sorted
+       by slack and names each group's worst endpoint.
+     - flow final report (final_wns.txt); run09 ECO rebuilt at 0.03 ns
+   * - L12
+     - The two portrait macro rows need 3,345 um of width, so no die of
+       5.6 mm2 at 1.6:1 can hold them, and the 62% outline cannot be built.
+     - serious
+     - Three arrangements judged at global route (runs/run10_arrangements.rst):
+       narrow portrait channels (5,456 tracks of overflow), landscape lane
+       stacks (52,809) and portrait lanes with a landscape middle stack
+       (3,325, routed clean). The middle stack is kept.
+     - run10 trials A, B and C; run14
 
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

@@ -347,138 +347,100 @@ Floorplan
 Outline
 ~~~~~~~
 
-The die is a rectangle of 1.6:1 with its long side east-west. The macro
-columns take most of the width, so the outline follows the synthesized cell
-area *S*, which is not known before trial synthesis. It is set before RTL
-freeze by::
+The die is a rectangle of 1.6:1 with its long side east-west. The outline
+follows the cell area at 62% utilization, where utilization is standard-cell
+area over the core less the macros and their 8 um halos. The routed layouts
+of the first full pass held about 1.02 mm2 of cells (tree, repairs and hold
+buffers included), so::
 
-   die area = macros with halos + 1.2 x S / 0.62,   at most 7 mm2
+   core outside macros and halos   1.02 / 0.62          = 1.64 mm2
+   macros with halos                                      3.82 mm2
+   core margins (21 sites, 3 rows)                        about 0.11 mm2
+   die                             at 1.6:1, at most     5.6 mm2
 
-The first trial uses 3,320 x 2,075 um (6.89 mm2). Macros with their 8 um
-halos cover 3.82 mm2, so this outline holds S = (6.89 - 3.82) x 0.62 / 1.2
-= 1.59 mm2. The 7 mm2 limit caps S at 1.64 mm2. Note that the rule counts the
-die, while utilization counts the core. The core margins (21 sites at the
-sides, 3 rows at the top and bottom) take 0.12 mm2, and columns placed back
-to back share 0.06 mm2 of halo. At the trial outline the core less macros and
-halos is 3.01 mm2, and 1.2 x 1.59 mm2 of placed cells fill it to 63%.
+The die is 2,992.80 x 1,870.26 um (5.597 mm2). The routed layout of run14
+fills the core outside the macros and halos to 61.7%, inside the band of 59 to
+65%.
 
-The trial synthesis gave far less logic than planned: 28,861 cells and about
-0.69 mm2 of cell area at the RTL of the routed runs, against about
-95,000 cells planned. The rule then asks for only about 5.2 mm2, but an
-outline of 1.6:1 that small cannot hold the macro columns with lane channels
-wide enough to route (review finding R9 and the congestion record of run02 in
-runs/), because the width is fixed by the columns::
+The two portrait rows of the first pass need 3,345 um of width for their
+twelve columns and six channels, so the macros were arranged again for this
+die. Three arrangements were judged at placement and global route, each
+recorded in runs/run10_arrangements.rst:
 
-   width    2,800.7 + 4 x 136 = 3,345 um,   height 3,345 / 1.6 = 2,090 um
+* A, the same portrait rows with 88 um lane channels and 120 um node channels,
+  overflowed vertically (5,456 tracks after the tree), mostly in the node
+  channels, where the key runs from the level-1 tables in the north row to
+  the level-2 tables in the south row.
+* B, the rule banks landscape in stacks at the west and east edges, gave each
+  lane a 69 um pin channel that opens at one end only and overflowed at those
+  mouths (52,809 tracks at placement).
+* C, the lane columns portrait as before and the seven node and policer macros
+  landscape in one stack in the middle, overflowed least (3,325 tracks after
+  the tree, all within the router's free tracks) and routed with no violation.
+  It is the arrangement below.
 
-So the columns, not the cell area, set the outline, which is 3,345.12 x
-2,090.34 um (6.99 mm2) from run02 on, with 136 um lane channels and 61.4 um
-between the macro rows. The utilization that follows is about 31%, far below
-the 62% target. Meeting it would take a different macro arrangement (three
-rows, or columns shared between the slices), which has not been tried.
+Columns, stack and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Utilization is standard-cell area over the core area less the macros and
-their halos. The target is 62%, measured on the placed design by the
-project's own script.
-
-Measured on the routed layout of run09, the standard cells take
-1,019,283 um2 (47,806 placed cells; run08 had 1,013,711 um2, of which 377
-antenna diodes, and 12,811 um2 of decap cells more), and the core outside the
-macros and halos is 3,058,704 um2, so the utilization is 33.3%. With the same
-macros, halos and core margins, 62% would need a core of
-3.82 + 1.02 / 0.62 = 5.46 mm2, that is a die of about 2,987 x 1,867 um
-(5.58 mm2) at 1.6:1, with the north taps at
-x = 498, 1,494 and 2,490 um and the south taps at x = 996 and 1,992 um, each
-on the outermost TopMetal2 pair as now. That die is 357 um narrower than the
-macro columns and their channels, so it cannot be built with this macro
-arrangement.
-
-Columns and channels
-~~~~~~~~~~~~~~~~~~~~
-
-The macros stand portrait (R90 family, a single-port macro is 191.34 um wide
-and 784.48 um tall) in a north row and a south row, with their pin edges
-facing a vertical logic channel. Each macro has an 8 um halo in which no
-cells are placed, and columns that stand back to back share one 8 um gap.
-Positions below are for the first trial outline, with the core starting
-10.08 um from the west edge.
+The rule banks stand portrait (R90 family, 191.34 um wide and 784.48 um tall)
+in four columns at each edge of the die, in a north and a south row. Each
+lane's low and high banks face one lane channel, so a channel serves the
+lane in the north row and the lane in the south row:
 
 .. list-table::
    :header-rows: 1
 
    * - x from west (um)
      - Column or channel
-     - Width (um)
      - Contents
-   * - 18 to 209
+   * - 18 to 210
      - W1
-     - 191
      - slice 0 low banks of lanes 0 (north) and 1 (south)
-   * - 209 to 339
-     - chA
-     - 130
+   * - 210 to 302
+     - chA, 92 um
      - lanes 0 and 1, frame-data stage 1
-   * - 339 to 531
+   * - 302 to 493
      - W2
-     - 191
      - slice 0 high banks of lanes 0 and 1
-   * - 539 to 730
+   * - 502 to 693
      - W3
-     - 191
      - slice 0 low banks of lanes 2 and 3
-   * - 730 to 860
-     - chB
-     - 130
+   * - 693 to 785
+     - chB, 92 um
      - lanes 2 and 3
-   * - 860 to 1,051
+   * - 785 to 976
      - W4
-     - 191
      - slice 0 high banks of lanes 2 and 3
-   * - 1,059 to 1,250
-     - W5
-     - 191
-     - slice 0 level-1 (north) and level-2 (south) tables
-   * - 1,250 to 1,450
-     - chC0
-     - 200
-     - slice 0 node logic, policer loop
-   * - 1,450 to 1,670
-     - P1
-     - 220
-     - committed (north) and peak (south) state, both facing chC0
-   * - 1,678 to 1,870
-     - P2
-     - 191
-     - profile table (north), logic in the pocket below it
-   * - 1,870 to 2,070
-     - chC1
-     - 200
-     - slice 1 node logic
-   * - 2,070 to 3,302
-     - E5 to E1
-     - 1,232
-     - slice 1, mirror image of W5 to W1, with chB' and chA' (frame-data
-       stage 2)
+   * - 976 to 1,104
+     - V1, 128 um
+     - slice 0 key copies and lane results
+   * - 1,104 to 1,889
+     - middle stack
+     - node tables and policer, landscape
+   * - 1,889 to 2,975
+     - V2, E4 to E1
+     - slice 1, mirror image of V1 to W1, with frame-data stage 2 in chA'
 
-The width adds up as 11 single-port columns of 191.34 um, one two-port column
-of 219.77 um, two node channels of 200 um, seven 8 um gaps and halos, two
-core margins of 10.08 um and four lane channels::
+The middle stack holds the seven other macros landscape (a single-port macro
+is 784.48 x 191.34 um, a two-port one 685.49 x 219.77 um), in pairs facing
+each other across 79 um pin channels that open onto V1 and V2 at both ends.
+From the north: the level-1 tables of slice 0 (facing south) and slice 1
+(facing north) with their node logic between them, the level-2 tables in the
+same way, the commit and peak state macros around the policer loop, and the
+profile table facing the south band. The key therefore runs east-west along
+the pin channels, with Metal5 over the stack's macros beside them, instead of
+north-south through narrow node channels. The two state macros face one
+channel, so the policer loop is about 100 um tall.
 
-   fixed   11 x 191.34 + 219.77 + 2 x 200 + 7 x 8 + 2 x 10.08 = 2,800.7 um
-   lanes   (3,320 - 2,800.7) / 4                             = 129.8 um
+The north band is 140 um (120 um of rows) over the whole width and holds the
+header register, the extractor and the head of the key pipeline. The lane
+rows leave a 121 um gap between them and a 40 um south band. Under the stack
+there are 50 um of rows for the verdict register, which the profile table's
+pins face::
 
-Any width the rule adds goes to the lane channels. At the 7 mm2 limit the die
-is 3,347 um wide, so a lane channel cannot grow beyond 137 um. The first
-placement's congestion map in the lane channels decides their final width
-within that.
-
-The north band (240 um) holds the header pins, the input register, the
-extractor and the head of the key pipeline. The south band (220 um) holds the
-verdict register, the AHB slave and registers, the BIST sequencer and the
-scan, clock and reset ports. Between the rows there are 46 um, which leaves
-30 um of rows for east-west logic between the channels::
-
-   height   240 + 220 + 2 x 784.48 + 46 = 2,075 um
+   width    8 x 191.34 + 4 x 92 + 2 x 8 + 2 x 128 + 784.48 + margins = 2,992.8 um
+   height   140 + 2 x 784.48 + 121 + 40 = 1,870 um (lane columns)
+   stack    140 + 5 x 191.34 + 2 x 219.77 + 3 x 79 + 3 x 8 + 69 = 1,866 um
 
 Pins
 ~~~~
@@ -524,36 +486,36 @@ Lane channels
 
 Metal1 to Metal4 are blocked over the macros, so a lane channel carries its
 key on the vertical layers Metal2 and Metal4. The TopMetal1 straps that cross
-a channel (three of each net, 4 um wide) bring via stacks down through Metal2
-to Metal4 at every row, which blocks the tracks under them::
+a 92 um channel (two or three of each net, 4 um wide) bring via stacks down
+through Metal2 to Metal4 at every row, which blocks the tracks under them::
 
-   tracks per layer      129.8 / 0.48                = 270
-   under supply stacks   6 x 4.5 / 0.48              = 56
-   free, both layers     2 x (270 - 56)              = 428
-   one key and control   246 + about 30              = 276   (64%)
-   two keys and control  2 x 246 + about 30          = 522   (does not fit)
+   tracks per layer      92 / 0.48                   = 191
+   under supply stacks   5 x 4.5 / 0.48              = 47
+   free, both layers     2 x (191 - 47)              = 288
+   one key and control   246 + about 30              = 276   (96%)
 
-A channel can therefore carry only one full key. The north lane takes its key
-from the north band. The south lane takes a copy that runs down the node
-channel and is retimed in the south band. The rule fields are laid along the
-macro edge in key order, so each key bus thins out as it runs down the
-channel.
+A channel can therefore carry only one full key, and only just. Each slice
+has one key copy for its north lanes and one for its south lanes (design
+review L1), and the rule fields are laid along the macro edge in key order,
+so each key bus thins out as it runs along the channel. The placer decides
+where the copies sit; the congestion maps of run10 show the lane channels
+overflowing only at their ends.
 
 Frame-data bus
 ~~~~~~~~~~~~~~
 
 The 288-bit bus enters on the west edge and leaves on the east edge within
-the rows' height. It runs on Metal5 over the macros and is registered in chA
-(stage 1) and chA' (stage 2). The port paths are short and the long run gets
-a whole cycle::
+the rows' height. It runs on Metal5 over the macros and is registered twice,
+so the 2,990 um crossing has three cycles, less the two port budgets::
 
-   west pin to stage 1     about 275 um    8.00 - 3.6 - 0.25 = 4.15 ns available
-   stage 1 to stage 2      about 2,770 um  7.75 ns available
-   stage 2 to east pin     about 275 um    4.15 ns available
+   west pin to east pin    8.00 - 3.6 - 0.25 = 4.15 ns at each port, 7.75 ns between the stages
 
-Repeaters for the long run can stand only in the channels and between the
-rows, so the longest unbuffered span is the 435 um over P1 and P2. The run
-is estimated at about 2 ns at the slow corner. Over the rows Metal5 has about
+The placer, not the floorplan, decides where the two stages sit. In the
+layouts of the middle-stack arrangement it spreads them over most of the width
+(run12: the first stage between x = 218 and 2,932 um, half of it east of
+x = 2,227 um), which the budgets allow. Repeaters can stand only in the
+channels and between the rows, so the longest unbuffered span is the 800 um
+over the middle stack. Over the rows Metal5 has about
 3,800 tracks, of which the supply stripes and straps take up to a quarter,
 and the bus needs 288.
 
@@ -603,8 +565,8 @@ Power grid
        pins, east-west
      - 1.6 um at 30.24 um
    * - TopMetal1
-     - straps over the whole core, north-south
-     - 4 um at 40 um
+     - straps over the whole core, north-south, unbroken from edge to edge
+     - 8 um at 40 um
    * - TopMetal2
      - strap pairs and taps, east-west
      - 10 um, 10 um apart, pairs about 60 um apart
@@ -640,53 +602,78 @@ they run side by side for over 50 um (the kit's TM2.bR). This applies to
 every strap here: the strap pairs keep 10 um, and the widened north pair keeps
 6 um between its straps and to the next strap south.
 
-A row stack under a 4 um TopMetal1 strap holds ten cuts on each of Via1 to
-Via4. Two kinds of stack carry more than ten cuts allow (see
+A row stack holds ten cuts on each of Via1 to Via4, 4 um along the rail
+under the middle of its 8 um strap, so that it blocks no more Metal2 and
+Metal4 tracks than under the 4 um straps of the first pass. Each TopMetal1
+strap runs unbroken from the south band over the macros to the north band:
+where a strap over a macro stopped short of the band's strap, the bands' rails
+carried the band straps' current into the straps over the channels (run10).
+The rows are left out of a 200 x 80 um box at each south tap, so that the
+tap's current spreads in TopMetal2 and TopMetal1 before a stack takes it. Two kinds of stack carry more than ten cuts allow (see
 Electromigration): those in the top 160 um of the core within 200 um of a
 north tap, where the rails still carry some of the tap's east-west current,
 and those beside a clock buffer of drive 16, which switches the largest loads
 every cycle. These stacks have twenty cuts a level, 8 um along the rail under
-the same strap (about 1,290 next to the taps, set with the grid, and about 180
-beside the clock buffers, set once the tree is built). Each blocks about nine
+the same strap (960 next to the north taps, set with the grid, and 82
+beside the 51 clock buffers, set once the tree is built, in run14). Each blocks about nine
 more vertical Metal2 and Metal4 tracks than a ten-cut stack.
 
 Power estimate
 ~~~~~~~~~~~~~~
 
-Peak power comes from the sustained workload (back-to-back minimum frames,
-every lane and policer busy, the frame-data bus at full rate). The SRAM
-energies are from the typical Liberty, and the logic figure is an estimate
-until the workload run gives the activity.
+Peak power comes from the sustained workload: the last phase of the workload
+run sends 4,000 back-to-back minimum frames that walk both node levels of
+both slices and hit a rule, and prints the window in which every one of the
+17 stages holds a header (``FIGURE peak_from_ns`` and ``peak_to_ns``, 3,984
+cycles). Sign-off's power check reads the activity of that window only. In
+it every single-port table is read each cycle, both state tables are written
+each cycle, and the frame-data inputs toggle at half the clock rate. The SRAM
+energies are from the typical Liberty:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Basis
-     - Power
-   * - single-port reads
-     - 21 a cycle x 68.9 pJ x 125 MHz
-     - 0.181 W
-   * - state reads and writes
-     - (2 x 36.0 + 2 x 42.3) pJ x 125 MHz
-     - 0.020 W
-   * - clock
-     - about 12,000 flops x 48 fJ a cycle (clock pin and tree share)
+     - Estimate
+     - Measured (run14)
+   * - SRAMs
+     - 21 reads x 68.9 pJ, plus (2 x 36.0 + 2 x 42.3) pJ, at 125 MHz
+     - 0.200 W
+     - 0.201 W
+   * - clock tree and gates
+     - about 10,500 flops
      - 0.07 W
+     - 0.024 W
+   * - registers
+     -
+     - with the logic
+     - 0.088 W
    * - logic and long wires
-     - 95,000 cells x 0.25 transitions x 8 fJ, plus key and frame-data wires
+     -
      - 0.04 to 0.08 W
+     - 0.023 W
    * - peak
      -
      - 0.30 to 0.35 W
-   * - 1.25 x peak
+     - 0.336 W
+   * - whole workload run
+     - mostly table loading
      -
-     - 0.38 to 0.44 W
-   * - current per rail at 1.2 V
-     - at 1.25 x peak
-     - 0.31 to 0.37 A
+     - 0.144 W
 
-Leakage is below 1 mW even at the slow corner and is left out.
+Leakage is 0.023 mW at the typical corner and 0.12 mW at the slow one.
+The SRAM figure matches the Liberty to within 0.3%, since each single-port
+macro draws 8.62 to 8.64 mW, one read a cycle. The figures above are at the
+typical corner, which is what sign-off's IR and EM checks use. The limits
+apply at 1.25 times peak, and that factor covers the top of the supply range:
+switching power grows with the square of the supply, (1.32 / 1.2)^2 = 1.21,
+and the window reads 415.8 mW at the fast corner, 1.24 times typical. The
+temperature of the 15-year, 125 C junction profile changes almost nothing,
+since leakage is a tenth of a milliwatt even at 125 C, and the slow corner,
+which has that temperature, has the lowest supply and the least current.
+
+At 1.25 times peak each rail carries about 0.35 A, 70 mA a tap.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -710,7 +697,8 @@ uniform load::
 
 The north taps share more current among three and drop less. The rails and
 via stacks below TopMetal1 add well under 1 mV. The estimate of 11 mV is
-about 60% of the 19.2 mV bar.
+about 60% of the 19.2 mV bar. Sign-off read 0.47% (5.6 mV) on each rail at the
+sustained peak of 336 mW on run14, with 8 um TopMetal1 straps.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -776,7 +764,21 @@ the binding ones::
      - 0.44 um (0.22 mA)
 
 The project's own script checks every segment against the half limit, using
-the per-segment currents from sign-off's grid analysis scaled by 1.25.
+the per-segment currents from sign-off's grid analysis scaled by 1.25. It
+judges every layer that carries supply shapes, Metal1 to TopMetal2 and Via1 to
+TopVia2, and fails when a layer or a via array has no current to judge.
+
+At the sustained peak the grid does not meet this (run14, in
+runs/run11_closure.rst). The worst elements, 2.39 times the half limit, are
+the Via4 arrays that join the lane macros' Metal4 rails to the straps at the
+macro edge facing a tap, and the row stacks in the top rows under a north tap.
+A macro's own grid joins all its Via4 arrays, so it draws most from the strap
+points of highest voltage, next to the tap, and the rails of the top rows
+carry part of the edge strap's east-west current. Unbroken straps, 8 um
+TopMetal1 and row-free boxes at the south taps took the worst from 5.41 to
+2.39 and the IR drop from 1.17% to 0.47%. The rest would need about twice the
+Via4 cuts at the macro edges near the taps, and rows kept clear of the north
+taps, which the north band cannot spare (run11). This is open.
 
 
 Scan

@@ -136,10 +136,102 @@ less macros and halos, from ``make check-floorplan``).
      - 0
      - 4,472,733
      - 33.3%
+   * - run10 trial A, portrait at 5.6 mm2
+     - 772aabc
+     - global route
+     - 0.14
+     - 0.00
+     - 0.04
+     - 5,456
+     - not run
+     - not read
+     - 57.5% placed
+   * - run10 trial B, landscape lane stacks
+     - 772aabc
+     - clock tree, stopped
+     - 0.02
+     - 0.00
+     - not read
+     - 52,809 at placement
+     - not run
+     - not read
+     - not read
+   * - run10 trial C, middle stack
+     - 772aabc
+     - detailed route
+     - 0.09
+     - 0.00
+     - -0.64
+     - 3,325
+     - 0
+     - not read
+     - 57.8% placed
+   * - run10 trial C2, stack to the top edge
+     - 772aabc
+     - clock tree, stopped
+     - 0.08
+     - 0.00
+     - not read
+     - 8,750 at placement
+     - not run
+     - not read
+     - not read
+   * - run10 closure, trial C at peak power
+     - 772aabc
+     - GDS, slack, ir, power, routing, antenna
+     - 0.10
+     - 0.00
+     - 0.07
+     - 3,148
+     - 0
+     - not read
+     - 61.0%
+   * - run11 unbroken straps, tap boxes
+     - 772aabc
+     - routed ECO, stopped
+     - not read
+     - not read
+     - not read
+     - 9,081
+     - 1
+     - not read
+     - 57.1% placed
+   * - run12 unbroken straps, 6 threads
+     - 772aabc
+     - GDS, slack, ir, power, routing, antenna
+     - -0.022
+     - -0.02
+     - -0.019
+     - 4,995
+     - 0
+     - not read
+     - 61.3%
+   * - run13 south tap boxes, 6 threads
+     - 772aabc
+     - GDS, slack, ir, power, routing, antenna
+     - 0.096
+     - 0.00
+     - 0.081
+     - 3,828
+     - 0
+     - not read
+     - 61.8%
+   * - run14 8 um straps, final
+     - 772aabc
+     - whole sign-off
+     - RUN14SETUP
+     - 0.00
+     - RUN14HOLD
+     - 8,284
+     - 0
+     - not read
+     - 61.7%
 
 The timing of run05 is after the tree with placement wires. That of the routed runs is on extracted wires
 after detailed routing, in the functional mode, and their overflow is that of the last global-route pass
-(every edge with free tracks left). The timing of run08 and run09 is sign-off's own.
+(every edge with free tracks left). The timing of run08, run09 and run10 to run14 is sign-off's own, that of
+the run10 trials the flow's at global route. Utilization from run10 on is of the routed layout unless marked
+placed. The run10 trials and run10 to run14 are at the 5.6 mm2 outline (2,992.80 x 1,870.26 um).
 
 Records
 -------
@@ -154,6 +246,8 @@ Records
 * ``run07_signoff_fixes.rst``, strap trees, pin knots, antennas and the row stacks
 * ``run08_signoff.rst``, the routed ECO, the north tap straps and the whole sign-off
 * ``run09_signoff.rst``, wide row stacks, the north tap pair 6 um apart, the ECO margin and the whole sign-off
+* ``run10_arrangements.rst``, three macro arrangements for the 5.6 mm2 outline, judged at global route
+* ``run11_closure.rst``, runs run10 to run14: the grid at the sustained peak and the whole sign-off
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

@@ -254,6 +254,6 @@ Extra DRC rules
 
 The kit's extra rules were started on this layout's GDS with a copy of the configuration that sets
 ``decks.extra_rules = true`` and ``patience = 6`` (``signoff run ... --only drc``, own output folder), in the
-background, at 00:46. Their result is added here when the run ends.
+background, at 00:45. Their result is added here when the run ends.
 
 .. image:: run14_final_layout.png

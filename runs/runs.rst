@@ -219,9 +219,9 @@ less macros and halos, from ``make check-floorplan``).
    * - run14 8 um straps, final
      - 772aabc
      - whole sign-off
-     - RUN14SETUP
+     - 0.133
      - 0.00
-     - RUN14HOLD
+     - 0.099
      - 8,284
      - 0
      - not read

@@ -2,8 +2,8 @@ Cressida-PCL release 1.0
 ========================
 
 Release 1.0 hands the routed Cressida-PCL block, ``pcl_top``, to the
-gateway's top level. It is made from the final layout on the smaller die,
-once ``signoff run signoff/pcl.toml`` passes on it.
+gateway's top level. It is made from run14, the final layout on the smaller
+die, on which ``signoff run signoff/pcl.toml`` ended in SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -12,9 +12,18 @@ once ``signoff run signoff/pcl.toml`` passes on it.
    * - Item
      - Value
    * - Run
-     - filled in by the lead at release
+     - run14
    * - Commit
-     - filled in by the lead at release
+     - RELEASECOMMIT
+   * - Die
+     - 2992.8 x 1870.26 um
+   * - Sign-off
+     - SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen, rebuilt,
+       levels, record), in the func, mbist and shift modes at the slow,
+       typical and fast corners
+   * - Views
+     - ``make views RUN_NAME=run14``, all 15 files passed their check, each
+       stamped with run run14 and commit 25964fa-dirty
 
 The views are written by ``make views RUN_NAME=<run>`` into
 ``build/pcl/views/``, and ``scripts/check_views.py`` checks them there before

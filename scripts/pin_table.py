@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Tables of pins, supply taps and IR drop of a final layout, for the integration notes.
 
-Seen to fail on a taps file that lacked one VSS tap (123.8 mA where the analysed power asks for 147.9 mA).
+Seen to fail on run14's currents less one strap feed of the VDD tap at x = 498.8 um (305.8 mA where the analysed
+power asks for 350.0 mA), and on a taps file that lacked one VSS tap.
 """
 
 import argparse
@@ -20,6 +21,9 @@ DROP_LIMIT = 0.02
 SUPPLY = 1.2
 PEAK_FACTOR = 1.25
 EDGES = ("north", "east", "south", "west")
+
+# The analysis logs its power to three figures (0.15% at 336 mW), so the taps must sum to it within 0.5%
+SUM_TOLERANCE = 0.005
 
 
 def read_def(path):
@@ -112,38 +116,71 @@ def strap_widths(text, unit):
     return straps
 
 
-def tap_currents(folder, taps):
-    """Current into each tap, summed over the resistors of the analysis that end on the tap's source nodes.
+def source_squares(folder, net, unit):
+    """Feed squares of the analysis of one net, as (layer, x0, y0, x1, y1) in um.
 
-    The analysis ties a source to the TopMetal2 node nearest to it and to the nodes next to it that stay at the
-    same voltage, which shows as resistors without current between them.
+    They are read from the analysis' own script, because neither its log nor the configuration gives their size.
+    """
+    script = open(os.path.join(folder, f"{net}.tcl")).read()
+    line = re.search(r"^set ::so::sources (.*)$", script, re.M)
+    squares = re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line.group(1)) \
+        if line else []
+    if not squares:
+        raise ValueError(f"no source squares in {net}.tcl of {folder}")
+    return [(layer, *(int(value) / unit for value in box)) for layer, *box in squares]
+
+
+def tap_currents(folder, taps, unit):
+    """Current into each tap: the sum over the resistors of the analysis that leave the tap's source nodes.
+
+    The analysis feeds a source point over a square of its layer and holds every node inside that square at the
+    supply. On a wide strap the square holds several nodes, and the current leaves them over several resistors.
     """
     currents = {}
     for net in sorted({tap[0] for tap in taps}):
-        points = [(x, y) for name, _, x, y in taps if name == net]
-        near = collections.defaultdict(list)
+        squares = source_squares(folder, net, unit)
+        owners = {}
+        for name, _, x, y in taps:
+            if name != net:
+                continue
+            inside = [index for index, (layer, x0, y0, x1, y1) in enumerate(squares)
+                      if layer == "TopMetal2" and x0 <= x <= x1 and y0 <= y <= y1]
+            if len(inside) != 1:
+                raise ValueError(f"the {net} tap at ({x}, {y}) lies in {len(inside)} source squares of {folder}")
+            owners[inside[0]] = (round(x, 2), round(y, 2))
+        if len(owners) != len(squares):
+            raise ValueError(f"{len(squares) - len(owners)} source squares of {net} in {folder} have no tap")
+
+        def square_of(layer, x, y):
+            for index, (name, x0, y0, x1, y1) in enumerate(squares):
+                if name == layer and x0 <= x <= x1 and y0 <= y <= y1:
+                    return index
+            return None
+
+        leaving = collections.Counter()
+        within = collections.Counter()
         with open(os.path.join(folder, f"{net}.current.csv")) as handle:
             for row in csv.DictReader(handle):
-                ends = [(row[f"{end} Layer"], float(row[f"{end} X location"]), float(row[f"{end} Y location"]))
-                        for end in ("Node0", "Node1")]
-                for index, (x, y) in enumerate(points):
-                    if any(abs(px - x) <= 10 and abs(py - y) <= 10 for _, px, py in ends):
-                        near[index].append((ends[0], ends[1], abs(float(row["Current"]))))
-        for index, (x, y) in enumerate(points):
-            nodes = {end for first, second, _ in near[index] for end in (first, second) if end[0] == "TopMetal2"}
-            if not nodes:
-                raise ValueError(f"no TopMetal2 node of {net} within 10 um of the tap ({x}, {y}) in {folder}")
-            source = {min(nodes, key=lambda node: (node[1] - x) ** 2 + (node[2] - y) ** 2)}
-            grown = True
-            while grown:
-                grown = False
-                for first, second, current in near[index]:
-                    if current < 1e-9 and (first in source) != (second in source) and \
-                            first[0] == second[0] == "TopMetal2":
-                        source |= {first, second}
-                        grown = True
-            currents[(net, round(x, 2), round(y, 2))] = sum(
-                current for first, second, current in near[index] if (first in source) != (second in source))
+                first, second = (square_of(row[f"{end} Layer"], float(row[f"{end} X location"]),
+                                           float(row[f"{end} Y location"])) for end in ("Node0", "Node1"))
+                if first is None and second is None:
+                    continue
+                current = abs(float(row["Current"]))
+                if first == second:
+                    within[first] = max(within[first], current)
+                elif first is not None and second is not None:
+                    raise ValueError(f"a resistor of {net} joins two source squares in {folder}")
+                else:
+                    leaving[first if second is None else second] += current
+
+        for index, point in owners.items():
+            if not leaving[index]:
+                raise ValueError(f"no current leaves the {net} tap at {point} in {folder}")
+            # Nodes of one source share its voltage, so only solver residue flows between them
+            if within[index] > 1e-3 * leaving[index]:
+                raise ValueError(f"{within[index] * 1000:.3f} mA flows between the source nodes of the {net} tap "
+                                 f"at {point}, so they are not one source")
+            currents[(net, *point)] = leaving[index]
     return currents
 
 
@@ -212,7 +249,7 @@ def main():
         rows = pin_rows(pins)
         taps = read_taps(args.taps)
         straps = strap_widths(text, unit)
-        currents = tap_currents(args.ir, taps) if args.ir else {}
+        currents = tap_currents(args.ir, taps, unit) if args.ir else {}
         drops = rail_drops(args.ir, sorted({tap[0] for tap in taps})) if args.ir else {}
         metal5, frame, free, tracks = metal5_use(text, unit)
     except (OSError, ValueError, KeyError, AttributeError) as error:
@@ -224,8 +261,8 @@ def main():
     sizes = {(pin["layer"], pin["size"]) for pin in pins}
 
     source = f"the final DEF of {args.run}" + (f" and the sign-off's supply analysis of {args.run}" if args.ir else "")
-    out = [BEGIN, "", f"The tables of this section are generated by ``scripts/pin_table.py`` from {source}, and "
-           "are written again from the final layout. Do not edit them by hand.", ""]
+    out = [BEGIN, "", f"The tables of this section are generated by ``scripts/pin_table.py`` from {source}. "
+           "Do not edit them by hand.", ""]
     out += ["Pins", "~~~~", ""]
     out += [f"The die is {die[2] / unit:.2f} x {die[3] / unit:.2f} um with its origin at the south-west corner. "
             "Each pin sits on the die edge, and its position is that of its centre along the edge (x on the north "
@@ -260,7 +297,7 @@ def main():
     # The taps must carry the whole current of the analysed power, or a source was missed
     for net, total in totals.items():
         expected = drops[net][1] / SUPPLY * PEAK_FACTOR
-        if abs(total - expected) > 0.02 * expected:
+        if abs(total - expected) > SUM_TOLERANCE * expected:
             sys.exit(f"pin_table: the {net} taps carry {total * 1000:.1f} mA, the analysis' power "
                      f"{expected * 1000:.1f} mA at 1.25 x peak")
     if totals:

@@ -22,8 +22,14 @@ die, on which ``signoff run signoff/pcl.toml`` ended in SIGNOFF PASS.
        levels, record), in the func, mbist and shift modes at the slow,
        typical and fast corners
    * - Views
-     - ``make views RUN_NAME=run14``, all 15 files passed their check, each
-       stamped with run run14 and commit 25964fa-dirty
+     - ``make views RUN_NAME=run14`` on a fresh clone of commit f817cf5 after
+       its ``make signoff``, all 15 files passed their check, each stamped
+       with run run14 and commit f817cf5 (later commits change only documents,
+       records and comments)
+   * - Open
+     - supply electromigration, 2.39 times the derated limit (doc/supply_em.rst),
+       and the extra DRC marker Slt.c.TM2 on the north VDD tap strap; so
+       ``signoff run --release`` was not run
 
 The views are written by ``make views RUN_NAME=<run>`` into
 ``build/pcl/views/``, and ``scripts/check_views.py`` checks them there before

@@ -252,8 +252,35 @@ as at a release of over 10,000 cells; their own run on this layout is below.
 Extra DRC rules
 ---------------
 
-The kit's extra rules were started on this layout's GDS with a copy of the configuration that sets
-``decks.extra_rules = true`` and ``patience = 6`` (``signoff run ... --only drc``, own output folder), in the
-background, at 00:45. Their result is added here when the run ends.
+The kit's extra rules were run on this layout's GDS with a copy of the configuration that sets
+``decks.extra_rules = true`` and ``patience = 6`` (``signoff run COPY --only drc -j 4``, own output folder), in
+the background, from 00:45. The decks ended as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Ended
+     - Markers
+   * - extra1 to extra4
+     - latch-up: LU.a, LU.d, LU.d1, LU.c and LU.c1
+     - 00:59 to 01:17
+     - none
+   * - extra5
+     - back end: metal widths, slits and fill rules
+     - 01:13
+     - 1, Slt.c.TM2
+   * - extra0
+     - front end: wells, active, gate and fill rules
+     - EXTRA0STATUS
+     - EXTRA0MARKERS
+
+On the 7 mm2 die of run06 the latch-up decks had not ended after 180 minutes; on this one they end in a
+quarter of an hour to half an hour. The one marker is the widened north VDD tap strap, 34.48 um wide over the
+whole die width (0 to 2,992.8 um at y 1,796.26 to 1,830.74 um), against 30 um at most for TopMetal2 without
+slits (Slt.c.TM2, "Max. TopMetal2 width without requiring a slit"). The strap was widened in run08 to spread the
+north taps' current. It is open: narrowing it to 30 um, or cutting slits into it, changes the grid and needs a
+new layout and sign-off, which were not run.
 
 .. image:: run14_final_layout.png

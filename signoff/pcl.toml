@@ -119,8 +119,9 @@ from = ["u_ahb.command_addr"]
 to = ["scan_out"]
 reason = "the last flop of the sixteenth scan chain, which the stitch by location picks (command_addr[9] in run14), reaches scan_out, which carries data only in the shift mode, where both clocks are timed together"
 
-# The kit's extra DRC rules run single-threaded over the flat 7 mm2 die: in run06 the latch-up deck (LU.c, LU.c1)
-# had not finished after 180 minutes, while the other extra decks reported no marker. A release of over 10,000
-# cells leaves them out as well.
+# The kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out. Run on their own
+# over run14 (runs/run11_closure.rst), the latch-up decks (LU.a, LU.c, LU.c1, LU.d, LU.d1) ended within 32 minutes
+# with no marker, which they never did on the 7 mm2 die of run06, and the back-end deck gave one marker, Slt.c.TM2
+# on the 34.48 um north VDD tap strap (30 um at most without slits). The front-end deck's result is in the record.
 [decks]
 extra_rules = false

@@ -44,9 +44,10 @@ Open, listed in `signoff/pending` with its figure:
   of two lane channels that reach one stack only. 169 TopVia1 arrays get no
   current from the grid analysis and are not judged. See doc/supply_em.rst.
 
-Not run: the kit's density rules (the block is not filled) and, in sign-off,
-the kit's extra DRC rules, which a release of over 10,000 cells leaves out;
-their run on the release layout is recorded in runs/run11_closure.rst. The
+Not run: the kit's density rules (the block is not filled). Sign-off leaves
+out the kit's extra DRC rules, as a release of over 10,000 cells does; run on
+their own over run14, they mark the 34.48 um north VDD tap strap (Slt.c.TM2,
+30 um at most without slits), which is open (runs/run11_closure.rst). The
 constraints set no clock slew limit, so the own clock check holds the tree
 only to Liberty's max_transition.
 
@@ -111,3 +112,51 @@ kit under `$PDK_ROOT`.
 | `tools/` | everything that names a particular tool |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | the runs table, a record of each run that decided something, and the sign-off figures (`signoff.csv`, written by `make signoff`) |
+
+## Release 1.0
+
+Release 1.0 is the layout of run14 at commit RELEASECOMMIT. Its hand-off
+views, their places and how they are checked are listed in
+[doc/release.rst](doc/release.rst); the integration notes are in
+[doc/integration.rst](doc/integration.rst) and the supply electromigration
+report in [doc/supply_em.rst](doc/supply_em.rst).
+
+`make signoff` was run on a fresh clone of commit f817cf5 in an empty
+build folder with 8 threads. It rebuilt the layout from synthesis (the same
+routed DEF as run14, byte for byte), ended in SIGNOFF PASS (29 checks pass;
+lock, frozen, rebuilt, levels and record do not apply there, the first since
+the clone has no lock folder beside it) and wrote the same 18 figures to
+`runs/signoff.csv` as run14, in 26 minutes. Its own checks gave the same
+results, with EM open. The views were then written there by
+`make views RUN_NAME=run14` and pass their check, stamped with commit f817cf5.
+The commits after f817cf5 touch only documents, records, the pin-table
+generator and comments in the sign-off configuration.
+
+Closed: everything in the Status section above, at the figures of the
+targets table.
+
+Open:
+
+- Supply electromigration, at 2.39 times the derated limit at 1.25 times the
+  sustained peak (own check `check-em`, listed in `signoff/pending`, with its
+  causes in doc/supply_em.rst).
+- The kit's extra DRC rules, run on their own over run14, mark the widened
+  north VDD tap strap (34.48 um, Slt.c.TM2 allows 30 um without slits); their
+  front-end deck's result is in runs/run11_closure.rst. Sign-off leaves the
+  extra rules out, as at a release of over 10,000 cells.
+
+Because something is open, `signoff run signoff/pcl.toml --release` was not
+run: a release run allows nothing open.
+
+To rebuild every result from the committed files, with the tools below
+installed and `$PDK_ROOT` and `$FLOW_HOME` set:
+
+    make gds NUM_THREADS=8        # synthesis to GDS, in build/pcl
+    make signoff NUM_THREADS=8    # the whole sign-off, then the own checks
+    make views RUN_NAME=run14     # the hand-off views, checked
+
+The layout repeats exactly only at the same thread count. The project needs the sign-off command
+`signoff`, whose SIGNOFF PASS alone counts as signed off, the synthesis,
+place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout with its
+Python module, Python 3 and the IHP SG13G2 kit.

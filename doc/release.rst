@@ -14,7 +14,7 @@ die, on which ``signoff run signoff/pcl.toml`` ended in SIGNOFF PASS.
    * - Run
      - run14
    * - Commit
-     - RELEASECOMMIT
+     - f817cf5 (layout, sign-off and views)
    * - Die
      - 2992.8 x 1870.26 um
    * - Sign-off

@@ -115,7 +115,7 @@ kit under `$PDK_ROOT`.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run14 at commit RELEASECOMMIT. Its hand-off
+Release 1.0 is the layout of run14, built and signed off from commit f817cf5. Its hand-off
 views, their places and how they are checked are listed in
 [doc/release.rst](doc/release.rst); the integration notes are in
 [doc/integration.rst](doc/integration.rst) and the supply electromigration

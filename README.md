@@ -51,6 +51,12 @@ their own over run14, they mark the 34.48 um north VDD tap strap (Slt.c.TM2,
 constraints set no clock slew limit, so the own clock check holds the tree
 only to Liberty's max_transition.
 
+Weak spots: the packet clock's insertion delay reaches 2.86 ns at the slow
+corner, 0.14 ns under its limit; the lane channels carry one key each with
+little room to spare (plan, Lane channels), and the per-lane last-key
+register of design review L1 is not built; mutant survivors 10, 101 and 103
+keep the reasons of design review L8.
+
 ## Targets and results
 
 | Target | Specification | Result | Run |

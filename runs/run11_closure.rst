@@ -254,7 +254,15 @@ Extra DRC rules
 
 The kit's extra rules were run on this layout's GDS with a copy of the configuration that sets
 ``decks.extra_rules = true`` and ``patience = 6`` (``signoff run COPY --only drc -j 4``, own output folder), in
-the background, from 00:45. The decks ended as follows:
+the background, from 00:45. The whole run took 51 minutes (the drc check 3,046 s) and ended in SIGNOFF FAIL on
+one rule:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 3046 s
+           fail rule/Slt.c.TM2: 1 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (1496.40, 1813.50)
+
+The decks ended as follows:
 
 .. list-table::
    :header-rows: 1
@@ -273,8 +281,8 @@ the background, from 00:45. The decks ended as follows:
      - 1, Slt.c.TM2
    * - extra0
      - front end: wells, active, gate and fill rules
-     - EXTRA0STATUS
-     - EXTRA0MARKERS
+     - 01:36
+     - none
 
 On the 7 mm2 die of run06 the latch-up decks had not ended after 180 minutes; on this one they end in a
 quarter of an hour to half an hour. The one marker is the widened north VDD tap strap, 34.48 um wide over the

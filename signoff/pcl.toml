@@ -121,7 +121,8 @@ reason = "the last flop of the sixteenth scan chain, which the stitch by locatio
 
 # The kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out. Run on their own
 # over run14 (runs/run11_closure.rst), the latch-up decks (LU.a, LU.c, LU.c1, LU.d, LU.d1) ended within 32 minutes
-# with no marker, which they never did on the 7 mm2 die of run06, and the back-end deck gave one marker, Slt.c.TM2
-# on the 34.48 um north VDD tap strap (30 um at most without slits). The front-end deck's result is in the record.
+# with no marker, which they never did on the 7 mm2 die of run06, the front-end deck ended with none, and the
+# back-end deck gave one marker, Slt.c.TM2 on the 34.48 um north VDD tap strap (30 um at most without slits), in
+# 51 minutes in all.
 [decks]
 extra_rules = false

@@ -147,9 +147,10 @@ Open:
   sustained peak (own check `check-em`, listed in `signoff/pending`, with its
   causes in doc/supply_em.rst).
 - The kit's extra DRC rules, run on their own over run14, mark the widened
-  north VDD tap strap (34.48 um, Slt.c.TM2 allows 30 um without slits); their
-  front-end deck's result is in runs/run11_closure.rst. Sign-off leaves the
-  extra rules out, as at a release of over 10,000 cells.
+  north VDD tap strap (34.48 um, Slt.c.TM2 allows 30 um without slits), their
+  only marker; every other extra deck, latch-up included, ended clean in 51
+  minutes. Sign-off leaves the extra rules out, as at a release of over 10,000
+  cells.
 
 Because something is open, `signoff run signoff/pcl.toml --release` was not
 run: a release run allows nothing open.

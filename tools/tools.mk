@@ -24,3 +24,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
 
 # Versions go into the stage hashes, so a new tool reruns its stages
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null | head -1); $(shell $(LAYPNR) --version 2>/dev/null | head -1)
+
+# Grid trials: the open tool's grid analysis, which sign-off runs; laypnr's analysis models the cells' supply pins
+# otherwise (on run14's layout 21,483 Metal1 segments against sign-off's 549,566, and 0.78% of drop against 0.47%)
+GRID_RUN = $(OPENROAD) -exit -no_init -threads 2

@@ -27,7 +27,7 @@ export FLOW_DIR := flow
 export REPORTS_DIR := $(REPORTS)
 
 .PHONY: all synth floorplan place cts global_route route final gds picture congestion-map check-floorplan early signoff-partial \
-	ci-layout eco picture-final clean FORCE
+	ci-layout eco picture-final grid-trial clean FORCE
 all: gds
 
 # Stage stamps hold the hash of each stage's inputs and settings, and change only when that content does,
@@ -72,7 +72,7 @@ $(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap
 	$(call stage,scan_swap,$(BUILD)/floorplan.odb)
 
 $(STAMPS)/pdn: $(BUILD)/scan_swap.odb FORCE
-	$(call stamp,$(BUILD)/scan_swap.def $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/row_stacks.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(PDN_SETTINGS))
+	$(call stamp,$(BUILD)/scan_swap.def $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/grid.tcl $(FLOW_DIR)/row_stacks.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(PDN_SETTINGS))
 $(BUILD)/pdn.odb: $(STAMPS)/pdn
 	$(call stage,pdn,$(BUILD)/scan_swap.odb,STAGE_TAPS=$(BUILD)/supply_taps.txt)
 
@@ -98,8 +98,8 @@ place: $(BUILD)/detail_place.odb
 
 # Clock tree, global and detailed route, filler and the final database
 $(STAMPS)/cts: $(BUILD)/detail_place.odb FORCE
-	$(call stamp,$(BUILD)/detail_place.def $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/early_clocks.tcl $(FLOW_DIR)/repair_hold.tcl $(FLOW_DIR)/modes.tcl \
-		$(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/row_stacks.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(CTS_SETTINGS))
+	$(call stamp,$(BUILD)/detail_place.def $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/row_stacks.tcl $(FLOW_DIR)/cell_power.tsv $(FLOW_DIR)/early_clocks.tcl $(FLOW_DIR)/repair_hold.tcl $(FLOW_DIR)/modes.tcl \
+		$(FLOW_DIR)/port_buffers.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(CTS_SETTINGS))
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(call stage,cts,$(BUILD)/detail_place.odb)
 	@cat $(REPORTS)/cts_wns.txt $(REPORTS)/cts_clock.txt | grep -v "^  "
@@ -180,6 +180,14 @@ signoff-partial: $(BUILD)/final.gds
 
 # Layout gate for CI: the flow through GDS, then unrouted nets, router markers, antennas, slack and electrical
 # limits. Sign-off applies signoff/pending itself, so only an open item that is listed there passes.
+# Grid trial: the grid of flow/grid.tcl, with the settings given, rebuilt on a routed layout and judged by the EM
+# check with the instance powers of a sign-off run (scripts/grid_trial). For comparing grids only.
+TRIAL ?= trial
+TRIAL_ODB ?= $(BUILD)/final.odb
+TRIAL_POWER ?= build/signoff/pcl/power/instances.tsv
+grid-trial:
+	PNR_RUN="$(PNR_RUN)" GRID_RUN="$(GRID_RUN)" scripts/grid_trial $(TRIAL_ODB) $(TRIAL_POWER) build/trials/$(TRIAL)
+
 ci-layout: $(BUILD)/final.gds
 	signoff run signoff/pcl.toml --only routing,antenna,slack,electrical -D build=$(BUILD) -j $(NUM_THREADS) \
 		--out build/signoff/ci

@@ -63,7 +63,11 @@ check_placement -verbose
 # Wide row stacks beside the tree's drive-16 buffers, which switch the largest loads every cycle (run08: the root
 # buffer drew 41 uA of the 70 uA through the stack next to it, 1.21 times the limit)
 source $::env(FLOW_DIR)/row_stacks.tcl
-widen_clock_buffer_stacks [ord::get_db_block] $::row_stack_cuts
+if {$::env(ROW_STACK_WIDEN_RATIO) > 0} {
+    widen_loaded_stacks [ord::get_db_block] $::row_stack_cuts $::env(FLOW_DIR)/cell_power.tsv $::env(ROW_STACK_WIDEN_RATIO)
+} else {
+    widen_clock_buffer_stacks [ord::get_db_block] $::row_stack_cuts
+}
 
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

@@ -1,14 +1,22 @@
 # Row via stacks: the Via1 to Via4 arrays that join each Metal1 rail to the TopMetal1 strap above it
 #
-# Under a 4 um strap a stack holds ten cuts on each level, and Via1 to Via4 share one limit: at 1.25 times
-# peak power, half the Via1 limit lets a ten-cut stack carry about 58 uA. Two kinds of stack draw more than
-# that. Next to the north taps the strap that is fed first sits lower than its neighbours, so the top rows'
-# rails carry part of the east-west current into its stacks; and next to a clock buffer of drive 16 one stack
-# takes most of the buffer's current. Those stacks are widened to twenty cuts a level, 8 um along the rail,
-# under the same strap: the rail stays as it is, and the Metal2 to Metal5 pads block about nine more vertical
-# tracks each, only where they stand.
+# A stack holds ten cuts on each level, and Via1 to Via4 share one limit: at 1.25 times peak power, half the
+# Via1 limit lets a ten-cut stack carry about 58 uA. Stacks that draw more are widened along the rail under the
+# same strap: next to the north taps, where the top rows' rails carry part of the tap's east-west current, and
+# wherever the cells on a stack's rails draw more than about half of that (widen_loaded_stacks, after the tree).
+# The rail stays as it is, and the Metal2 to Metal5 pads block more vertical tracks, only where they stand.
 
 set ::row_stack_cuts 20
+
+# The cut layer of a via shape of a special wire
+proc via_cut_layer {box} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} { set via [$box getTechVia] }
+    foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getType] eq "CUT"} { return [[$shape getTechLayer] getName] }
+    }
+    return ""
+}
 
 # Via definitions of the wide stack, from the generated ten-cut arrays of the rails
 proc row_stack_vias {block cuts} {
@@ -28,8 +36,8 @@ proc row_stack_vias {block cuts} {
         }
         dict set vias [$via getName] $wide
     }
-    if {[dict size $vias] != 4} {
-        error "row stacks: expected the ten-cut arrays of Via1 to Via4, found [dict keys $vias]"
+    if {[dict size $vias] == 0 || [dict size $vias] % 4} {
+        error "row stacks: expected the ten-cut arrays of Via1 to Via4 for each strap width, found [dict keys $vias]"
     }
     return $vias
 }
@@ -39,7 +47,6 @@ proc row_stack_vias {block cuts} {
 proc widen_row_stacks {block cuts select} {
     set dbu [$block getDbUnitsPerMicron]
     set vias [row_stack_vias $block $cuts]
-    set half [expr {[[[lindex [dict values $vias] 0] getBBox] getDX] / 2}]
     set widened 0
     foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
@@ -70,6 +77,7 @@ proc widen_row_stacks {block cuts select} {
                 if {$via eq "NULL" || ![dict exists $vias [$via getName]]} continue
                 lassign [$box getViaXY] x y
                 if {![{*}$select [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]} continue
+                set half [expr {[[[dict get $vias [$via getName]] getBBox] getDX] / 2}]
                 set covered 0
                 if {[dict exists $rails $y]} {
                     foreach span [dict get $rails $y] {
@@ -115,4 +123,97 @@ proc near_clock_buffer {x y} {
         if {abs($y - [lindex $place 1]) < 0.01 && abs($x - [lindex $place 0]) <= 20.0} { return 1 }
     }
     return 0
+}
+
+# Stacks sized by their load
+# Each cell's power from flow/cell_power.tsv (the mean of its kind over the peak window of a sign-off run) is
+# shared between the two stacks of each of its rails that stand on either side of it, in inverse proportion to
+# distance. A ten-cut stack whose estimated current at 1.25 times that power passes ROW_STACK_WIDEN_RATIO of
+# half its Via1 limit gets twenty cuts. The estimate leaves out the rails' lateral currents, so the ratio is set
+# low. Clock buffers of drive 16 are among the loads.
+proc widen_loaded_stacks {block cuts table ratio} {
+    set dbu [$block getDbUnitsPerMicron]
+    set watts [dict create]
+    set file [open $table]
+    while {[gets $file line] >= 0} {
+        if {[string match "#*" $line] || $line eq ""} continue
+        lassign [split $line \t] cell count power
+        dict set watts $cell $power
+    }
+    close $file
+    set vias [row_stack_vias $block $cuts]
+    # Ten-cut stacks by rail: y in dbu -> sorted x in dbu
+    set rails [dict create]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || ![dict exists $vias [$via getName]]} continue
+                if {[string first Via1 [via_cut_layer $box]] != 0} continue
+                lassign [$box getViaXY] x y
+                dict lappend rails $y $x
+            }
+        }
+    }
+    dict for {y xs} $rails { dict set rails $y [lsort -integer -unique $xs] }
+    set load [dict create]
+    set missing {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set cell [$master getName]
+        if {![dict exists $watts $cell]} {
+            # A kind that the table lacks takes the largest power of its family's other drives
+            set family [regsub {_[0-9]+$} $cell ""]
+            set best ""
+            dict for {other power} $watts {
+                if {[regsub {_[0-9]+$} $other ""] eq $family && ($best eq "" || $power > $best)} { set best $power }
+            }
+            if {$best ne ""} {
+                dict set watts $cell $best
+            } else {
+                if {[$master getType] eq "CORE"} { dict set missing $cell 1 }
+                continue
+            }
+        }
+        set power [dict get $watts $cell]
+        if {$power <= 0} continue
+        set box [$inst getBBox]
+        set xc [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach y [list [$box yMin] [$box yMax]] {
+            if {![dict exists $rails $y]} continue
+            set xs [dict get $rails $y]
+            set i [lsearch -sorted -integer -bisect $xs $xc]
+            if {$i < 0} {
+                set key "[lindex $xs 0] $y"
+                dict set load $key [expr {([dict exists $load $key] ? [dict get $load $key] : 0) + $power}]
+            } elseif {$i >= [llength $xs] - 1} {
+                set key "[lindex $xs end] $y"
+                dict set load $key [expr {([dict exists $load $key] ? [dict get $load $key] : 0) + $power}]
+            } else {
+                set xl [lindex $xs $i]
+                set xr [lindex $xs [expr {$i + 1}]]
+                set share [expr {double($xr - $xc) / ($xr - $xl)}]
+                foreach key [list "$xl $y" "$xr $y"] part [list $share [expr {1 - $share}]] {
+                    dict set load $key [expr {([dict exists $load $key] ? [dict get $load $key] : 0) + $power * $part}]
+                }
+            }
+        }
+    }
+    if {[dict size $missing]} { error "row stacks: no power in $table for [dict keys $missing]" }
+    # Half the Via1 limit of a ten-cut stack: 10 cuts of 0.19 x 0.19 um at 0.2 mA/um2
+    set limit [expr {10 * 0.19 * 0.19 * 0.2e-3}]
+    set ::loaded_stacks [dict create]
+    dict for {key power} $load {
+        if {$power * 1.25 / 1.2 > $ratio * $limit} { dict set ::loaded_stacks $key 1 }
+    }
+    set widened [widen_row_stacks $block $cuts loaded_stack]
+    puts [format "row stacks: %d of %d estimated over %.2f of the limit, %d widened" \
+        [dict size $::loaded_stacks] [dict size $load] $ratio $widened]
+}
+
+proc loaded_stack {x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [dict exists $::loaded_stacks "[expr {round($x * $dbu)}] [expr {round($y * $dbu)}]"]
 }

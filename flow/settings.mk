@@ -24,10 +24,25 @@ TAP_KEEPOUT_EDGES ?= south
 # Width of the Metal5 straps over landscape macros, which cross their Metal4 rails; 5 um cost the stack's pin
 # channels their Metal5 tracks (run11)
 PDN_MACRO_M5_WIDTH ?= 3.0
-# TopMetal1 strap width: 8 um halves the straps' resistance and doubles the macros' Via4 arrays, whose edge rails
-# near the taps carried 3.7 times half the limit with 4 um (run13); row stacks keep ten cuts a level
-PDN_TM1_WIDTH ?= 8.0
-PDN_SETTINGS = $(PDN_TM1_WIDTH) $(PDN_RAIL_STACK_PITCH) $(TAP_KEEPOUT_WIDTH) $(TAP_KEEPOUT_DEPTH) $(TAP_KEEPOUT_EDGES) $(PDN_MACRO_M5_WIDTH)
+# TopMetal1 strap width: 8 um halved the straps' resistance against 4 um (run14); 13 um flattens the grid further,
+# so that the SRAMs, whose pins the grid analysis joins with no resistance, draw less current through the grid
+# past them (grid trials t2b, t4: macro arrays over the limit 82 -> 33), at 65% of TopMetal1 density (at most 70%)
+PDN_TM1_WIDTH ?= 13.0
+# TopMetal2 strap pairs (width and gap within a pair, um) and the width of the north tap straps; the kit wants
+# slits in TopMetal2 wider than 30 um (Slt.c.TM2)
+PDN_TM2_WIDTH ?= 10
+PDN_TM2_SPACING ?= 10
+PDN_TAP_STRAP_WIDTH ?= 30
+# Offset of the first TopMetal1 strap from the core edge, um: at 16 every lane channel's rails reach two stacks of
+# each net (at 10, chB's and chA''s VDD rails reached one; grid trial t3a)
+PDN_STRAP_OFFSET ?= 16.0
+# Half-width of the strip around each tap where the tap straps have no TopVia2, so that the tap's current spreads
+# in TopMetal2 before it turns down (grid trials t3b, t4: Metal1 1.71 -> 1.09; 100 um did worse, t4b)
+PDN_TAP_VIA_KEEPOUT ?= 60
+# Cuts a level of the row stacks within 200 um of a north tap and 160 um of the top edge (t6: 20 -> 30, Via1 1.36
+# -> 1.15); a 13 um strap holds up to 31
+ROW_STACK_TAP_CUTS ?= 30
+PDN_SETTINGS = $(PDN_TM2_WIDTH) $(PDN_TM2_SPACING) $(PDN_TAP_STRAP_WIDTH) $(PDN_STRAP_OFFSET) $(PDN_TAP_VIA_KEEPOUT) $(ROW_STACK_TAP_CUTS) $(PDN_TM1_WIDTH) $(PDN_RAIL_STACK_PITCH) $(TAP_KEEPOUT_WIDTH) $(TAP_KEEPOUT_DEPTH) $(TAP_KEEPOUT_EDGES) $(PDN_MACRO_M5_WIDTH)
 
 # Global placement
 PLACE_DENSITY ?= 0.70
@@ -44,6 +59,9 @@ REPAIR_TIMING_AT_PLACE ?= 1
 DETAIL_PLACE_SETTINGS = $(SETUP_SLACK_MARGIN) $(REPAIR_TIMING_AT_PLACE)
 
 # Clock tree
+# Row stacks whose load, estimated from each cell's mean power (flow/cell_power.tsv), passes this share of half
+# their Via1 limit get twenty cuts after the tree; 0 widens only those beside the tree's drive-16 buffers
+ROW_STACK_WIDEN_RATIO ?= 0.5
 CTS_CLUSTER_SIZE ?= 8
 CTS_BUF_LIST ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUF ?= sg13g2_buf_16
@@ -52,7 +70,7 @@ CTS_MAX_SKEW ?= 0.45
 CTS_EARLY_MACROS ?= 0.3
 HOLD_SLACK_MARGIN ?= 0.05
 MACRO_HOLD_SLACK_MARGIN ?= 0.1
-CTS_SETTINGS = $(CTS_CLUSTER_SIZE) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_TRUNK_NDR) $(CTS_MAX_SKEW) $(CTS_EARLY_MACROS) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) \
+CTS_SETTINGS = $(ROW_STACK_WIDEN_RATIO) $(CTS_CLUSTER_SIZE) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_TRUNK_NDR) $(CTS_MAX_SKEW) $(CTS_EARLY_MACROS) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) \
 	$(SETUP_SLACK_MARGIN)
 
 # Routing
@@ -70,6 +88,6 @@ ROUTE_SETTINGS = $(DECAP_TARGET) $(DETAILED_ROUTE_END_ITERATION)
 ECO_SETUP_MARGIN ?= 0.08
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) $(DETAILED_ROUTE_END_ITERATION)
 
-export DIE_AREA_UM2 LANE_CHANNEL NODE_CHANNEL NORTH_BAND SOUTH_BAND STACK_SOUTH_ROWS MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH PDN_TM1_WIDTH TAP_KEEPOUT_WIDTH TAP_KEEPOUT_DEPTH TAP_KEEPOUT_EDGES PDN_MACRO_M5_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC
-export SETUP_SLACK_MARGIN REPAIR_TIMING_AT_PLACE CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_ROOT_BUF CTS_TRUNK_NDR CTS_MAX_SKEW CTS_EARLY_MACROS HOLD_SLACK_MARGIN
+export DIE_AREA_UM2 LANE_CHANNEL NODE_CHANNEL NORTH_BAND SOUTH_BAND STACK_SOUTH_ROWS MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH PDN_TM2_WIDTH PDN_TM2_SPACING PDN_TAP_STRAP_WIDTH PDN_STRAP_OFFSET PDN_TAP_VIA_KEEPOUT ROW_STACK_TAP_CUTS PDN_TM1_WIDTH TAP_KEEPOUT_WIDTH TAP_KEEPOUT_DEPTH TAP_KEEPOUT_EDGES PDN_MACRO_M5_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC
+export ROW_STACK_WIDEN_RATIO SETUP_SLACK_MARGIN REPAIR_TIMING_AT_PLACE CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_ROOT_BUF CTS_TRUNK_NDR CTS_MAX_SKEW CTS_EARLY_MACROS HOLD_SLACK_MARGIN
 export MACRO_HOLD_SLACK_MARGIN DECAP_TARGET DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN

@@ -1,0 +1,248 @@
+# Power grid: Metal1 rails, Metal5, TopMetal1 and TopMetal2 straps, SRAM hookup, five taps a rail.
+# Sourced by the pdn stage on the floorplan, and by scripts/grid_trial.tcl on a placed layout whose grid it has
+# removed. It writes the taps to $::env(STAGE_TAPS).
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+source $::env(FLOW_DIR)/row_stacks.tcl
+
+# Supply nets
+# The SRAMs' array supply VDDARRAY! joins VDD; there is one supply in this block.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Metal1 and Metal5 both run east-west, so the rails are fed by via stacks from TopMetal1 straps;
+# Metal5 straps in the bands and channels add lateral paths; each lies on a Metal1 rail of its own net, so
+# that it never blocks the other net's via stacks. TopMetal2 straps are 10 um wide and keep
+# at least 5 um to each other everywhere (TM2.bR).
+# Every TopMetal1 strap pair (40 um pitch) drops stacks to the rails. Each stack blocks about eight Metal2 and
+# Metal4 tracks, a fifth of a lane channel's vertical tracks in all. With stacks at every other pair only,
+# the busiest stacks carried 2.4 times half the Via1 limit at 1.25 times peak power.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+set tm1_width $::env(PDN_TM1_WIDTH)
+set tm1_spacing [expr {20.0 - $tm1_width}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $::env(PDN_RAIL_STACK_PITCH) -offset $::env(PDN_STRAP_OFFSET) -spacing $tm1_spacing
+
+# TopMetal2 pairs from the bottom to the top edge of the core, so that the outer pairs carry the taps
+set tm2_width $::env(PDN_TM2_WIDTH)
+set tm2_spacing $::env(PDN_TM2_SPACING)
+set tm2_pairs [expr {int(floor(($core_top - $core_bottom - 2 * $tm2_width - $tm2_spacing) / 60.0))}]
+set tm2_pitch [expr {floor(($core_top - $core_bottom - 2 * $tm2_width - $tm2_spacing) / $tm2_pairs * 100) / 100.0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 0 -spacing $tm2_spacing \
+    -extend_to_boundary
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 10
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM grids
+# Turned portrait, the macros' Metal4 supply rails run east-west like Metal5, so TopMetal1 straps cross them
+# with via stacks; landscape, Metal5 straps cross them. Each macro's straps continue the core's 40 um pattern; a pattern of their own clashes
+# with the core straps where two columns stand back to back.
+set core_left [expr {[$core xMin] / double($dbu)}]
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set offset [expr {round(fmod(fmod($::env(PDN_STRAP_OFFSET) + $core_left - $left, 40.0) + 40.0, 40.0) / 0.01) * 0.01}]
+    set grid sram_[incr index]
+    define_pdn_grid -name $grid -macro -instances [list "^[regsub -all {[][\\.]} [$inst getName] .]\$"] \
+        -voltage_domains CORE -starts_with POWER -halo 4.0
+    add_pdn_stripe -grid $grid -layer TopMetal1 -width $tm1_width -pitch 40.0 -offset $offset -spacing $tm1_spacing
+    if {[$inst getOrient] in {R0 MX R180 MY}} {
+        # Landscape, the rails run north-south under the TopMetal1 straps: Metal5 straps cross both
+        add_pdn_stripe -grid $grid -layer Metal5 -width $::env(PDN_MACRO_M5_WIDTH) -pitch 30.0 -offset 5.0 -spacing 10.0
+        add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+        add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+    } else {
+        add_pdn_connect -grid $grid -layers {Metal4 TopMetal1}
+    }
+    add_pdn_connect -grid $grid -layers {TopMetal1 TopMetal2}
+}
+
+pdngen
+
+# Metal5 straps
+# Built in a second pass: with Metal1 rails and Metal5 straps in one grid the generator takes every stretch of rail
+# between two Metal5 straps for an unconnected channel, although the rails reach TopMetal1 through their own stacks.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name lateral -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid lateral -layer Metal5 -width 1.6 -pitch 30.24 -offset 2.98 -spacing 9.74
+add_pdn_stripe -grid lateral -layer TopMetal1 -width $tm1_width -pitch 40.0 -offset $::env(PDN_STRAP_OFFSET) -spacing $tm1_spacing
+add_pdn_connect -grid lateral -layers {Metal5 TopMetal1}
+add_pdn_connect -grid lateral -layers {TopMetal1 TopMetal2}
+pdngen
+
+# Strap ends
+# Where a core strap meets an SRAM grid's strap of the same net, the two passes leave their ends 1 to 30 um apart
+# across the macro's halo. Each such gap is closed with a piece of strap, so that every strap runs unbroken from
+# the north band over the macros to the south band. With the gaps open (run09, run10) only the straps over the
+# channels ran through, and the bands' rails carried the current from the straps over the macro columns into
+# them: the stacks in the rows next to the macro rows reached 4 to 5 times half the Via1 limit in run10.
+set closed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set straps {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+            dict lappend straps "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax] [$box getTechLayer]]
+        }
+    }
+    dict for {span pieces} $straps {
+        lassign $span x0 x1
+        set pieces [lsort -integer -index 0 $pieces]
+        foreach lower [lrange $pieces 0 end-1] upper [lrange $pieces 1 end] {
+            set gap [expr {[lindex $upper 0] - [lindex $lower 1]}]
+            if {$gap > 0 && $gap < 40 * $dbu} {
+                odb::dbSBox_create $swire [lindex $lower 2] $x0 [lindex $lower 1] $x1 [lindex $upper 0] STRIPE
+                incr closed
+            }
+        }
+    }
+}
+puts "strap ends: $closed gaps closed"
+
+
+# Supply taps
+# Five a rail on TopMetal2, three on the north edge at W/6, W/2, 5W/6 and two on the south edge at W/3, 2W/3,
+# VDD and VSS side by side on the outermost strap pair.
+set pad 10.0
+set taps {}
+foreach {edge fractions} {north {1 3 5} south {2 4}} {
+    foreach sixth $fractions {
+        set x [expr {$die_width * $sixth / 6.0}]
+        foreach net {VDD VSS} {
+            set best {}
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+                    if {[$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu} continue
+                    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                    if {$best eq "" || ($edge eq "north" ? $y > $best : $y < $best)} { set best $y }
+                }
+            }
+            if {$best eq ""} { error "no TopMetal2 strap of $net under the $edge tap at $x um" }
+            lappend taps [list $net $edge [format %.2f $x] [format %.2f $best]]
+        }
+    }
+}
+set file [open $::env(STAGE_TAPS) w]
+foreach tap $taps { puts $file [join $tap " "] }
+close $file
+puts "supply taps:"
+foreach tap $taps { puts "  $tap" }
+
+# Wide row stacks next to the north taps
+# In the rows within 160 um of the core's top edge and 200 um east or west of a north tap, the straps nearest the
+# tap sit lower than their neighbours and the rails carry part of the tap's east-west current into their stacks
+# (run08: six VSS stacks there at 1.00 to 1.09 times the limit, every other stack of those rows under 0.9).
+set ::north_tap_x {}
+foreach tap $taps {
+    if {[lindex $tap 1] eq "north"} { lappend ::north_tap_x [lindex $tap 2] }
+}
+set ::north_band_bottom [expr {$core_top - 160.0}]
+proc near_north_tap {x y} {
+    if {$y < $::north_band_bottom} { return 0 }
+    foreach tap_x $::north_tap_x {
+        if {abs($x - $tap_x) <= 200.0} { return 1 }
+    }
+    return 0
+}
+puts "row stacks: [widen_row_stacks $block $::env(ROW_STACK_TAP_CUTS) near_north_tap] widened next to the north taps"
+
+# North tap straps
+# The three north taps feed the outermost TopMetal2 pair, and at 10 um that pair's voltage falls so steeply
+# away from each tap that the top rows' Metal1 rails carry part of the east-west current, through the via
+# stacks next to the tap. Both straps are widened: VDD southward, VSS toward VDD and up to 5 um short of the
+# die edge, each keeping 6 um to its neighbour (TM2.bR asks for 5 um). The lateral current in those rails falls
+# as the strap's width grows: with 10 um gaps (run08) VSS had only 21.6 um, and the top VSS rail next to the
+# middle tap reached 0.79 to 1.07 times the Metal1 limit.
+set tap_strap_width $::env(PDN_TAP_STRAP_WIDTH)
+set tap_strap_space 6.0
+foreach net_name {VDD VSS} {
+    set tap_edge($net_name) 0
+    set tap_pieces($net_name) {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+            if {[$box yMax] > $tap_edge($net_name)} {
+                set tap_edge($net_name) [$box yMax]
+                set tap_pieces($net_name) {}
+            }
+            if {[$box yMax] == $tap_edge($net_name)} { lappend tap_pieces($net_name) [list $wire $box] }
+        }
+    }
+}
+set vdd_top $tap_edge(VDD)
+set vss_bottom [[lindex $tap_pieces(VSS) 0 1] yMin]
+if {$vss_bottom < $vdd_top} { error "north tap straps: expected VSS outermost" }
+set vss_bottom [expr {$vdd_top + round($tap_strap_space * $dbu)}]
+set vss_top [expr {min($vss_bottom + round($tap_strap_width * $dbu), [$die yMax] - round(5.0 * $dbu))}]
+set vdd_bottom [expr {$vdd_top - round($tap_strap_width * $dbu)}]
+foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box yMax] >= $vss_bottom} continue
+        if {$vdd_bottom - [$box yMax] < round($tap_strap_space * $dbu)} {
+            set vdd_bottom [expr {[$box yMax] + round($tap_strap_space * $dbu)}]
+        }
+    }
+}
+foreach piece $tap_pieces(VSS) {
+    lassign $piece wire box
+    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] $vss_bottom [$box xMax] $vss_top STRIPE
+}
+foreach piece $tap_pieces(VDD) {
+    lassign $piece wire box
+    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] $vdd_bottom [$box xMax] [$box yMax] STRIPE
+}
+puts [format "north tap straps: VDD %.2f to %.2f, VSS %.2f to %.2f, %d and %d pieces" \
+    [expr {$vdd_bottom / double($dbu)}] [expr {$vdd_top / double($dbu)}] [expr {$vss_bottom / double($dbu)}] \
+    [expr {$vss_top / double($dbu)}] [llength $tap_pieces(VDD)] [llength $tap_pieces(VSS)]]
+
+# Tap vias
+# No TopVia2 joins the tap straps to the TopMetal1 straps within PDN_TAP_VIA_KEEPOUT um east or west of a tap, so
+# that a tap's current spreads along the tap strap before it turns down into the TopMetal1 straps.
+set keepout [expr {round($::env(PDN_TAP_VIA_KEEPOUT) * $dbu)}]
+set removed 0
+if {$keepout > 0} {
+    foreach tap $taps {
+        lassign $tap net_name edge x y
+        set tap_x [expr {round($x * $dbu)}]
+        set tap_y [expr {round($y * $dbu)}]
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [via_cut_layer $box] ne "TopVia2"} continue
+                lassign [$box getViaXY] vx vy
+                if {abs($vx - $tap_x) > $keepout} continue
+                # only on the tap strap: the TopMetal2 shape under the tap
+                set strap_hit 0
+                foreach other [$swire getWires] {
+                    if {[$other isVia] || [[$other getTechLayer] getName] ne "TopMetal2"} continue
+                    if {[$other xMin] <= $tap_x && [$other xMax] >= $tap_x && [$other yMin] <= $tap_y && [$other yMax] >= $tap_y \
+                        && [$other yMin] <= $vy && [$other yMax] >= $vy} { set strap_hit 1 }
+                }
+                if {!$strap_hit} continue
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+}
+puts "tap vias: $removed TopVia2 arrays removed within $::env(PDN_TAP_VIA_KEEPOUT) um of the taps"
+

@@ -40,7 +40,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $::env(PDN_R
 # TopMetal2 pairs from the bottom to the top edge of the core, so that the outer pairs carry the taps
 set tm2_width $::env(PDN_TM2_WIDTH)
 set tm2_spacing $::env(PDN_TM2_SPACING)
-set tm2_pairs [expr {int(floor(($core_top - $core_bottom - 2 * $tm2_width - $tm2_spacing) / 60.0))}]
+set tm2_pairs [expr {int(floor(($core_top - $core_bottom - 2 * $tm2_width - $tm2_spacing) / $::env(PDN_TM2_PAIR_PITCH)))}]
 set tm2_pitch [expr {floor(($core_top - $core_bottom - 2 * $tm2_width - $tm2_spacing) / $tm2_pairs * 100) / 100.0}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 0 -spacing $tm2_spacing \
     -extend_to_boundary
@@ -166,6 +166,25 @@ proc near_north_tap {x y} {
 }
 puts "row stacks: [widen_row_stacks $block $::env(ROW_STACK_TAP_CUTS) near_north_tap] widened next to the north taps"
 
+# Wide row stacks next to the south taps
+# Within ROW_STACK_SOUTH_REACH um of a south tap's row-free box, in the rows up to 100 um from the core's bottom
+# edge, the stacks are the first that the tap's current reaches where the box ends (run14: 1.43 times the limit
+# just west of the east box); 0 leaves them to the load-sized widening.
+set ::south_tap_x {}
+foreach tap $taps {
+    if {[lindex $tap 1] eq "south"} { lappend ::south_tap_x [lindex $tap 2] }
+}
+set ::south_band_top [expr {$core_bottom + 100.0}]
+set ::south_reach [expr {$::env(TAP_KEEPOUT_WIDTH) / 2.0 + $::env(ROW_STACK_SOUTH_REACH)}]
+proc near_south_tap {x y} {
+    if {$y > $::south_band_top || $::env(ROW_STACK_SOUTH_REACH) <= 0} { return 0 }
+    foreach tap_x $::south_tap_x {
+        if {abs($x - $tap_x) <= $::south_reach} { return 1 }
+    }
+    return 0
+}
+puts "row stacks: [widen_row_stacks $block $::env(ROW_STACK_TAP_CUTS) near_south_tap] widened next to the south taps"
+
 # North tap straps
 # The three north taps feed the outermost TopMetal2 pair, and at 10 um that pair's voltage falls so steeply
 # away from each tap that the top rows' Metal1 rails carry part of the east-west current, through the via
@@ -215,34 +234,180 @@ puts [format "north tap straps: VDD %.2f to %.2f, VSS %.2f to %.2f, %d and %d pi
     [expr {$vdd_bottom / double($dbu)}] [expr {$vdd_top / double($dbu)}] [expr {$vss_bottom / double($dbu)}] \
     [expr {$vss_top / double($dbu)}] [llength $tap_pieces(VDD)] [llength $tap_pieces(VSS)]]
 
-# Tap vias
-# No TopVia2 joins the tap straps to the TopMetal1 straps within PDN_TAP_VIA_KEEPOUT um east or west of a tap, so
-# that a tap's current spreads along the tap strap before it turns down into the TopMetal1 straps.
-set keepout [expr {round($::env(PDN_TAP_VIA_KEEPOUT) * $dbu)}]
+proc single_cut_via {block via} {
+    set name [$via getName]_single
+    set single [$block findVia $name]
+    if {$single ne "NULL"} { return $single }
+    set params [$via getViaParams]
+    $params setNumCutRows 1
+    $params setNumCutCols 1
+    set single [odb::dbVia_create $block $name]
+    $single setViaGenerateRule [$via getViaGenerateRule]
+    $single setViaParams $params
+    return $single
+}
+
+# Macro hookups near the taps
+# In a box of PDN_MACRO_TAP_ZONE um (east-west and north-south half-widths) around each tap, an SRAM's rails are
+# not joined to the grid, where another array on the same rail lies outside every box; so the tap's current has
+# spread before it reaches a macro. The grid analysis joins every shape of a macro's supply pin with no
+# resistance, and a macro beside a tap drew current past itself from the straps nearest the tap.
+proc tap_zone {x y} {
+    foreach tap $::tap_points {
+        lassign $tap tx ty
+        if {abs($x - $tx) <= $::tap_zone_x && abs($y - $ty) <= $::tap_zone_y} { return 1 }
+    }
+    return 0
+}
+lassign $::env(PDN_MACRO_TAP_ZONE) ::tap_zone_x ::tap_zone_y
+set ::tap_zone_x [expr {round($::tap_zone_x * $dbu)}]
+set ::tap_zone_y [expr {round($::tap_zone_y * $dbu)}]
+set ::tap_points {}
+foreach tap $taps { lappend ::tap_points [list [expr {round([lindex $tap 2] * $dbu)}] [expr {round([lindex $tap 3] * $dbu)}]] }
 set removed 0
-if {$keepout > 0} {
-    foreach tap $taps {
-        lassign $tap net_name edge x y
-        set tap_x [expr {round($x * $dbu)}]
-        set tap_y [expr {round($y * $dbu)}]
+set kept 0
+if {$::tap_zone_x > 0 && $::tap_zone_y > 0} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    foreach net_name {VDD VSS} {
+        set rails [dict create]
+        set upper [dict create]
         foreach swire [[$block findNet $net_name] getSWires] {
             foreach box [$swire getWires] {
-                if {![$box isVia] || [via_cut_layer $box] ne "TopVia2"} continue
-                lassign [$box getViaXY] vx vy
-                if {abs($vx - $tap_x) > $keepout} continue
-                # only on the tap strap: the TopMetal2 shape under the tap
-                set strap_hit 0
-                foreach other [$swire getWires] {
-                    if {[$other isVia] || [[$other getTechLayer] getName] ne "TopMetal2"} continue
-                    if {[$other xMin] <= $tap_x && [$other xMax] >= $tap_x && [$other yMin] <= $tap_y && [$other yMax] >= $tap_y \
-                        && [$other yMin] <= $vy && [$other yMax] >= $vy} { set strap_hit 1 }
+                if {![$box isVia]} continue
+                set cut [via_cut_layer $box]
+                if {$cut ni {Via4 TopVia1}} continue
+                lassign [$box getViaXY] x y
+                if {$cut eq "TopVia1"} { dict lappend upper "$x $y" $box; continue }
+                foreach inst $macros {
+                    set mbox [$inst getBBox]
+                    if {$x < [$mbox xMin] || $x > [$mbox xMax] || $y < [$mbox yMin] || $y > [$mbox yMax]} continue
+                    set portrait [expr {[$inst getOrient] ni {R0 MX R180 MY}}]
+                    dict lappend rails [list [$inst getName] [expr {$portrait ? "y $y" : "x $x"}]] [list $box $x $y $portrait]
+                    break
                 }
-                if {!$strap_hit} continue
+            }
+        }
+        dict for {rail arrays} $rails {
+            set inside {}
+            set outside 0
+            foreach array $arrays {
+                lassign $array box x y portrait
+                if {[tap_zone $x $y]} { lappend inside $array } else { incr outside }
+            }
+            if {!$outside} { incr kept [llength $inside]; continue }
+            foreach array $inside {
+                lassign $array box x y portrait
+                # Portrait, the TopVia1 array above the Via4 array goes too; landscape, the Metal5 strap's stays
+                if {$portrait && [dict exists $upper "$x $y"]} {
+                    foreach top [dict get $upper "$x $y"] { odb::dbSBox_destroy $top }
+                    dict unset upper "$x $y"
+                }
                 odb::dbSBox_destroy $box
                 incr removed
             }
         }
     }
 }
-puts "tap vias: $removed TopVia2 arrays removed within $::env(PDN_TAP_VIA_KEEPOUT) um of the taps"
+puts "macro hookups near the taps: $removed Via4 arrays removed, $kept kept as their rail's only ones"
 
+# South tap straps
+# The two south taps feed the outermost pair too, VDD outermost. Where PDN_SOUTH_TAP_STRAPS is 1, VDD is
+# widened to 5 um short of the die edge and up to 6 um short of VSS, and VSS northward to the tap strap width,
+# 6 um short of the next pair.
+if {$::env(PDN_SOUTH_TAP_STRAPS)} {
+    foreach net_name {VDD VSS} {
+        set low_edge($net_name) ""
+        set low_pieces($net_name) {}
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+                if {$low_edge($net_name) eq "" || [$box yMin] < $low_edge($net_name)} {
+                    set low_edge($net_name) [$box yMin]
+                    set low_pieces($net_name) {}
+                }
+                if {[$box yMin] == $low_edge($net_name)} { lappend low_pieces($net_name) [list $wire $box] }
+            }
+        }
+    }
+    set space [expr {round($tap_strap_space * $dbu)}]
+    set vdd_piece [lindex $low_pieces(VDD) 0 1]
+    set vss_piece [lindex $low_pieces(VSS) 0 1]
+    if {[$vss_piece yMin] < [$vdd_piece yMax]} { error "south tap straps: expected VDD outermost" }
+    # the next strap above the VSS tap strap, of either net
+    set next ""
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box yMin] <= [$vss_piece yMax]} continue
+                if {$next eq "" || [$box yMin] < $next} { set next [$box yMin] }
+            }
+        }
+    }
+    set vdd_low [expr {round(5.0 * $dbu)}]
+    set vdd_high [expr {[$vss_piece yMin] - $space}]
+    set vss_high [expr {min([$vss_piece yMin] + round($tap_strap_width * $dbu), $next - $space)}]
+    foreach piece $low_pieces(VDD) {
+        lassign $piece wire box
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] $vdd_low [$box xMax] $vdd_high STRIPE
+    }
+    foreach piece $low_pieces(VSS) {
+        lassign $piece wire box
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $vss_high STRIPE
+    }
+    puts [format "south tap straps: VDD %.2f to %.2f, VSS %.2f to %.2f" [expr {$vdd_low / double($dbu)}] \
+        [expr {$vdd_high / double($dbu)}] [expr {[$vss_piece yMin] / double($dbu)}] [expr {$vss_high / double($dbu)}]]
+}
+
+# Tap vias
+# The first number of PDN_TAP_VIAS_NORTH and PDN_TAP_VIAS_SOUTH is the distance east or west of a tap, um, within
+# which no TopVia2 joins the tap straps to the TopMetal1 straps, so that a tap's current spreads along the tap
+# strap before it turns down; out to the second, each such array keeps a single cut, whose 2.2 ohm holds back
+# what the TopMetal1 strap there takes.
+set removed 0
+set thinned 0
+set single [dict create]
+foreach tap $taps {
+        lassign $tap net_name edge x y
+        lassign $::env(PDN_TAP_VIAS_[string toupper $edge]) keepout_um thin_um
+        set keepout [expr {round($keepout_um * $dbu)}]
+        set thin_here [expr {round($thin_um * $dbu)}]
+        if {$keepout <= 0 && $thin_here <= 0} continue
+        set tap_x [expr {round($x * $dbu)}]
+        set tap_y [expr {round($y * $dbu)}]
+        foreach swire [[$block findNet $net_name] getSWires] {
+            set strap_boxes {}
+            foreach other [$swire getWires] {
+                if {[$other isVia] || [[$other getTechLayer] getName] ne "TopMetal2"} continue
+                if {[$other xMin] <= $tap_x && [$other xMax] >= $tap_x && [$other yMin] <= $tap_y && [$other yMax] >= $tap_y} {
+                    lappend strap_boxes $other
+                }
+            }
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [via_cut_layer $box] ne "TopVia2"} continue
+                lassign [$box getViaXY] vx vy
+                set distance [expr {abs($vx - $tap_x)}]
+                if {$distance > max($keepout, $thin_here)} continue
+                # only on the tap strap: the TopMetal2 shape under the tap
+                set strap_hit 0
+                foreach other $strap_boxes {
+                    if {[$other yMin] <= $vy && [$other yMax] >= $vy} { set strap_hit 1 }
+                }
+                if {!$strap_hit} continue
+                if {$distance <= $keepout} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    continue
+                }
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || [$via getViaGenerateRule] eq "NULL"} continue
+                set type [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire [single_cut_via $block $via] $vx $vy $type
+                incr thinned
+            }
+        }
+}
+puts "tap vias: $removed TopVia2 arrays removed and $thinned reduced to one cut (north $::env(PDN_TAP_VIAS_NORTH), south $::env(PDN_TAP_VIAS_SOUTH) um)"

@@ -28,21 +28,37 @@ PDN_MACRO_M5_WIDTH ?= 3.0
 # so that the SRAMs, whose pins the grid analysis joins with no resistance, draw less current through the grid
 # past them (grid trials t2b, t4: macro arrays over the limit 82 -> 33), at 65% of TopMetal1 density (at most 70%)
 PDN_TM1_WIDTH ?= 13.0
-# TopMetal2 strap pairs (width and gap within a pair, um) and the width of the north tap straps; the kit wants
-# slits in TopMetal2 wider than 30 um (Slt.c.TM2)
+# TopMetal2 strap pairs (width, gap within a pair and pitch of the pairs, um). The open tool's grid analysis, which
+# sign-off runs, stopped with map::at on every other pattern tried (20 um straps, pairs 40 or 48 um apart; grid
+# trials t2, t2c, t13, t13b, t13c), so these stay as they were.
 PDN_TM2_WIDTH ?= 10
 PDN_TM2_SPACING ?= 10
+PDN_TM2_PAIR_PITCH ?= 60
+# Width of the tap straps: the kit wants slits in TopMetal2 wider than 30 um (Slt.c.TM2, run14's 34.48 um north VDD
+# strap). The south pair is widened too (1), VDD to 15.3 um and VSS to 30 um (grid trial t7: Metal1 1.43 -> 1.21,
+# Via4 1.88 -> 1.75).
 PDN_TAP_STRAP_WIDTH ?= 30
+PDN_SOUTH_TAP_STRAPS ?= 1
+# Half-widths (east-west, north-south, um) of the box around each tap in which no SRAM rail is joined to the grid
+# where the rail has another array outside (0 0 joins every crossing): the grid analysis joins a macro's pin shapes
+# with no resistance, and a macro beside a tap drew current past itself from the straps nearest the tap (grid
+# trials t11a-c, t14b: macro arrays 1.34 -> 1.06)
+PDN_MACRO_TAP_ZONE ?= 200 200
 # Offset of the first TopMetal1 strap from the core edge, um: at 16 every lane channel's rails reach two stacks of
 # each net (at 10, chB's and chA''s VDD rails reached one; grid trial t3a)
 PDN_STRAP_OFFSET ?= 16.0
-# Half-width of the strip around each tap where the tap straps have no TopVia2, so that the tap's current spreads
-# in TopMetal2 before it turns down (grid trials t3b, t4: Metal1 1.71 -> 1.09; 100 um did worse, t4b)
-PDN_TAP_VIA_KEEPOUT ?= 60
+# TopVia2 on the tap straps, north and south: none within the first distance of a tap (um), a single cut out to
+# the second, so that a tap's current spreads in TopMetal2 before it turns down (grid trials t3b, t4: Metal1 1.71
+# -> 1.09 with none within 60 um, 100 um did worse, t4b; t8-t10b: single cuts within 100 um of the north taps
+# and out to 120 um of the south ones took Metal1 to 1.03 and the south macro edges from 1.75 to 1.46)
+PDN_TAP_VIAS_NORTH ?= 0 100
+PDN_TAP_VIAS_SOUTH ?= 60 120
 # Cuts a level of the row stacks within 200 um of a north tap and 160 um of the top edge (t6: 20 -> 30, Via1 1.36
 # -> 1.15); a 13 um strap holds up to 31
 ROW_STACK_TAP_CUTS ?= 30
-PDN_SETTINGS = $(PDN_TM2_WIDTH) $(PDN_TM2_SPACING) $(PDN_TAP_STRAP_WIDTH) $(PDN_STRAP_OFFSET) $(PDN_TAP_VIA_KEEPOUT) $(ROW_STACK_TAP_CUTS) $(PDN_TM1_WIDTH) $(PDN_RAIL_STACK_PITCH) $(TAP_KEEPOUT_WIDTH) $(TAP_KEEPOUT_DEPTH) $(TAP_KEEPOUT_EDGES) $(PDN_MACRO_M5_WIDTH)
+# and next to the south taps' row-free boxes, out to this many um beyond each box (t14: Via1 1.04 -> 0.96)
+ROW_STACK_SOUTH_REACH ?= 100
+PDN_SETTINGS = $(PDN_TM2_WIDTH) $(PDN_TM2_SPACING) $(PDN_TM2_PAIR_PITCH) $(PDN_TAP_STRAP_WIDTH) $(PDN_SOUTH_TAP_STRAPS) $(PDN_MACRO_TAP_ZONE) $(PDN_STRAP_OFFSET) $(PDN_TAP_VIAS_NORTH) $(PDN_TAP_VIAS_SOUTH) $(ROW_STACK_TAP_CUTS) $(ROW_STACK_SOUTH_REACH) $(PDN_TM1_WIDTH) $(PDN_RAIL_STACK_PITCH) $(TAP_KEEPOUT_WIDTH) $(TAP_KEEPOUT_DEPTH) $(TAP_KEEPOUT_EDGES) $(PDN_MACRO_M5_WIDTH)
 
 # Global placement
 PLACE_DENSITY ?= 0.70
@@ -88,6 +104,6 @@ ROUTE_SETTINGS = $(DECAP_TARGET) $(DETAILED_ROUTE_END_ITERATION)
 ECO_SETUP_MARGIN ?= 0.08
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) $(DETAILED_ROUTE_END_ITERATION)
 
-export DIE_AREA_UM2 LANE_CHANNEL NODE_CHANNEL NORTH_BAND SOUTH_BAND STACK_SOUTH_ROWS MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH PDN_TM2_WIDTH PDN_TM2_SPACING PDN_TAP_STRAP_WIDTH PDN_STRAP_OFFSET PDN_TAP_VIA_KEEPOUT ROW_STACK_TAP_CUTS PDN_TM1_WIDTH TAP_KEEPOUT_WIDTH TAP_KEEPOUT_DEPTH TAP_KEEPOUT_EDGES PDN_MACRO_M5_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC
+export DIE_AREA_UM2 LANE_CHANNEL NODE_CHANNEL NORTH_BAND SOUTH_BAND STACK_SOUTH_ROWS MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH PDN_TM2_WIDTH PDN_TM2_SPACING PDN_TM2_PAIR_PITCH PDN_TAP_STRAP_WIDTH PDN_SOUTH_TAP_STRAPS PDN_MACRO_TAP_ZONE PDN_STRAP_OFFSET PDN_TAP_VIAS_NORTH PDN_TAP_VIAS_SOUTH ROW_STACK_TAP_CUTS ROW_STACK_SOUTH_REACH PDN_TM1_WIDTH TAP_KEEPOUT_WIDTH TAP_KEEPOUT_DEPTH TAP_KEEPOUT_EDGES PDN_MACRO_M5_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC
 export ROW_STACK_WIDEN_RATIO SETUP_SLACK_MARGIN REPAIR_TIMING_AT_PLACE CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_ROOT_BUF CTS_TRUNK_NDR CTS_MAX_SKEW CTS_EARLY_MACROS HOLD_SLACK_MARGIN
 export MACRO_HOLD_SLACK_MARGIN DECAP_TARGET DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN

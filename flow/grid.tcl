@@ -87,6 +87,89 @@ add_pdn_connect -grid lateral -layers {Metal5 TopMetal1}
 add_pdn_connect -grid lateral -layers {TopMetal1 TopMetal2}
 pdngen
 
+# Lateral straps over macros
+# The lateral pass also lays its Metal5 straps across the portrait lane macros on a few rows. There they join
+# nothing below, take Metal5 tracks over the macros, and their TopVia1 arrays stand beside the macros' own via
+# stacks, whose nodes the grid analysis then merges with theirs (run14: 169 TopVia1 arrays with no current of
+# their own). The pieces over a macro go, with their TopVia1 arrays.
+set lateral_width [expr {round(1.6 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set cut_pieces 0
+set cut_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set cuts {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5" || [$box getDY] != $lateral_width} continue
+            set spans [list [list [$box xMin] [$box xMax]]]
+            foreach mbox $macro_boxes {
+                if {[$mbox yMax] < [$box yMin] || [$mbox yMin] > [$box yMax]} continue
+                set next {}
+                foreach span $spans {
+                    lassign $span a b
+                    if {[$mbox xMax] <= $a || [$mbox xMin] >= $b} { lappend next $span; continue }
+                    if {[$mbox xMin] > $a} { lappend next [list $a [$mbox xMin]] }
+                    if {[$mbox xMax] < $b} { lappend next [list [$mbox xMax] $b] }
+                }
+                set spans $next
+            }
+            if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$box xMin] [$box xMax]]} continue
+            lappend cuts [list $box $spans]
+        }
+        if {![llength $cuts]} continue
+        # TopVia1 arrays by the strap they stand on; a piece that keeps none joins nothing and goes too
+        set vias {}
+        foreach via [$swire getWires] {
+            if {[$via isVia] && [via_cut_layer $via] eq "TopVia1"} { lappend vias $via }
+        }
+        set doomed {}
+        foreach cut $cuts {
+            lassign $cut box spans
+            set layer [$box getTechLayer]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set type [$box getWireShapeType]
+            set on {}
+            foreach via $vias {
+                lassign [$via getViaXY] vx vy
+                if {$vy >= $y0 && $vy <= $y1 && $vx >= $x0 && $vx <= $x1} { lappend on [list $via $vx] }
+            }
+            odb::dbSBox_destroy $box
+            incr cut_pieces
+            set kept {}
+            foreach span $spans {
+                lassign $span a b
+                set held 0
+                foreach entry $on {
+                    if {[lindex $entry 1] >= $a && [lindex $entry 1] <= $b} { set held 1 }
+                }
+                if {$held} {
+                    odb::dbSBox_create $swire $layer $a $y0 $b $y1 $type
+                    lappend kept $span
+                }
+            }
+            foreach entry $on {
+                lassign $entry via vx
+                set keep 0
+                foreach span $kept {
+                    if {$vx >= [lindex $span 0] && $vx <= [lindex $span 1]} { set keep 1 }
+                }
+                if {!$keep} { lappend doomed $via }
+            }
+        }
+        foreach via [lsort -unique $doomed] {
+            odb::dbSBox_destroy $via
+            incr cut_vias
+        }
+    }
+}
+puts "lateral straps over macros: $cut_pieces cut, $cut_vias TopVia1 arrays removed"
+
 # Strap ends
 # Where a core strap meets an SRAM grid's strap of the same net, the two passes leave their ends 1 to 30 um apart
 # across the macro's halo. Each such gap is closed with a piece of strap, so that every strap runs unbroken from
@@ -149,7 +232,7 @@ puts "supply taps:"
 foreach tap $taps { puts "  $tap" }
 
 # Wide row stacks next to the north taps
-# In the rows within 160 um of the core's top edge and 200 um east or west of a north tap, the straps nearest the
+# In the rows within 160 um of the core's top edge and ROW_STACK_NORTH_REACH um east or west of a north tap, the straps nearest the
 # tap sit lower than their neighbours and the rails carry part of the tap's east-west current into their stacks
 # (run08: six VSS stacks there at 1.00 to 1.09 times the limit, every other stack of those rows under 0.9).
 set ::north_tap_x {}
@@ -160,7 +243,7 @@ set ::north_band_bottom [expr {$core_top - 160.0}]
 proc near_north_tap {x y} {
     if {$y < $::north_band_bottom} { return 0 }
     foreach tap_x $::north_tap_x {
-        if {abs($x - $tap_x) <= 200.0} { return 1 }
+        if {abs($x - $tap_x) <= $::env(ROW_STACK_NORTH_REACH)} { return 1 }
     }
     return 0
 }
@@ -313,6 +396,38 @@ if {$::tap_zone_x > 0 && $::tap_zone_y > 0} {
 }
 puts "macro hookups near the taps: $removed Via4 arrays removed, $kept kept as their rail's only ones"
 
+# Landscape macro feeds
+# Over a landscape SRAM the Metal5 straps that cross its rails take their current from the TopMetal1 straps only
+# within PDN_LANDSCAPE_FEED um of the macro's middle (0: at every crossing). The macro is then fed where the grid
+# over it is flattest, between the two south taps or under the middle north one, and the straps' own
+# resistance stands between its ends and the grid.
+set removed 0
+set feed [expr {round($::env(PDN_LANDSCAPE_FEED) * $dbu)}]
+if {$feed > 0} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R0 MX R180 MY}} continue
+        lappend boxes [$inst getBBox]
+    }
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [via_cut_layer $box] ne "TopVia1"} continue
+                lassign [$box getViaXY] x y
+                foreach mbox $boxes {
+                    if {$x < [$mbox xMin] || $x > [$mbox xMax] || $y < [$mbox yMin] || $y > [$mbox yMax]} continue
+                    if {abs($x - ([$mbox xMin] + [$mbox xMax]) / 2) > $feed} {
+                        odb::dbSBox_destroy $box
+                        incr removed
+                    }
+                    break
+                }
+            }
+        }
+    }
+}
+puts "landscape macro feeds: $removed TopVia1 arrays removed beyond $::env(PDN_LANDSCAPE_FEED) um of the macros' middles"
+
 # South tap straps
 # The two south taps feed the outermost pair too, VDD outermost. Where PDN_SOUTH_TAP_STRAPS is 1, VDD is
 # widened to 5 um short of the die edge and up to 6 um short of VSS, and VSS northward to the tap strap width,
@@ -411,3 +526,67 @@ foreach tap $taps {
         }
 }
 puts "tap vias: $removed TopVia2 arrays removed and $thinned reduced to one cut (north $::env(PDN_TAP_VIAS_NORTH), south $::env(PDN_TAP_VIAS_SOUTH) um)"
+
+# Dangling TopVia1 arrays
+# A TopVia1 array whose Metal5 pad touches no Metal5 strap and no Via4 array of its net joins nothing: where the
+# generator left out the Via4 array under a macro stack next to a Metal5 strap, such an array stood over the rail.
+# The grid analysis gives it no current, so it goes.
+proc via_layer_box {box layer_name} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} { set via [$box getTechVia] }
+    lassign [$box getViaXY] x y
+    foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] eq $layer_name} {
+            return [list [expr {[$shape xMin] + $x}] [expr {[$shape yMin] + $y}] [expr {[$shape xMax] + $x}] [expr {[$shape yMax] + $y}]]
+        }
+    }
+    return {}
+}
+set bin [expr {40 * $dbu}]
+set dangling 0
+foreach net_name {VDD VSS} {
+    set metal5 [dict create]
+    set tops {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set cut [via_cut_layer $box]
+                if {$cut eq "Via4"} {
+                    set rect [via_layer_box $box Metal5]
+                } elseif {$cut eq "TopVia1"} {
+                    lappend tops [list $box [via_layer_box $box Metal5]]
+                    continue
+                } else {
+                    continue
+                }
+            } elseif {[[$box getTechLayer] getName] eq "Metal5"} {
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } else {
+                continue
+            }
+            lassign $rect x0 y0 x1 y1
+            for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} { dict lappend metal5 "$bx $by" $rect }
+            }
+        }
+    }
+    foreach top $tops {
+        lassign $top box rect
+        lassign $rect x0 y0 x1 y1
+        set joined 0
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$joined} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$joined} {incr by} {
+                if {![dict exists $metal5 "$bx $by"]} continue
+                foreach other [dict get $metal5 "$bx $by"] {
+                    lassign $other ox0 oy0 ox1 oy1
+                    if {$ox0 <= $x1 && $ox1 >= $x0 && $oy0 <= $y1 && $oy1 >= $y0} { set joined 1; break }
+                }
+            }
+        }
+        if {!$joined} {
+            odb::dbSBox_destroy $box
+            incr dangling
+        }
+    }
+}
+puts "dangling TopVia1 arrays: $dangling removed"

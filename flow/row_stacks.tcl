@@ -126,7 +126,9 @@ proc near_clock_buffer {x y} {
 }
 
 # Stacks sized by their load
-# Each cell's power from flow/cell_power.tsv (the mean of its kind over the peak window of a sign-off run) is
+# Each cell's power from flow/cell_power.tsv (of its kind over the peak window of a sign-off run: the mean, or with
+# ROW_STACK_POWER = p95 the power that 95% of the kind stay under, since repair buffers on busy nets draw ten
+# times their kind's mean) is
 # shared between the two stacks of each of its rails that stand on either side of it, in inverse proportion to
 # distance. A ten-cut stack whose estimated current at 1.25 times that power passes ROW_STACK_WIDEN_RATIO of
 # half its Via1 limit gets twenty cuts. The estimate leaves out the rails' lateral currents, so the ratio is set
@@ -137,8 +139,8 @@ proc widen_loaded_stacks {block cuts table ratio} {
     set file [open $table]
     while {[gets $file line] >= 0} {
         if {[string match "#*" $line] || $line eq ""} continue
-        lassign [split $line \t] cell count power
-        dict set watts $cell $power
+        lassign [split $line \t] cell count mean p95
+        dict set watts $cell [expr {$::env(ROW_STACK_POWER) eq "p95" ? $p95 : $mean}]
     }
     close $file
     set vias [row_stack_vias $block $cuts]

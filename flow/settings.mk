@@ -44,6 +44,9 @@ PDN_SOUTH_TAP_STRAPS ?= 1
 # with no resistance, and a macro beside a tap drew current past itself from the straps nearest the tap (grid
 # trials t11a-c, t14b: macro arrays 1.34 -> 1.06)
 PDN_MACRO_TAP_ZONE ?= 200 200
+# Over a landscape SRAM the Metal5 straps take their current from TopMetal1 only within this many um of the
+# macro's middle (0: everywhere), where the grid over it is flattest (grid trial t15: their arrays 1.06 -> 0.84)
+PDN_LANDSCAPE_FEED ?= 250
 # Offset of the first TopMetal1 strap from the core edge, um: at 16 every lane channel's rails reach two stacks of
 # each net (at 10, chB's and chA''s VDD rails reached one; grid trial t3a)
 PDN_STRAP_OFFSET ?= 16.0
@@ -53,12 +56,13 @@ PDN_STRAP_OFFSET ?= 16.0
 # and out to 120 um of the south ones took Metal1 to 1.03 and the south macro edges from 1.75 to 1.46)
 PDN_TAP_VIAS_NORTH ?= 0 100
 PDN_TAP_VIAS_SOUTH ?= 60 120
-# Cuts a level of the row stacks within 200 um of a north tap and 160 um of the top edge (t6: 20 -> 30, Via1 1.36
-# -> 1.15); a 13 um strap holds up to 31
+# Cuts a level of the row stacks within ROW_STACK_NORTH_REACH um of a north tap and 160 um of the top edge (t6: 20
+# -> 30, Via1 1.36 -> 1.15; t16: out to 260 um, Metal1 1.04 -> 1.02); a 13 um strap holds up to 31
 ROW_STACK_TAP_CUTS ?= 30
+ROW_STACK_NORTH_REACH ?= 260
 # and next to the south taps' row-free boxes, out to this many um beyond each box (t14: Via1 1.04 -> 0.96)
 ROW_STACK_SOUTH_REACH ?= 100
-PDN_SETTINGS = $(PDN_TM2_WIDTH) $(PDN_TM2_SPACING) $(PDN_TM2_PAIR_PITCH) $(PDN_TAP_STRAP_WIDTH) $(PDN_SOUTH_TAP_STRAPS) $(PDN_MACRO_TAP_ZONE) $(PDN_STRAP_OFFSET) $(PDN_TAP_VIAS_NORTH) $(PDN_TAP_VIAS_SOUTH) $(ROW_STACK_TAP_CUTS) $(ROW_STACK_SOUTH_REACH) $(PDN_TM1_WIDTH) $(PDN_RAIL_STACK_PITCH) $(TAP_KEEPOUT_WIDTH) $(TAP_KEEPOUT_DEPTH) $(TAP_KEEPOUT_EDGES) $(PDN_MACRO_M5_WIDTH)
+PDN_SETTINGS = $(PDN_TM2_WIDTH) $(PDN_TM2_SPACING) $(PDN_TM2_PAIR_PITCH) $(PDN_TAP_STRAP_WIDTH) $(PDN_SOUTH_TAP_STRAPS) $(PDN_MACRO_TAP_ZONE) $(PDN_LANDSCAPE_FEED) $(PDN_STRAP_OFFSET) $(PDN_TAP_VIAS_NORTH) $(PDN_TAP_VIAS_SOUTH) $(ROW_STACK_TAP_CUTS) $(ROW_STACK_NORTH_REACH) $(ROW_STACK_SOUTH_REACH) $(PDN_TM1_WIDTH) $(PDN_RAIL_STACK_PITCH) $(TAP_KEEPOUT_WIDTH) $(TAP_KEEPOUT_DEPTH) $(TAP_KEEPOUT_EDGES) $(PDN_MACRO_M5_WIDTH)
 
 # Global placement
 PLACE_DENSITY ?= 0.70
@@ -75,9 +79,13 @@ REPAIR_TIMING_AT_PLACE ?= 1
 DETAIL_PLACE_SETTINGS = $(SETUP_SLACK_MARGIN) $(REPAIR_TIMING_AT_PLACE)
 
 # Clock tree
-# Row stacks whose load, estimated from each cell's mean power (flow/cell_power.tsv), passes this share of half
-# their Via1 limit get twenty cuts after the tree; 0 widens only those beside the tree's drive-16 buffers
-ROW_STACK_WIDEN_RATIO ?= 0.5
+# Row stacks whose load, estimated from each cell's power (flow/cell_power.tsv, generated from run16's sign-off),
+# passes this share of half their Via1 limit get twenty cuts after the tree; 0 widens only those beside the
+# tree's drive-16 buffers. Each cell is taken at the power that 95% of its kind stay under (p95), or at their
+# mean: with the mean (run16) a cluster of repair inverters on a busy net, each at ten times its kind's mean,
+# left a ten-cut stack at 1.41; at p95 and 0.9, a third of the stacks are widened (grid trial t20).
+ROW_STACK_WIDEN_RATIO ?= 0.9
+ROW_STACK_POWER ?= p95
 CTS_CLUSTER_SIZE ?= 8
 CTS_BUF_LIST ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUF ?= sg13g2_buf_16
@@ -86,7 +94,7 @@ CTS_MAX_SKEW ?= 0.45
 CTS_EARLY_MACROS ?= 0.3
 HOLD_SLACK_MARGIN ?= 0.05
 MACRO_HOLD_SLACK_MARGIN ?= 0.1
-CTS_SETTINGS = $(ROW_STACK_WIDEN_RATIO) $(CTS_CLUSTER_SIZE) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_TRUNK_NDR) $(CTS_MAX_SKEW) $(CTS_EARLY_MACROS) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) \
+CTS_SETTINGS = $(ROW_STACK_WIDEN_RATIO) $(ROW_STACK_POWER) $(CTS_CLUSTER_SIZE) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_TRUNK_NDR) $(CTS_MAX_SKEW) $(CTS_EARLY_MACROS) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) \
 	$(SETUP_SLACK_MARGIN)
 
 # Routing
@@ -104,6 +112,6 @@ ROUTE_SETTINGS = $(DECAP_TARGET) $(DETAILED_ROUTE_END_ITERATION)
 ECO_SETUP_MARGIN ?= 0.08
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(HOLD_SLACK_MARGIN) $(MACRO_HOLD_SLACK_MARGIN) $(DETAILED_ROUTE_END_ITERATION)
 
-export DIE_AREA_UM2 LANE_CHANNEL NODE_CHANNEL NORTH_BAND SOUTH_BAND STACK_SOUTH_ROWS MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH PDN_TM2_WIDTH PDN_TM2_SPACING PDN_TM2_PAIR_PITCH PDN_TAP_STRAP_WIDTH PDN_SOUTH_TAP_STRAPS PDN_MACRO_TAP_ZONE PDN_STRAP_OFFSET PDN_TAP_VIAS_NORTH PDN_TAP_VIAS_SOUTH ROW_STACK_TAP_CUTS ROW_STACK_SOUTH_REACH PDN_TM1_WIDTH TAP_KEEPOUT_WIDTH TAP_KEEPOUT_DEPTH TAP_KEEPOUT_EDGES PDN_MACRO_M5_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC
-export ROW_STACK_WIDEN_RATIO SETUP_SLACK_MARGIN REPAIR_TIMING_AT_PLACE CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_ROOT_BUF CTS_TRUNK_NDR CTS_MAX_SKEW CTS_EARLY_MACROS HOLD_SLACK_MARGIN
+export DIE_AREA_UM2 LANE_CHANNEL NODE_CHANNEL NORTH_BAND SOUTH_BAND STACK_SOUTH_ROWS MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH PDN_TM2_WIDTH PDN_TM2_SPACING PDN_TM2_PAIR_PITCH PDN_TAP_STRAP_WIDTH PDN_SOUTH_TAP_STRAPS PDN_MACRO_TAP_ZONE PDN_LANDSCAPE_FEED PDN_STRAP_OFFSET PDN_TAP_VIAS_NORTH PDN_TAP_VIAS_SOUTH ROW_STACK_TAP_CUTS ROW_STACK_NORTH_REACH ROW_STACK_SOUTH_REACH PDN_TM1_WIDTH TAP_KEEPOUT_WIDTH TAP_KEEPOUT_DEPTH TAP_KEEPOUT_EDGES PDN_MACRO_M5_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC
+export ROW_STACK_WIDEN_RATIO ROW_STACK_POWER SETUP_SLACK_MARGIN REPAIR_TIMING_AT_PLACE CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_ROOT_BUF CTS_TRUNK_NDR CTS_MAX_SKEW CTS_EARLY_MACROS HOLD_SLACK_MARGIN
 export MACRO_HOLD_SLACK_MARGIN DECAP_TARGET DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN

@@ -317,13 +317,14 @@ puts [format "north tap straps: VDD %.2f to %.2f, VSS %.2f to %.2f, %d and %d pi
     [expr {$vdd_bottom / double($dbu)}] [expr {$vdd_top / double($dbu)}] [expr {$vss_bottom / double($dbu)}] \
     [expr {$vss_top / double($dbu)}] [llength $tap_pieces(VDD)] [llength $tap_pieces(VSS)]]
 
-proc single_cut_via {block via} {
-    set name [$via getName]_single
+proc single_cut_via {block via {cols 1}} {
+    set name [$via getName]_single_$cols
     set single [$block findVia $name]
     if {$single ne "NULL"} { return $single }
     set params [$via getViaParams]
+    if {$cols eq "row"} { set cols [$params getNumCutCols] }
     $params setNumCutRows 1
-    $params setNumCutCols 1
+    $params setNumCutCols $cols
     set single [odb::dbVia_create $block $name]
     $single setViaGenerateRule [$via getViaGenerateRule]
     $single setViaParams $params
@@ -480,15 +481,17 @@ if {$::env(PDN_SOUTH_TAP_STRAPS)} {
 # The first number of PDN_TAP_VIAS_NORTH and PDN_TAP_VIAS_SOUTH is the distance east or west of a tap, um, within
 # which no TopVia2 joins the tap straps to the TopMetal1 straps, so that a tap's current spreads along the tap
 # strap before it turns down; out to the second, each such array keeps a single cut, whose 2.2 ohm holds back
-# what the TopMetal1 strap there takes.
+# what the TopMetal1 strap there takes; out to the third, if given, a single row of cuts.
 set removed 0
 set thinned 0
 set single [dict create]
 foreach tap $taps {
         lassign $tap net_name edge x y
-        lassign $::env(PDN_TAP_VIAS_[string toupper $edge]) keepout_um thin_um
+        lassign $::env(PDN_TAP_VIAS_[string toupper $edge]) keepout_um thin_um taper_um
+        if {$taper_um eq ""} { set taper_um 0 }
         set keepout [expr {round($keepout_um * $dbu)}]
         set thin_here [expr {round($thin_um * $dbu)}]
+        set taper [expr {round($taper_um * $dbu)}]
         if {$keepout <= 0 && $thin_here <= 0} continue
         set tap_x [expr {round($x * $dbu)}]
         set tap_y [expr {round($y * $dbu)}]
@@ -504,7 +507,7 @@ foreach tap $taps {
                 if {![$box isVia] || [via_cut_layer $box] ne "TopVia2"} continue
                 lassign [$box getViaXY] vx vy
                 set distance [expr {abs($vx - $tap_x)}]
-                if {$distance > max($keepout, $thin_here)} continue
+                if {$distance > max($keepout, $thin_here, $taper)} continue
                 # only on the tap strap: the TopMetal2 shape under the tap
                 set strap_hit 0
                 foreach other $strap_boxes {
@@ -520,7 +523,7 @@ foreach tap $taps {
                 if {$via eq "NULL" || [$via getViaGenerateRule] eq "NULL"} continue
                 set type [$box getWireShapeType]
                 odb::dbSBox_destroy $box
-                odb::dbSBox_create $swire [single_cut_via $block $via] $vx $vy $type
+                odb::dbSBox_create $swire [single_cut_via $block $via [expr {$distance <= $thin_here ? 1 : "row"}]] $vx $vy $type
                 incr thinned
             }
         }

@@ -131,7 +131,7 @@ proc near_clock_buffer {x y} {
 # times their kind's mean) is
 # shared between the two stacks of each of its rails that stand on either side of it, in inverse proportion to
 # distance. A ten-cut stack whose estimated current at 1.25 times that power passes ROW_STACK_WIDEN_RATIO of
-# half its Via1 limit gets twenty cuts. The estimate leaves out the rails' lateral currents, so the ratio is set
+# half its Via1 limit gets twenty cuts, and one that passes ROW_STACK_WIDEST_RATIO the cuts of ROW_STACK_TAP_CUTS. The estimate leaves out the rails' lateral currents, so the ratio is set
 # low. Clock buffers of drive 16 are among the loads.
 proc widen_loaded_stacks {block cuts table ratio} {
     set dbu [$block getDbUnitsPerMicron]
@@ -207,12 +207,24 @@ proc widen_loaded_stacks {block cuts table ratio} {
     # Half the Via1 limit of a ten-cut stack: 10 cuts of 0.19 x 0.19 um at 0.2 mA/um2
     set limit [expr {10 * 0.19 * 0.19 * 0.2e-3}]
     set ::loaded_stacks [dict create]
+    set heavy [dict create]
     dict for {key power} $load {
-        if {$power * 1.25 / 1.2 > $ratio * $limit} { dict set ::loaded_stacks $key 1 }
+        set estimate [expr {$power * 1.25 / 1.2 / $limit}]
+        if {$estimate > $::env(ROW_STACK_WIDEST_RATIO)} {
+            dict set heavy $key 1
+        } elseif {$estimate > $ratio} {
+            dict set ::loaded_stacks $key 1
+        }
     }
+    # The heaviest first, with the cuts that a stack next to a north tap has
+    set normal $::loaded_stacks
+    set ::loaded_stacks $heavy
+    set widest [widen_row_stacks $block $::env(ROW_STACK_TAP_CUTS) loaded_stack]
+    set ::loaded_stacks $normal
     set widened [widen_row_stacks $block $cuts loaded_stack]
-    puts [format "row stacks: %d of %d estimated over %.2f of the limit, %d widened" \
-        [dict size $::loaded_stacks] [dict size $load] $ratio $widened]
+    puts [format "row stacks: %d of %d estimated over %.2f of the limit, %d widened to %d cuts and %d, over %.2f, to %d" \
+        [expr {[dict size $normal] + [dict size $heavy]}] [dict size $load] $ratio $widened $cuts $widest \
+        $::env(ROW_STACK_WIDEST_RATIO) $::env(ROW_STACK_TAP_CUTS)]
 }
 
 proc loaded_stack {x y} {

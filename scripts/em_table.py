@@ -21,6 +21,7 @@ LAYER = re.compile(r"^(?P<layer>\w+)\s+(?P<source>\S.*?)\s+(?P<items>\d+)\s+(?P<
 NO_CURRENT = re.compile(r"^(?P<layer>\w+)\s+none\s+0\s+-\s+(?P<limit>[\d.eE+-]+)\s+(?P<unit>mA/um2?)\s+-\s+-\s+-\s+"
                         r"FAIL, no current$")
 ESTIMATE = re.compile(r"^estimate (?P<text>.+)$")
+FINGER = re.compile(r"^(?P<text>finger segments judged at their cell's current: \d+; .+)$")
 WORST_TITLE = re.compile(r"^(?P<count>\d+) worst elements:$")
 WORST = re.compile(r"^\s*(?P<rank>\d+)\s+(?P<ratio>\d+\.\d{3})\s+(?P<layers>\w+(?:, \w+)*)\s+(?P<net>\w+) "
                    r"(?P<place>\(.+\)(?: \d+ cuts)?), (?P<current>[\d.eE+-]+) mA, (?P<density>[\d.eE+-]+) "
@@ -51,7 +52,7 @@ def read_report(path):
                 continue
             stage = "estimates"
         if stage == "estimates":
-            row = ESTIMATE.match(line)
+            row = ESTIMATE.match(line) or FINGER.match(line)
             if row:
                 estimates.append(row.group("text"))
                 continue

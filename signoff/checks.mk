@@ -38,9 +38,11 @@ check-xprop: check-xprop-rtl $(FINAL_NETLIST)
 check-clock:
 	scripts/clock_tree_check --def $(FINAL_DEF) --sdc $(CLOCK_SDC) --corners $(CLOCK_CORNERS) --out $(CHECKS)/clock $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)')
 
-# Needs the current files of the sign-off run's ir check
+# Needs the current files of the sign-off run's ir check, and its power table, which bounds the currents that the
+# analysis puts on the cells' supply pin fingers
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
 check-em:
-	scripts/em_check --def $(FINAL_DEF) --out $(CHECKS)/em $(IR_FOLDER)/VDD.current.csv $(IR_FOLDER)/VSS.current.csv
+	scripts/em_check --def $(FINAL_DEF) --out $(CHECKS)/em --power $(POWER_TABLE) $(IR_FOLDER)/VDD.current.csv $(IR_FOLDER)/VSS.current.csv
 
 check-tm2:
 	scripts/tm2_spacing $(FINAL_GDS) --top $(DESIGN_TOP)

@@ -115,9 +115,9 @@ reason = "held by the packet side while ack is high and used only after the sync
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb.command_addr"]
+from = ["u_ahb.req_addr"]
 to = ["scan_out"]
-reason = "the last flop of the sixteenth scan chain, which the stitch by location picks (command_addr[9] in run14), reaches scan_out, which carries data only in the shift mode, where both clocks are timed together"
+reason = "the last flop of the sixteenth scan chain, a fabric register that the stitch by location picks (req_addr[7] in run19, command_addr[9] in run14), reaches scan_out, which carries data only in the shift mode, where both clocks are timed together"
 
 # The kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out. Run on their own
 # over run14 (runs/run11_closure.rst), the latch-up decks (LU.a, LU.c, LU.c1, LU.d, LU.d1) ended within 32 minutes

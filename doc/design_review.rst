@@ -314,20 +314,20 @@ Resets.
        buffers (run09: 0.94 at 142 mW). For the peak: every TopMetal1 strap
        unbroken over the macros (the bands' rails had carried the current
        from the band straps into the channel straps), no rows at the south
-       taps, 8 um straps. Still over at 2.39 (run14), open in
-       signoff/pending: the lane macros' edge rails next to the taps draw
-       the most.
+       taps, 8 um straps: still over at 2.39 (run14). Closed by the grid of
+       L13: under the limit at 0.996 (run19).
      - project check check-em (run07 2.44, run09 0.94 at the old power;
-       run10 5.41, run12 3.81, run13 3.74, run14 2.39)
+       run10 5.41, run12 3.81, run13 3.74, run14 2.39, run19 0.996)
    * - L5
      - The synthesized logic is a third of the planned size, and the macro
        columns fix the outline, so the utilization is about 31% against the
        62% target.
      - moderate
      - The macros were arranged again for a 5.6 mm2 die (three arrangements
-       judged, see L12), and the routed layout now fills 61.7% of the core
-       outside the macros and halos (run14).
-     - scripts/utilization on the routed run (run09 33.3%, run14 61.7%)
+       judged, see L12), and the routed layout now fills 61.1% of the core
+       outside the macros and halos (run19).
+     - scripts/utilization on the routed run (run09 33.3%, run14 61.7%,
+       run19 61.1%)
    * - L6
      - The strap ``mbist_en`` reaches the 46 BIST enables of the memories
        without a buffer tree, with slews up to 1.74 ns against 1 ns.
@@ -407,6 +407,36 @@ Resets.
        stacks (52,809) and portrait lanes with a landscape middle stack
        (3,325, routed clean). The middle stack is kept.
      - run10 trials A, B and C; run14
+   * - L13
+     - The supply grid of run14 was 2.39 times over the EM limit at the
+       sustained peak: macro Via4 arrays facing the taps, row stacks under
+       the north taps and in two lane channels, the south band beside the
+       row-free boxes.
+     - serious
+     - A tap region in which each tap's current spreads in TopMetal2 first
+       (no or single-cut tap vias near the taps, 30 um tap straps, no macro
+       hookups within 200 um), 13 um TopMetal1, straps offset so that every
+       lane channel's rails reach two stacks, landscape macros fed at their
+       middle, row stacks sized by their cells' power after the tree. Each
+       change was judged by a grid trial on a routed layout first.
+     - grid trials t0 to t25 and runs run15 to run19 (runs/run15_grid.rst);
+       run19's EM check passes at 0.996, nine elements over 0.9
+   * - L14
+     - The grid analysis that sign-off runs joins all shapes of a supply pin
+       through its instance without resistance. A macro then carries grid
+       current through itself (one lane macro's arrays 26.3 mA for 7.2 mA
+       drawn, run14), and a cell's pin fingers carry part of the rail's
+       current (0.115 mA through a finger of a delay cell that draws nothing,
+       run16).
+     - moderate
+     - The EM check judges a Metal1 segment on a cell's pin outside the
+       rails at the lesser of its current and its cell's whole supply
+       current, from sign-off's power table, and says how many it bounded
+       and what the largest would read unbounded (1.022 in run19). The
+       macros' arrays are judged at the analysis' current, an upper bound,
+       and the grid is shaped to keep it low (L13).
+     - tests/em (finger cases: bounded for an idle cell, failing for a cell
+       drawing 1 mW and without the power table); run19 check-em
 
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

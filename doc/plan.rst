@@ -565,15 +565,17 @@ Power grid
        pins, east-west
      - 1.6 um at 30.24 um
    * - TopMetal1
-     - straps over the whole core, north-south, unbroken from edge to edge
-     - 8 um at 40 um
+     - straps over the whole core, north-south, unbroken from edge to edge,
+       the first 16 um from the core edge
+     - 13 um at 40 um (65% of the layer)
    * - TopMetal2
      - strap pairs and taps, east-west
      - 10 um, 10 um apart, pairs about 60 um apart
 
 Metal1 and Metal5 both run east-west, so the rows are fed by via stacks from
 every TopMetal1 strap that crosses them. The Metal5 straps add lateral paths
-and landing room for TopVia1.
+and landing room for TopVia1 in the bands and channels; they do not cross the
+macros (run19).
 
 Over a macro, Metal5 stripes lie on a subset of its Metal4 supply pins
 (every fourth ``VDD!`` and ``VSS!`` pin, 17 a net on a single-port macro) and
@@ -591,8 +593,10 @@ a 10 um strap, which carries the current of a south tap in both directions
 within the half limit (see Electromigration). The taps are the power sources
 for sign-off.
 
-On the north edge the outermost pair is widened, VDD to 35 um southward and
-VSS to 25.6 um, from 6 um above VDD up to 5 um short of the die edge. At 10 um
+On the north edge the outermost pair is widened, VDD to 30 um southward and
+VSS to 28.5 um, from 6 um above VDD up to 5 um short of the die edge; on the
+south edge VDD to 15.3 um and VSS to 30 um (run19). TopMetal2 wider than
+30 um would need slits (Slt.c.TM2, which marked run14's 34.48 um strap). At 10 um
 the pair's voltage fell away from each north tap so steeply (about 1.6 mV over
 500 um) that the Metal1 rails of the top rows, which lie beside it, carried
 part of the edge's east-west current through the via stacks next to the tap,
@@ -609,14 +613,20 @@ strap runs unbroken from the south band over the macros to the north band:
 where a strap over a macro stopped short of the band's strap, the bands' rails
 carried the band straps' current into the straps over the channels (run10).
 The rows are left out of a 200 x 80 um box at each south tap, so that the
-tap's current spreads in TopMetal2 and TopMetal1 before a stack takes it. Two kinds of stack carry more than ten cuts allow (see
-Electromigration): those in the top 160 um of the core within 200 um of a
-north tap, where the rails still carry some of the tap's east-west current,
-and those beside a clock buffer of drive 16, which switches the largest loads
-every cycle. These stacks have twenty cuts a level, 8 um along the rail under
-the same strap (960 next to the north taps, set with the grid, and 82
-beside the 51 clock buffers, set once the tree is built, in run14). Each blocks about nine
-more vertical Metal2 and Metal4 tracks than a ten-cut stack.
+tap's current spreads in TopMetal2 and TopMetal1 before a stack takes it.
+For the same reason the tap straps have no TopVia2 within 60 um of a south
+tap and single TopVia2 cuts out to 120 um, and single cuts within 100 um of a
+north tap; no SRAM rail is joined to the grid within 200 x 200 um of a tap
+where the rail has another array outside that box; and over each landscape
+macro the Metal5 straps take their current from TopMetal1 only within 250 um
+of the macro's middle. Stacks with more than ten cuts (see Electromigration):
+30 cuts a level in the top 160 um of the core within 260 um of a north tap
+and within 100 um beyond a south tap's box (1,439 in run19, set with the
+grid), and, once the tree is built, 20 cuts where the cells on a stack's
+rails, each at the power that 95% of its kind stay under at the peak, would
+draw more than 0.9 of its limit, 30 over 1.8 (2,437 and 286 in run19). A
+30-cut stack is 12 um long under its 13 um strap and blocks about 20 more
+vertical Metal2 and Metal4 tracks than a ten-cut one, only where it stands.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -698,7 +708,8 @@ uniform load::
 The north taps share more current among three and drop less. The rails and
 via stacks below TopMetal1 add well under 1 mV. The estimate of 11 mV is
 about 60% of the 19.2 mV bar. Sign-off read 0.47% (5.6 mV) on each rail at the
-sustained peak of 336 mW on run14, with 8 um TopMetal1 straps.
+sustained peak of 336 mW on run14, with 8 um TopMetal1 straps, and 0.40%
+(4.8 mV) on each rail at 335 mW on run19, with 13 um ones.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -745,8 +756,8 @@ the binding ones::
      - 0.0072 mA a cut
      - 0.12 to 0.16 A for the cells
      - 15,900 to 21,600 cuts
-     - 10 a stack, about 10,000 stacks; 20 in the stacks next to the north
-       taps and the clock tree's drive-16 buffers
+     - 10 a stack, about 9,700 stacks; 20 or 30 where the load or a tap asks
+       (4,162 stacks in run19)
    * - TopMetal2 tap strap
      - 8 mA/um
      - 45 mA each way from a south tap
@@ -756,7 +767,7 @@ the binding ones::
      - 7.5 mA/um
      - about 4 mA on average
      - 0.6 um
-     - 4 um
+     - 13 um
    * - Metal1 rail
      - 0.5 mA/um
      - a few uA per 20 um segment
@@ -768,17 +779,16 @@ the per-segment currents from sign-off's grid analysis scaled by 1.25. It
 judges every layer that carries supply shapes, Metal1 to TopMetal2 and Via1 to
 TopVia2, and fails when a layer or a via array has no current to judge.
 
-At the sustained peak the grid does not meet this (run14, in
-runs/run11_closure.rst). The worst elements, 2.39 times the half limit, are
-the Via4 arrays that join the lane macros' Metal4 rails to the straps at the
-macro edge facing a tap, and the row stacks in the top rows under a north tap.
-A macro's own grid joins all its Via4 arrays, so it draws most from the strap
-points of highest voltage, next to the tap, and the rails of the top rows
-carry part of the edge strap's east-west current. Unbroken straps, 8 um
-TopMetal1 and row-free boxes at the south taps took the worst from 5.41 to
-2.39 and the IR drop from 1.17% to 0.47%. The rest would need about twice the
-Via4 cuts at the macro edges near the taps, and rows kept clear of the north
-taps, which the north band cannot spare (run11). This is open.
+run14's grid did not meet this (runs/run11_closure.rst): 2.39 times the half
+limit at the lane macros' Via4 arrays facing the taps and at the row stacks
+under the north taps. The grid analysis joins all shapes of a supply pin
+through its instance without resistance, so a macro carries grid current
+through itself wherever the grid's voltage varies over it, and a cell's pin
+fingers carry part of its rail's current. run19's grid (the tap region above,
+13 um TopMetal1, stacks sized by load) meets the limit on every layer, at
+0.996 at worst, with nine elements over 0.9 (doc/supply_em.rst,
+runs/run15_grid.rst). The check bounds a cell pin finger's current by its
+cell's own; the macros' arrays are judged at the analysis' current.
 
 
 Scan

@@ -1,9 +1,13 @@
-Cressida-PCL release 1.0
+Cressida-PCL release 1.1
 ========================
 
-Release 1.0 hands the routed Cressida-PCL block, ``pcl_top``, to the
-gateway's top level. It is made from run14, the final layout on the smaller
-die, on which ``signoff run signoff/pcl.toml`` ended in SIGNOFF PASS.
+Release 1.1 hands the routed Cressida-PCL block, ``pcl_top``, to the
+gateway's top level. It is made from run19, the layout whose supply grid
+keeps under the EM limit at the sustained peak, on which ``signoff run
+signoff/pcl.toml`` ended in SIGNOFF PASS and every own check passed. It
+replaces release 1.0 (run14, commit f817cf5), whose supply electromigration
+was open at 2.39 times the limit and whose north VDD tap strap broke
+Slt.c.TM2.
 
 .. list-table::
    :header-rows: 1
@@ -12,24 +16,30 @@ die, on which ``signoff run signoff/pcl.toml`` ended in SIGNOFF PASS.
    * - Item
      - Value
    * - Run
-     - run14
+     - run19
    * - Commit
-     - f817cf5 (layout, sign-off and views)
+     - 5faa48b (layout, sign-off and views)
    * - Die
      - 2992.8 x 1870.26 um
    * - Sign-off
-     - SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen, rebuilt,
-       levels, record), in the func, mbist and shift modes at the slow,
-       typical and fast corners
+     - ``signoff run signoff/pcl.toml --release`` on a fresh clone of commit
+       5faa48b after ``make gds`` in an empty build folder with 8 threads:
+       SIGNOFF PASS, 30 checks passed and 4 not applicable (lock, since the
+       clone has no lock folder beside it, frozen, rebuilt, levels), record
+       20 of 20 figures within their bounds of runs/signoff.csv, in the func,
+       mbist and shift modes at the slow, typical and fast corners; the same
+       routed DEF as run19, byte for byte
+   * - Own checks
+     - ``make signoff-own`` there: scan shift, X-propagation, clock tree,
+       supply EM (0.996 at worst), TopMetal2 spacing, utilization (61.1%) and
+       equivalence, 7 checks run and none failed
    * - Views
-     - ``make views RUN_NAME=run14`` on a fresh clone of commit f817cf5 after
-       its ``make signoff``, all 15 files passed their check, each stamped
-       with run run14 and commit f817cf5 (later commits change only documents,
-       records and comments)
-   * - Open
-     - supply electromigration, 2.39 times the derated limit (doc/supply_em.rst),
-       and the extra DRC marker Slt.c.TM2 on the north VDD tap strap; so
-       ``signoff run --release`` was not run
+     - ``make views RUN_NAME=run19`` there: all 15 files passed their check,
+       each stamped with run run19 and commit 5faa48b
+   * - Not met or not run
+     - the aim of 0.9 for the EM ratio (0.996 at worst, doc/supply_em.rst);
+       the kit's density rules; the kit's extra DRC rules on run19 (their run had
+       not ended when this was written)
 
 The views are written by ``make views RUN_NAME=<run>`` into
 ``build/pcl/views/``, and ``scripts/check_views.py`` checks them there before

@@ -381,8 +381,8 @@ run14 was over:
 - Top rows under the north taps (2.07) and the south band beside the row-free
   boxes (1.43). No TopVia2 joins the tap straps to TopMetal1 within 60 um of
   a south tap, single cuts out to 120 um, and single cuts within 100 um of a
-  north tap, so that each tap's current spreads along its 30 um tap strap
-  first. Row stacks within 260 um of a north tap and 100 um beyond a south
+  north tap, so that each tap's current spreads along its widened tap strap
+  (15.3 to 30 um) first. Row stacks within 260 um of a north tap and 100 um beyond a south
   tap's box have 30 cuts a level.
 - Lane channels with one VDD stack a rail (1.96). The TopMetal1 straps start
   16 um from the core edge instead of 10, so every lane channel's rails reach

@@ -216,7 +216,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0
      - not read
      - 61.8%
-   * - run14 8 um straps, final
+   * - run14 8 um straps
      - 772aabc
      - whole sign-off
      - 0.133
@@ -226,12 +226,54 @@ less macros and halos, from ``make check-floorplan``).
      - 0
      - not read
      - 61.7%
+   * - run15 grid: 13 um TopMetal1, tap vias, sized stacks
+     - 772aabc
+     - GDS, power, ir
+     - 0.08 (flow)
+     - 0.00
+     - 0.09 (flow)
+     - 13,272
+     - 0
+     - not read
+     - not read
+   * - run16 south tap straps, macro tap boxes
+     - 772aabc
+     - GDS, power, ir
+     - 0.08 (flow)
+     - 0.00
+     - 0.09 (flow)
+     - 13,192
+     - 0
+     - not read
+     - not read
+   * - run18 landscape feeds, lateral straps off the macros
+     - 772aabc
+     - GDS, power, ir
+     - 0.08 (flow)
+     - 0.00
+     - 0.11 (flow)
+     - 14,510
+     - 0
+     - not read
+     - not read
+   * - run19 30-cut stacks for the heaviest loads, final
+     - 772aabc
+     - whole sign-off
+     - 0.013
+     - 0.00
+     - 0.075
+     - 14,112
+     - 0
+     - not read
+     - 61.1%
 
 The timing of run05 is after the tree with placement wires. That of the routed runs is on extracted wires
 after detailed routing, in the functional mode, and their overflow is that of the last global-route pass
 (every edge with free tracks left). The timing of run08, run09 and run10 to run14 is sign-off's own, that of
-the run10 trials the flow's at global route. Utilization from run10 on is of the routed layout unless marked
-placed. The run10 trials and run10 to run14 are at the 5.6 mm2 outline (2,992.80 x 1,870.26 um).
+the run10 trials the flow's at global route; run15 to run18 give the flow's own figures after the routed ECO
+(marked flow). Utilization from run10 on is of the routed layout unless marked placed. The run10 trials and
+run10 to run19 are at the 5.6 mm2 outline (2,992.80 x 1,870.26 um). run17, a trial layout in a build folder of
+its own, is in runs/run15_grid.rst.
 
 Records
 -------
@@ -248,6 +290,8 @@ Records
 * ``run09_signoff.rst``, wide row stacks, the north tap pair 6 um apart, the ECO margin and the whole sign-off
 * ``run10_arrangements.rst``, three macro arrangements for the 5.6 mm2 outline, judged at global route
 * ``run11_closure.rst``, runs run10 to run14: the grid at the sustained peak and the whole sign-off
+* ``run15_grid.rst``, grid trials and runs run15 to run19: the supply grid under the EM limit and the whole
+  sign-off
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

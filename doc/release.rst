@@ -38,8 +38,9 @@ Slt.c.TM2.
        each stamped with run run19 and commit 5faa48b
    * - Not met or not run
      - the aim of 0.9 for the EM ratio (0.996 at worst, doc/supply_em.rst);
-       the kit's density rules; the kit's extra DRC rules on run19 (their run had
-       not ended when this was written)
+       the kit's density rules (the block is not filled); the kit's extra DRC
+       rules are left out of sign-off as at a release of over 10,000 cells, and
+       run on their own over run19 they ended with no marker
 
 The views are written by ``make views RUN_NAME=<run>`` into
 ``build/pcl/views/``, and ``scripts/check_views.py`` checks them there before

@@ -531,4 +531,12 @@ folder beside it; record 20 of 20 figures within their bounds); ``make signoff-o
 failed; ``make views RUN_NAME=run19`` wrote 15 views that pass their check, stamped with commit 5faa48b. It took
 27 minutes.
 
-Not run: the kit's density rules (the block is not filled). The kit's extra DRC rules on run19's GDS (a configuration copy with ``decks.extra_rules = true``, in an output folder of its own) had not ended when this was written; their result is not in this record.
+Not run: the kit's density rules (the block is not filled). The kit's extra DRC rules were run on run19's GDS with a copy of the configuration that sets
+``decks.extra_rules = true`` and ``patience = 6`` (``signoff run COPY --only drc -j 4``, own output folder), from
+06:13, beside the release run. They ended in 2,545 s with no marker in any deck, the Slt.c.TM2 marker of run14's
+34.48 um north VDD tap strap included, now that no tap strap is wider than 30 um:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2545 s
+   back 0, front 0, wells 0, extra0 0, extra1 0, extra2 0, extra3 0, extra4 0, extra5 0 markers

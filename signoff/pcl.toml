@@ -120,9 +120,7 @@ to = ["scan_out"]
 reason = "the last flop of the sixteenth scan chain, a fabric register that the stitch by location picks (req_addr[7] in run19, command_addr[9] in run14), reaches scan_out, which carries data only in the shift mode, where both clocks are timed together"
 
 # The kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out. Run on their own
-# over run14 (runs/run11_closure.rst), the latch-up decks (LU.a, LU.c, LU.c1, LU.d, LU.d1) ended within 32 minutes
-# with no marker, which they never did on the 7 mm2 die of run06, the front-end deck ended with none, and the
-# back-end deck gave one marker, Slt.c.TM2 on the 34.48 um north VDD tap strap (30 um at most without slits), in
-# 51 minutes in all.
+# over run14 (runs/run11_closure.rst) they marked only Slt.c.TM2 on the 34.48 um north VDD tap strap; over run19,
+# whose tap straps are 30 um at most, every deck ended with no marker in 42 minutes (runs/run15_grid.rst).
 [decks]
 extra_rules = false

@@ -51,7 +51,8 @@ current by its cell's own (design review L14).
 Not run: the kit's density rules (the block is not filled). Sign-off leaves
 out the kit's extra DRC rules, as a release of over 10,000 cells does; run on
 their own over run14 they marked only the 34.48 um north VDD tap strap
-(Slt.c.TM2), and the tap straps are now 30 um at most. Their run over run19 had not ended when this was written. The
+(Slt.c.TM2), and the tap straps are now 30 um at most. Run on their own over run19 (42 minutes), every deck
+ended with no marker. The
 constraints set no clock slew limit, so the own clock check holds the tree
 only to Liberty's max_transition.
 
@@ -155,9 +156,9 @@ Not met or not run:
 
 - The aim of 0.9 for the EM ratio: 0.996 at worst, nine elements between 0.9
   and 1.0 (doc/supply_em.rst, Margin).
-- The kit's density rules (the block is not filled), and the kit's extra DRC
-  rules, which a release of over 10,000 cells leaves out. Run over run14 they marked only the 34.48 um north VDD tap strap
-  (Slt.c.TM2); their run over run19 had not ended when this was written.
+- The kit's density rules (the block is not filled). The kit's extra DRC
+  rules, which a release of over 10,000 cells leaves out, were run on their
+  own over run19 and ended with no marker (runs/run15_grid.rst).
 
 To rebuild every result from the committed files, with the tools below
 installed and `$PDK_ROOT` and `$FLOW_HOME` set:

@@ -147,7 +147,8 @@ first since the clone has no lock folder beside it; the record check found
 all 20 figures of `runs/signoff.csv` within their bounds), `make signoff-own`
 ran its 7 checks with none failing, and `make views RUN_NAME=run19` wrote the
 15 views, which pass their check, stamped with commit 5faa48b; 27 minutes in
-all. The commits after 5faa48b touch only documents and records.
+all. The commits after 5faa48b touch only documents, records and a comment in
+the sign-off configuration.
 
 Closed: everything in the Status section above, at the figures of the
 targets table.

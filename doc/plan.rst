@@ -646,33 +646,33 @@ energies are from the typical Liberty:
    * - Part
      - Basis
      - Estimate
-     - Measured (run14)
+     - Measured (run14 / run19)
    * - SRAMs
      - 21 reads x 68.9 pJ, plus (2 x 36.0 + 2 x 42.3) pJ, at 125 MHz
      - 0.200 W
-     - 0.201 W
+     - 0.201 / 0.201 W
    * - clock tree and gates
      - about 10,500 flops
      - 0.07 W
-     - 0.024 W
+     - 0.024 / 0.023 W
    * - registers
      -
      - with the logic
-     - 0.088 W
+     - 0.088 / 0.088 W
    * - logic and long wires
      -
      - 0.04 to 0.08 W
-     - 0.023 W
+     - 0.023 / 0.023 W
    * - peak
      -
      - 0.30 to 0.35 W
-     - 0.336 W
+     - 0.336 / 0.335 W
    * - whole workload run
      - mostly table loading
      -
-     - 0.144 W
+     - 0.144 / 0.143 W
 
-Leakage is 0.023 mW at the typical corner and 0.12 mW at the slow one.
+Leakage is 0.023 mW (run14) and 0.022 mW (run19) at the typical corner and 0.12 mW at the slow one.
 The SRAM figure matches the Liberty to within 0.3%, since each single-port
 macro draws 8.62 to 8.64 mW, one read a cycle. The figures above are at the
 typical corner, which is what sign-off's IR and EM checks use. The limits

@@ -27,7 +27,7 @@ export FLOW_DIR := flow
 export REPORTS_DIR := $(REPORTS)
 
 .PHONY: all synth floorplan place cts global_route route final gds picture congestion-map check-floorplan early signoff-partial \
-	ci-layout eco picture-final grid-trial clean FORCE
+	ci-layout eco picture-final grid-trial timing-correlation clean FORCE
 all: gds
 
 # Stage stamps hold the hash of each stage's inputs and settings, and change only when that content does,
@@ -121,14 +121,14 @@ $(BUILD)/detail_route.odb: $(STAMPS)/detail_route
 	$(call stage,detail_route,$(BUILD)/global_route.odb,PREVIOUS_GUIDES=$(BUILD)/global_route.guide)
 
 $(STAMPS)/eco: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$(BUILD)/detail_route.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/repair_hold.tcl \
+	$(call stamp,$(BUILD)/detail_route.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/repair_hold.tcl \
 		$(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/modes.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(ECO_SETTINGS))
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(call stage,eco,$(BUILD)/detail_route.odb)
 	@cat $(REPORTS)/eco_after.txt
 
 $(STAMPS)/final: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract_corners.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+	$(call stamp,$(BUILD)/eco.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/extract.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(call stage,final,$(BUILD)/eco.odb,STAGE_SPEF=$(BUILD)/final.spef)
 	@cat $(REPORTS)/final_wns.txt
@@ -178,8 +178,6 @@ signoff-partial: $(BUILD)/final.gds
 	signoff run signoff/pcl.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
 		-D build=$(BUILD) -j $(NUM_THREADS) --out build/signoff-partial
 
-# Layout gate for CI: the flow through GDS, then unrouted nets, router markers, antennas, slack and electrical
-# limits. Sign-off applies signoff/pending itself, so only an open item that is listed there passes.
 # Grid trial: the grid of flow/grid.tcl, with the settings given, rebuilt on a routed layout and judged by the EM
 # check with the instance powers of a sign-off run (scripts/grid_trial). For comparing grids only.
 TRIAL ?= trial
@@ -188,6 +186,15 @@ TRIAL_POWER ?= build/signoff/pcl/power/instances.tsv
 grid-trial:
 	PNR_RUN="$(PNR_RUN)" GRID_RUN="$(GRID_RUN)" scripts/grid_trial $(TRIAL_ODB) $(TRIAL_POWER) build/trials/$(TRIAL)
 
+# Flow timing against sign-off's on the worst setup and hold endpoints of each mode and corner. Needs a sign-off
+# run of the same layout in SIGNOFF_OUT.
+timing-correlation:
+	python3 scripts/timing_correlation.py --odb $(BUILD)/final.odb --def $(BUILD)/final.def --flow-spef $(BUILD)/final \
+		--signoff $(SIGNOFF_OUT) --run "$(PNR_RUN)" --signoff-run "$(OPENROAD) -exit -no_init" --threads 2 --jobs 3 \
+		--out $(REPORTS)/correlation
+
+# Layout gate for CI: the flow through GDS, then unrouted nets, router markers, antennas, slack and electrical
+# limits. Sign-off applies signoff/pending itself, so only an open item that is listed there passes.
 ci-layout: $(BUILD)/final.gds
 	signoff run signoff/pcl.toml --only routing,antenna,slack,electrical -D build=$(BUILD) -j $(NUM_THREADS) \
 		--out build/signoff/ci

@@ -17,8 +17,11 @@ source $::env(FLOW_DIR)/route_layers.tcl
 source $::env(FLOW_DIR)/route_repair.tcl
 source $::env(FLOW_DIR)/extract_corners.tcl
 
-# Extracted timing before the ECO
+# Extracted timing before the ECO. The port budgets count from the mean clock arrival when the constraints are
+# read, so they are read again on the extracted wires.
 extract_corners $reports/eco_before {mbist shift}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max > $reports/eco_before.txt
 report_worst_slack -min >> $reports/eco_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_before.txt
@@ -96,6 +99,8 @@ write_def $::env(STAGE_DEF)
 
 # Extracted timing after the ECO
 extract_corners $reports/eco_after {mbist shift}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max > $reports/eco_after.txt
 report_worst_slack -min >> $reports/eco_after.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_after.txt

@@ -21,6 +21,11 @@ check_antennas -report_file $reports/final_antenna.rpt
 source $::env(FLOW_DIR)/extract_corners.tcl
 extract_corners [file rootname $::env(STAGE_SPEF)]
 
+# The port budgets count from the mean clock arrival when the constraints are read, so they are read again on the
+# extracted wires, as sign-off reads them
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # Paths are sorted by slack, and the slack summary names the worst endpoint of each path group. Unsorted, the
 # asynchronous group (recovery on the reset tree) comes first, so the worst slack is easily read as the reset tree's.
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \

@@ -56,7 +56,7 @@ equiv: $(FINAL_NETLIST)
 # The whole sign-off, then the own checks on its parasitics and currents
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/pcl.toml -D build=$(BUILD) -j $(NUM_THREADS) --record || status=1; \
+	signoff run signoff/pcl.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own || status=1; \
 	exit $$status
 

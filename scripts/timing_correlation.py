@@ -7,8 +7,8 @@ side must give sign-off's own slack at every endpoint within a picosecond, or th
 whose path is bound by a path exception (set_max_delay on the crossings and the reset) is left out and listed,
 since sign-off's slack table times it otherwise.
 
-Seen to fail on a sign-off slack table with one slack changed by 5 ps, on an empty listed-path file and on a
-missing mode folder.
+Seen to fail on a sign-off slack table with one endpoint's setup slack raised by 5 ps, and on a sign-off folder
+without the mode's timing folder.
 """
 
 import argparse

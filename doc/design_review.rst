@@ -115,7 +115,10 @@ Resets.
      - A root cut of 8 bits reaches only 256 of the 512 level-1 words.
      - minor
      - The root cuts up to 9 bits.
-     - not yet covered
+     - bench run root9, outside sign-off's twelve (tb/run.sh and CI): both
+       roots cut 9 bits, slice 1's with base 256 so that its upper cuts
+       wrap, and 152 of the 240 hits come through slice 0's words 256 to 511.
+       It fails with the root cut held to 8 bits, which the twelve runs pass.
    * - M3
      - The timestamp tick and width were not stated, so a long-idle policer
        could be refilled wrongly.
@@ -123,7 +126,13 @@ Resets.
      - Refresh at least every 2^21 cycles, a 16-bit timestamp of 64-cycle
        ticks that wraps at 2^22 cycles. A tick of 8 cycles or more keeps the
        refill inside the bypass distances at 0 or one rate.
-     - bench run policer (tick crossings). The wrap is not yet covered.
+     - bench run policer (tick crossings); bench run wrap, outside
+       sign-off's twelve (tb/run.sh and CI, 25 s): traffic from 300 ticks
+       before the wrap at 2^22 cycles to 80 ticks after it, and one policer
+       left 65,541 ticks between its headers, which only the refresh keeps
+       right. It fails with the refresh pointer stopped after the sweep or
+       with the elapsed ticks not taken modulo 65,536, and the twelve runs
+       pass both. The unit bench of pcl_policer also runs past the wrap.
    * - M4
      - An L2 rule cannot require a VLAN tag.
      - minor
@@ -146,7 +155,10 @@ Resets.
        separate BIST clock leaves the BIST reads untimed.
      - minor
      - Each wrapper ties the BIST clock pins to the functional clock net.
-     - not yet covered
+     - run19: sign-off's rtl and equiv checks prove all 6,588 macro inputs,
+       the 25 BIST clock pins included, equal to the RTL; the own clock
+       check finds all 50 SRAM clock pins on pkt_clk within the skew limit;
+       the mbist mode passes sign-off's slack check (21 of 21 items)
    * - M8
      - After BIST the tables hold the March background and classify with it.
      - minor
@@ -163,7 +175,11 @@ Resets.
      - minor
      - The fabric-domain flops sit at the end of one chain behind a lockup
        latch, and both clocks are timed together in shift.
-     - not yet covered
+     - run19: the own scan shift check (16 chains, both clocks from one
+       shift clock, 4,096 bits, no error); sign-off structure (the lockup
+       latch is the one latch); sign-off slack in shift, whose worst setup
+       path (+21.38 ns, slow corner) runs from ``scan_lockup`` into a fabric
+       flop
    * - M11
      - A packet reset clears the packet-domain registers and ends transfers,
        and software is not told.
@@ -181,13 +197,20 @@ Resets.
      - minor
      - The state macros are clocked up to 0.3 ns early, within the skew
        limit.
-     - not yet covered
+     - run19: sign-off slack, setup met in every mode and corner; the own
+       clock check's skew of 0.430 ns over every sink. No check holds the
+       lead itself: the own clock check's table has the state macros at
+       1.947 to 1.950 ns at the slow corner, 0.32 ns ahead of the mean
+       register arrival (2.267 ns).
    * - M14
      - The macros' data and address inputs need up to 1.4 ns of hold at the
        slow corner, more than a flop next to them gives.
      - minor
      - Delay cells on some 1,700 inputs, counted in the area.
-     - not yet covered
+     - run19: sign-off slack, hold met in every mode and corner (+0.075 ns
+       at the fast corner); the final netlist holds 1,285 delay cells, which
+       the own utilization check counts (61.1%). No check counts the delay
+       cells at the macro inputs.
    * - M15
      - A serial bucket loop takes about 7.8 ns with OCV.
      - minor
@@ -198,46 +221,63 @@ Resets.
        edge that a strap pitch can miss.
      - minor
      - A VDD strap covers each band, and ``VDDARRAY!`` is joined to VDD.
-     - not yet covered
+     - run19: sign-off grid (every supply pin on a net of its kind, no VDD
+       pin or shape cut off) and macros (no supply fault on either macro);
+       the own EM check on the macros' Via4 arrays
    * - M17
      - Via stacks on every macro supply pin leave few Metal5 tracks for the
        buses.
      - minor
      - Only a subset of the pins is connected.
-     - not yet covered
+     - run19: sign-off routing (no violation or open, signals on Metal1 to
+       Metal5) and grid (no supply pin or shape cut off); the own EM check
+       judges the arrays of the connected pins at the grid analysis'
+       current (Via4 at most 0.996)
    * - M18
      - Metal1 and Metal5 both run east-west, so Metal5 straps cannot feed the
        rows.
      - minor
      - The rows are fed by via stacks from TopMetal1, and Metal2 to Metal4
        join the electromigration check.
-     - not yet covered
+     - run19: the own EM check judges Metal2 to Metal4 (0.113, 0.039,
+       0.409) and Via1 to Via4 (0.942 to 0.996) on the grid analysis'
+       segments; tests/em (a file without its Via2 to Via4 rows fails);
+       sign-off IR drop 0.40%
    * - M19
      - Cut-layer ``DCCURRENTDENSITY`` was read per cut, while the LEF gives it
        per um2 of cut area.
      - minor
      - Half limits of 0.0072 mA a Via1 to Via4 cut, 0.12 mA a TopVia1 cut and
        4.05 mA a TopVia2 cut, with the cut counts in the plan.
-     - not yet covered
+     - run19: the own EM check judges each via array per um2 of its cut
+       area against half the LEF's figure (0.2 mA/um2 on Via1 to Via4, 0.7
+       on TopVia1, 5 on TopVia2), Via4 at most 0.996; tests/em (a stack over
+       the Via1 limit fails)
    * - M20
      - A clock trunk from the south edge to the north corners is about
        3.6 mm, estimated at 2.6 to 3.0 ns of insertion.
      - minor
      - The pin is in the middle of the south edge and an H-tree spreads from
        the die center, with gates only at the last level.
-     - not yet covered
+     - run19: the own clock check (insertion 1.947 to 2.377 ns at the slow
+       corner, and all 336 nets above the last buffer stage on the trunk
+       rule); the floorplan check (``pkt_clk`` at x 1,496.4 um, the middle
+       of the south edge). No check looks at the shape of the tree or where
+       its gates sit.
    * - M21
      - The testbench was planned for one simulator only.
      - minor
      - It runs in both simulators.
      - every bench run, in both simulators
    * - M22
-     - The cell limit of 190,000 admits about 285,000 synthesized cells,
-       more than this machine signs off.
+     - The cell limit of 58,000 admits up to 87,000 synthesized cells, and
+       nothing weighs that against what this machine signs off.
      - minor
      - No change. The limit is a ceiling at twice the planned size, and the
        trial synthesis count is watched against the machine's capacity.
-     - not yet covered
+     - sign-off size check, run19: 28,109 cells, buffers and ties aside,
+       against at most 87,000 (58,000 planned). No check judges the
+       machine's capacity.
    * - S1
      - IPv4 rules could not say "any port". ICMP and later fragments have L4
        valid clear, so they missed a rule meant for any protocol.

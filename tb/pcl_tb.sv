@@ -1742,6 +1742,30 @@ module pcl_tb;
     check_counters();
   endtask
 
+  // Timestamp wrap. Case wrap counts its gaps from the ready edge (n = 0), so its ticks are the
+  // block's own and its traffic meets the wrap of the 16-bit tick at n = 2^22. Nearly all of the
+  // run is idle, and every idle cycle is a refresh slot.
+  task automatic test_wrap();
+    longint planned;
+    load_case("wrap");
+    run_case_writes("tests/cases/wrap/ahb.hex");
+    if (case_header_count == 0) return;
+    planned = ready_edge - 1;
+    for (int i = 0; i < case_header_count; i++) planned += longint'(case_headers[i][546:531]) + 1;
+    if (edge_now + 64 > ready_edge + longint'(case_headers[0][546:531]))
+      fail($sformatf("the writes of case wrap end at n = %0d, too late for its first header at n = %0d",
+                     edge_now - ready_edge, case_headers[0][546:531]));
+    last_accept_edge = ready_edge - 1;
+    send_case_headers();
+    drain(int'(planned - edge_now) + 1000);
+    if (last_accept_edge != planned)
+      fail($sformatf("the last header of case wrap was accepted at n = %0d, planned at n = %0d",
+                     last_accept_edge - ready_edge, planned - ready_edge));
+    note($sformatf("case wrap: %0d headers, the last at n = %0d, tick %0d", case_header_count,
+                   last_accept_edge - ready_edge, tick_of(last_accept_edge)));
+    check_counters();
+  endtask
+
   // Rule replacement and a tree switch under traffic. The tree build takes longer than one pass
   // of the case traffic, so the traffic is replayed under the second list until the switch is
   // done, and once more after it. This holds because every metered header of the case is green.
@@ -2430,14 +2454,16 @@ module pcl_tb;
   initial begin
     #2;
     case (test_name)
-      "workload", "random", "overlap", "policer", "tables", "l4": watchdog_ns = 4_000_000;
+      "workload", "random", "overlap", "policer", "tables", "l4", "root9": watchdog_ns = 4_000_000;
+      "wrap": watchdog_ns = 40_000_000;
       default: watchdog_ns = 2_000_000;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     initial_reset();
     case (test_name)
       "workload": test_workload();
-      "random", "overlap", "policer", "l4": test_case_run(test_name);
+      "random", "overlap", "policer", "l4", "root9": test_case_run(test_name);
+      "wrap": test_wrap();
       "tables": test_tables();
       "ahb": test_ahb();
       "reset_pkt": test_reset_pkt();

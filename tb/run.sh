@@ -1,5 +1,6 @@
 #!/bin/bash
-# Build the testbench with Verilator and run the given tests (all twelve by default).
+# Build the testbench with Verilator and run the given tests. By default it runs the twelve that
+# sign-off runs and then root9 and wrap, which sign-off leaves out (wrap alone takes about 30 s).
 # Run from the project root. The build goes to build/tb unless BUILD is set, and
 # VERILATOR_FLAGS adds options to the build.
 set -euo pipefail
@@ -25,7 +26,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module pcl_tb 
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload random overlap policer tables ahb reset_pkt reset_fab reset_both bist l4 fill)
+  tests=(workload random overlap policer tables ahb reset_pkt reset_fab reset_both bist l4 fill root9 wrap)
 fi
 
 status=0

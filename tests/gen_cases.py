@@ -12,12 +12,13 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 from pcl_model import (GREEN, YELLOW, RED, UNMETERED, HEADER_BYTES, L4_PROTOCOLS, TAG_TYPES,
-                       Classifier, Ipv4Rule, L2Rule, PolicerState, Profile, Verdict,
-                       acceptance_edges, encode_rule, extract_key, header_tick, meter,
-                       parse_prefix, prefix_code, prefix_of_code)
-from pcl_tree import (TABLE_ENTRIES, REG_CTRL, REG_DEFAULT, Loaded, Tables, apply_writes, build,
-                      check_build, check_lookups, lookup, profile_writes, replace_rule,
-                      rows_for_space, rule_space, spaces_overlap)
+                       TICK_WRAP, Classifier, Ipv4Rule, L2Rule, PolicerState, Profile, Verdict,
+                       acceptance_edges, encode_rule, extract_key, header_tick, key_bits, meter,
+                       parse_prefix, prefix_code, prefix_of_code, refill)
+from pcl_tree import (NODE_INNER, NODE_LEAF, TABLE_ENTRIES, REG_CTRL, REG_DEFAULT, Loaded, Tables,
+                      apply_writes, build, check_build, check_lookups, cut, lookup, node_word,
+                      profile_writes, replace_rule, root_writes, rows_for_space, rule_space,
+                      spaces_overlap, table_writes)
 
 CASES = os.path.join(HERE, "cases")
 NON_IP_TYPES = (0x86DD, 0x0806, 0x88F7, 0x88CC, 0x8847, 0x88E5)
@@ -249,6 +250,39 @@ class RuleMaker:
                       ethertype=rng.choice(NON_IP_TYPES),
                       port=rng.getrandbits(5) if rng.random() < 0.2 else None,
                       vlan=1 if vid is not None and rng.random() < 0.5 else None, profile=profile)
+
+
+# refresh
+
+# The block refreshes every policer at least once in 2^21 cycles. The model meters headers only, so
+# for traffic with longer gaps we refill every policer at each multiple of 2^20 cycles, which gives
+# the same buckets as the block's own refresh slots.
+REFRESH_CYCLES = 1 << 20
+
+
+def refresh(profile, state, tick):
+    tick %= TICK_WRAP
+    elapsed = (tick - state.stamp) % TICK_WRAP
+    state.committed = refill(state.committed, elapsed, profile.committed_rate, profile.committed_burst)
+    state.peak = refill(state.peak, elapsed, profile.peak_rate, profile.peak_burst)
+    state.stamp = tick
+
+
+def refresh_between(profiles, states, before, edge):
+    for mark in range(before // REFRESH_CYCLES + 1, edge // REFRESH_CYCLES + 1):
+        for index, state in states.items():
+            refresh(profiles[index], state, header_tick(mark * REFRESH_CYCLES))
+
+
+class RefreshedClassifier(Classifier):
+    def run(self, headers):
+        edges = acceptance_edges([header[3] for header in headers])
+        verdicts, before = [], 0
+        for (data, port, length, _), edge in zip(headers, edges):
+            refresh_between(self.profiles, self.states, before, edge)
+            before = edge
+            verdicts.append(self.classify(extract_key(data, port, length), length, header_tick(edge)))
+        return verdicts
 
 
 # case files
@@ -799,6 +833,246 @@ def case_tables():
     return case
 
 
+# root9
+
+# Slice 0 cuts IPv4 destination bits 24:16 at the root, so 10.b.x.x reaches level-1 word b and
+# 11.b.x.x word 256 + b. Slice 1 cuts source MAC bits 47:39 with base 256, so its cuts of 256 and
+# more wrap to the low words. All 512 words of both slices are written, the empty ones as 0.
+ROOT9_POLICERS = (3, 70, 140, 255, 256, 300, 444, 511)
+
+
+def root9_rules():
+    net = parse_prefix
+    first = [
+        # level-1 word 256, one row
+        Ipv4Rule(dst=net("11.0.0.0/16"), protocol=17, port_low=5000, port_high=5010),
+        Ipv4Rule(dst=net("11.0.1.0/24")),
+        Ipv4Rule(dst=net("11.0.0.0/16"), protocol=6, port_low=80, port_high=80),
+        Ipv4Rule(dst=net("11.0.0.0/16")),
+        # word 257, an inner node cutting destination bits 9:8
+        Ipv4Rule(dst=net("11.1.0.0/24")),
+        Ipv4Rule(dst=net("11.1.1.0/24")),
+        Ipv4Rule(dst=net("11.1.2.0/24"), protocol=17),
+        Ipv4Rule(dst=net("11.1.3.0/24"), src=net("172.16.0.0/12")),
+        Ipv4Rule(dst=net("11.1.4.0/22")),
+        # words 260 and 261, the /15 copied into both rows
+        Ipv4Rule(dst=net("11.4.0.0/16"), protocol=6, port_low=1000, port_high=1999, on_source=True),
+        Ipv4Rule(dst=net("11.5.7.0/24")),
+        Ipv4Rule(dst=net("11.4.0.0/15")),
+        # word 293
+        Ipv4Rule(dst=net("11.37.0.0/16"), protocol=1),
+        # word 384, a leaf cutting destination bit 15 into two rows
+        Ipv4Rule(dst=net("11.128.0.0/16"), protocol=17),
+        Ipv4Rule(dst=net("11.128.0.0/17")),
+        Ipv4Rule(dst=net("11.128.128.0/17")),
+        # word 456
+        Ipv4Rule(dst=net("11.200.0.0/16"), protocol=17, port_low=53, port_high=53),
+        # word 511
+        Ipv4Rule(dst=net("11.255.255.0/24")),
+        Ipv4Rule(dst=net("11.255.0.0/16")),
+        # words 0, 10 and 255
+        Ipv4Rule(dst=net("10.0.0.0/16")),
+        Ipv4Rule(dst=net("10.10.0.0/16"), protocol=6),
+        Ipv4Rule(dst=net("10.255.0.0/16")),
+        Ipv4Rule(dst=net("10.10.20.0/24")),
+    ]
+    second = [
+        L2Rule(mac=0x8000 << 32, mac_source=True, mac_length=16, ethertype=0x88F7),
+        L2Rule(mac=0x8000 << 32, mac_source=True, mac_length=16),
+        L2Rule(mac=0xFF80 << 32, mac_source=True, mac_length=16),
+        L2Rule(mac=0x9A4012 << 24, mac_source=True, mac_length=24, vlan=1),
+        L2Rule(mac=0xC2C3 << 32, mac_source=True, mac_length=16),
+        L2Rule(mac=0x0200 << 32, mac_source=True, mac_length=16),
+        L2Rule(mac=0x7F80 << 32, mac_source=True, mac_length=16),
+    ]
+    rules = [replace(rule, profile=ROOT9_POLICERS[number % len(ROOT9_POLICERS)])
+             for number, rule in enumerate(first + second)]
+    return rules, len(first)
+
+
+def root9_tables(rules, split):
+    tables = Tables(2)
+    tables.split = split
+
+    def row(slice_, index, locals_):
+        start = 0 if slice_ == 0 else split
+        image = [0] * 4
+        for lane, local in zip((3, 1, 0, 2), locals_):
+            image[lane] = encode_rule(rules[start + local], local)
+        tables.rows[slice_][index] = tuple(image)
+
+    def leaf(slice_, entry, locals_):
+        row(slice_, entry, locals_)
+        tables.level1[slice_][entry] = node_word(NODE_LEAF, 0, 0, entry)
+
+    # slice 0
+    tables.roots[0] = node_word(NODE_INNER, 175, 9, 0)
+    tables.level1[0] = [0] * TABLE_ENTRIES
+    leaf(0, 256, (0, 1, 2, 3))
+    tables.level1[0][257] = node_word(NODE_INNER, 167, 2, 100)
+    for step in range(4):
+        row(0, 100 + step, (4 + step, 8))
+        tables.level2[0][100 + step] = node_word(NODE_LEAF, 0, 0, 100 + step)
+    leaf(0, 260, (9, 11))
+    leaf(0, 261, (10, 11))
+    leaf(0, 293, (12,))
+    tables.level1[0][384] = node_word(NODE_LEAF, 174, 1, 384)
+    row(0, 384, (13, 14))
+    row(0, 385, (13, 15))
+    leaf(0, 456, (16,))
+    leaf(0, 511, (17, 18))
+    leaf(0, 0, (19,))
+    leaf(0, 10, (20, 22))
+    leaf(0, 255, (21,))
+
+    # slice 1, entry (256 + cut) mod 512 for a cut of source MAC bits 47:39
+    tables.roots[1] = node_word(NODE_INNER, 87, 9, 256)
+    tables.level1[1] = [0] * TABLE_ENTRIES
+    for prefix, locals_ in ((0x8000, (0, 1)), (0xFF80, (2,)), (0x9A40, (3,)), (0xC2C3, (4,)),
+                            (0x0200, (5,)), (0x7F80, (6,))):
+        leaf(1, (256 + (prefix >> 7)) % TABLE_ENTRIES, locals_)
+    return tables
+
+
+def case_root9():
+    case = Case("root9", 7007)
+    rng = case.rng
+    profiles = {policer: Profile((255, 15), (255, 15), (255, 15), (255, 15), 0x90 + number, (0, 2, 1))
+                for number, policer in enumerate(ROOT9_POLICERS)}
+    rules, split = root9_rules()
+    tables = root9_tables(rules, split)
+
+    headers = []
+    for rule in rules:
+        headers += [frame_for_rule(rng, rule, rng.choice((64, 64, 128, 1518))) + (rng.randint(0, 3),)
+                    for _ in range(8)]
+    for network in ("11.77.0.0/16", "11.254.0.0/16", "11.1.9.0/24", "10.99.0.0/16", "10.254.0.0/16"):
+        for _ in range(6):
+            address = address_in(rng, parse_prefix(network))
+            ip = dict(src=rng.getrandbits(32), dst=address, protocol=rng.choice((1, 6, 17)))
+            headers.append(make_frame(rng, random_mac(rng), random_mac(rng), (), 0x0800, ip, length=64,
+                                      port=rng.getrandbits(5)) + (rng.randint(0, 3),))
+    headers += [random_frame(rng, 64) + (rng.randint(0, 3),) for _ in range(60)]
+    rng.shuffle(headers)
+
+    found = verify(tables, rules, headers, rng)
+    verdicts = Classifier(rules, profiles, 0x5B, 3).run(headers)
+
+    # level-1 words that the hits came through, per slice
+    words = [Counter(), Counter()]
+    for header, entry in zip(headers, found):
+        if entry.hit:
+            value = key_bits(extract_key(*header[:3]))
+            word = (cut(value, 175, 9) if entry.slice == 0 else 256 + cut(value, 87, 9)) % TABLE_ENTRIES
+            words[entry.slice][word] += 1
+    hit_rules = Counter(verdict.rule for verdict in verdicts if verdict.hit)
+    require(all(hit_rules[number] > 0 for number in range(len(rules))), f"rule hits {hit_rules}")
+    for slice_, least in ((0, 40), (1, 10)):
+        high = sum(count for word, count in words[slice_].items() if word >= 256)
+        low = sum(count for word, count in words[slice_].items() if word < 256)
+        require(high > least and low > 10, f"slice {slice_}: {high} hits through words 256 to 511, {low} below")
+    require({255, 256, 511} <= set(words[0]), f"slice 0 words {sorted(words[0])}")
+    require(sum(not verdict.hit for verdict in verdicts) > 30, "too few misses")
+
+    writes = (table_writes(Tables(2), tables) + profile_writes(profiles) + [(REG_DEFAULT, 3 << 8 | 0x5B)]
+              + root_writes(tables.roots, split) + [(REG_CTRL, 1)])
+    case.add("ahb.hex", ahb_lines(writes))
+    case.add("hdr.hex", header_lines(headers))
+    case.add("exp.hex", verdict_lines(verdicts))
+    high = [sum(count for word, count in words[s].items() if word >= 256) for s in range(2)]
+    case.notes = (f"{len(headers)} headers ({sum(hit_rules.values())} hits, {high[0]} + {high[1]} through "
+                  f"level-1 words 256 to 511), {len(rules)} rules, B = {split}, "
+                  f"rule slots {'+'.join(str(n) for n in check_build(tables, rules))}")
+    return case
+
+
+# wrap
+
+# The case is timed from the first edge with hdr_ready high (n = 0), and the 16-bit tick wraps at
+# n = 2^22. Policer 17 is metered only at tick 32 and again 65,541 ticks later, so only the
+# refresh keeps its elapsed time right. Policer 200 is emptied 300 ticks before the wrap and probed
+# 60 ticks after it, and policer 450 takes back-to-back headers from tick 65,532 to tick 3.
+WRAP_EDGE = 1 << 22
+WRAP_FIRST = 32 * 64
+MAC_UNTOUCHED = 0x02_57_00_00_00_11
+MAC_IDLE = 0x02_57_00_00_00_C8
+MAC_DENSE = 0x02_57_00_00_01_C2
+
+
+def case_wrap():
+    case = Case("wrap", 8008)
+    rng = case.rng
+    profiles = {
+        17: Profile((1, 0), (1, 1), (64, 0), (128, 0), 0x11, (0, 2, 1)),
+        200: Profile((1, 8), (255, 15), (255, 2), (255, 8), 0xC8, (0, 2, 1)),
+        450: Profile((64, 8), (255, 15), (255, 0), (255, 8), 0xC2, (0, 2, 1)),
+    }
+    rules = [L2Rule(mac=MAC_UNTOUCHED, mac_length=48, profile=17),
+             L2Rule(mac=MAC_IDLE, mac_length=48, profile=200),
+             L2Rule(mac=MAC_DENSE, mac_length=48, profile=450)]
+    built = build(rules)
+
+    headers, places = [], []
+    last = -1
+
+    def place(edge, rule, length):
+        nonlocal last
+        while edge - last - 1 > 0xFFFF:
+            gap = min(0xFFFF, edge - last - 2)
+            headers.append(random_frame(rng, 64) + (gap,))
+            last += 1 + gap
+        headers.append(frame_for_rule(rng, rules[rule], length) + (edge - last - 1,))
+        places.append((len(headers) - 1, edge))
+        last = edge
+
+    def tick_edge(lap, tick, offset=0):
+        return lap * WRAP_EDGE + tick * 64 + offset
+
+    place(WRAP_FIRST, 0, 64)
+    place(WRAP_FIRST + 1, 0, 64)
+    place(tick_edge(0, 65536 - 300, 10), 1, 1020)
+    for step in range(512):
+        place(WRAP_EDGE - 256 + step, 2, 64)
+    for step in range(3):
+        place(tick_edge(1, 37, step), 0, 64)
+    # emptied 300 ticks before the wrap, probed 60 ticks after it
+    level = refill(0, 300 + 60, profiles[200].committed_rate, profiles[200].committed_burst) // 256
+    for step, length in enumerate((level + 1, level, 64)):
+        place(tick_edge(1, 60, 10 + step), 1, length)
+    place(tick_edge(1, 80), 2, 255)
+    place(tick_edge(1, 80, 1), 2, 64)
+
+    edges = acceptance_edges([header[3] for header in headers])
+    require(all(edges[index] == edge for index, edge in places), "a policer header is off its edge")
+    verify(built.tables, rules, headers, rng)
+    verdicts = RefreshedClassifier(rules, profiles, 0x77, 0).run(headers)
+    plain = Classifier(rules, profiles, 0x77, 0).run(headers)
+
+    # the colors that show the wrap
+    placed = {index for index, _ in places}
+    require(all(not verdicts[index].hit for index in range(len(headers)) if index not in placed),
+            "a filler header hits a rule")
+    colors = [verdicts[index].color for index, _ in places]
+    require(colors[:3] == [GREEN, YELLOW, GREEN], f"colors before the wrap {colors[:3]}")
+    untouched = colors[515:518]
+    require(untouched == [GREEN, YELLOW, RED], f"policer 17 after the wrap {untouched}")
+    require([plain[index].color for index, _ in places[515:518]] == [RED, RED, RED],
+            "policer 17 does not depend on the refresh")
+    require(colors[518:521] == [YELLOW, GREEN, YELLOW], f"policer 200 after the wrap {colors[518:521]}")
+    dense = colors[3:515]
+    firsts = [dense[step] for step in range(0, 512, 64)]
+    require(all(color == GREEN for color in firsts) and dense.count(GREEN) == 3 + 7,
+            f"policer 450 across the wrap: {dense.count(GREEN)} green")
+
+    case.add("ahb.hex", ahb_lines(load_writes(built, profiles, 0x77, 0)))
+    case.add("hdr.hex", header_lines(headers))
+    case.add("exp.hex", verdict_lines(verdicts))
+    case.notes = (f"{len(headers)} headers over {edges[-1] + 1} cycles from the ready edge, the last at "
+                  f"tick {header_tick(edges[-1]) % TICK_WRAP} after the wrap; policer 200 probed at "
+                  f"{level} bytes; " + summary(built, rules, headers, verdicts))
+    return case
+
+
 # reading the files back
 
 def read_hex(path):
@@ -818,7 +1092,10 @@ def replay(folder, ahb_files, expected_file):
 
     states = {index: PolicerState.full(profile) for index, profile in loaded.profiles.items()}
     edges = acceptance_edges([(word >> 531) & 0xFFFF for word in headers])
+    before = 0
     for number, (word, edge, wanted) in enumerate(zip(headers, edges, expected)):
+        refresh_between(loaded.profiles, states, before, edge)
+        before = edge
         length = (word >> 517) & 0x3FFF
         key = extract_key((word & ((1 << 512) - 1)).to_bytes(64, "little"), (word >> 512) & 0x1F, length)
         found = lookup(loaded.tables, key) if loaded.enabled else None
@@ -845,6 +1122,8 @@ MAKERS = {
     "policer": case_policer,
     "l4": case_l4,
     "tables": case_tables,
+    "root9": case_root9,
+    "wrap": case_wrap,
 }
 
 

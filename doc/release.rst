@@ -45,8 +45,8 @@ Slt.c.TM2.
 The views are written by ``make views RUN_NAME=<run>`` into
 ``build/pcl/views/``, and ``scripts/check_views.py`` checks them there before
 the command ends. Each view names the run and the commit it was written from in
-its first line (the GDS in its library name), and ``pcl_top.sha256`` holds the
-hash of every view.
+its first line (the GDS in its library name, the drop map in a PNG text chunk),
+and ``pcl_top.sha256`` holds the hash of every view.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +74,14 @@ hash of every view.
      - constraints of each mode, written flat
    * - ``pcl_top_scan.txt``
      - scan chain order, traced on the final layout
+   * - ``pcl_top_ir.txt``, ``pcl_top_ir.png``
+     - static IR drop of each rail at the sustained peak, from the supply
+       analysis of the whole sign-off of the same layout: the worst drop and
+       its place, the current of each tap, and a map of the drop
+   * - ``pcl_top_em.txt``
+     - report of the supply EM check on the same currents: the worst element
+       of each layer, the ten worst elements, and the notes on cell pin
+       fingers and SRAM hookups
    * - ``pcl_top.sha256``
      - hashes of the views above
 

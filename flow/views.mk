@@ -27,7 +27,7 @@ $(STAMPS)/views: FORCE
 # The abstract's supply pins are the taps that the power grid stage wrote, where sign-off feeds the block.
 SUPPLY_TAPS := $(BUILD)/supply_taps.txt
 $(LAYOUT_VIEWS) &: $(BUILD)/final.odb $(BUILD)/final.gds $(STAMPS)/views $(FLOW_DIR)/write_views.tcl \
-		$(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/read_libraries.tcl $(CONSTRAINTS) tools/tools.mk
+		$(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/read_libraries.tcl $(CONSTRAINTS) tools/tools.mk
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: log in $(LOGS)/views.log"
 	@FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def FINAL_GDS=$(BUILD)/final.gds VIEWS_DIR=$(VIEWS) \
@@ -49,7 +49,45 @@ $(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef $(BUILD)/final.odb $
 		--stamp '$(VIEW_STAMP)' --out $@ >> $(LOGS)/views_$*.log 2>&1 || { tail -5 $(LOGS)/views_$*.log; exit 1; }
 	@grep "^worst slack" $(LOGS)/views_$*.log
 
-$(VIEWS_MANIFEST): $(LAYOUT_VIEWS) $(TIMING_VIEWS)
+# Supply views from the last whole sign-off run, which must be of this layout: the static IR drop of each rail with
+# its tap currents and drop map, the EM check's report, and the peak window's activity with its power against sign-off's.
+IR_VIEW := $(VIEWS)/$(DESIGN_TOP)_ir.txt
+IR_PICTURE := $(VIEWS)/$(DESIGN_TOP)_ir.png
+EM_VIEW := $(VIEWS)/$(DESIGN_TOP)_em.txt
+include $(FLOW_DIR)/activity.mk
+SUPPLY_VIEWS := $(IR_VIEW) $(IR_PICTURE) $(EM_VIEW) $(ACTIVITY_VIEWS)
+# CI has no whole sign-off run, so it writes and checks the layout and timing views alone: make views VIEW_SET=layout
+VIEW_SET ?= release
+ifeq ($(VIEW_SET),layout)
+SUPPLY_VIEWS :=
+endif
+SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
+IR_INPUTS := $(foreach net,VDD VSS,$(addprefix $(IR_FOLDER)/$(net),.voltage.csv .current.csv .log .tcl))
+
+$(IR_INPUTS) $(SIGNOFF_REPORT) $(POWER_TABLE):
+	@echo "views: no $@; the IR and EM views need the whole sign-off of this layout (make signoff)"
+	@exit 1
+
+$(IR_VIEW) $(IR_PICTURE) &: $(IR_INPUTS) $(SIGNOFF_REPORT) $(BUILD)/final.odb $(STAMPS)/views signoff/pcl.toml \
+		scripts/ir_report.py scripts/pin_table.py scripts/congestion_map.py
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "views ir: log in $(LOGS)/views_ir.log"
+	@python3 scripts/ir_report.py --ir $(IR_FOLDER) --report $(SIGNOFF_REPORT) --def $(BUILD)/final.def \
+		--taps $(SUPPLY_TAPS) --config signoff/pcl.toml --stamp '$(VIEW_STAMP)' --out $(IR_VIEW) --png $(IR_PICTURE) \
+		> $(LOGS)/views_ir.log 2>&1 || { tail -5 $(LOGS)/views_ir.log; exit 1; }
+
+# After the IR view, which holds the sign-off run to this layout
+$(EM_VIEW): $(IR_VIEW) $(IR_FOLDER)/VDD.current.csv $(IR_FOLDER)/VSS.current.csv $(POWER_TABLE) $(BUILD)/final.odb \
+		$(STAMPS)/views scripts/em_check
+	@mkdir -p $(VIEWS_WORK)
+	@echo "views em: log in $(LOGS)/views_em.log"
+	@scripts/em_check --def $(BUILD)/final.def --out $(VIEWS_WORK)/em --power $(POWER_TABLE) --view $@.new \
+		--stamp '$(VIEW_STAMP)' $(IR_FOLDER)/VDD.current.csv $(IR_FOLDER)/VSS.current.csv > $(LOGS)/views_em.log 2>&1 \
+		|| { tail -5 $(LOGS)/views_em.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "^em_check: pass" $@
+
+$(VIEWS_MANIFEST): $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(SUPPLY_VIEWS)
 	@cd $(VIEWS) && { echo "# $(VIEW_STAMP)"; sha256sum $(notdir $^); } > $(notdir $@).new
 	@mv $@.new $@
 
@@ -57,5 +95,5 @@ views: $(VIEWS_MANIFEST) scripts/check_views.py
 	@mkdir -p $(REPORTS)
 	@python3 scripts/check_views.py $(VIEWS) --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 		--run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' --chains $(CHAIN_REPORT) --layout $(BUILD) --taps $(SUPPLY_TAPS) \
-		> $(REPORTS)/views.txt || { cat $(REPORTS)/views.txt; exit 1; }
+		$(if $(SUPPLY_VIEWS),,--no-supply) > $(REPORTS)/views.txt || { cat $(REPORTS)/views.txt; exit 1; }
 	@cat $(REPORTS)/views.txt

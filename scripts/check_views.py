@@ -3,8 +3,13 @@
 
 Seen to fail on copies of the views with the LEF cut off after 400 kB, the slow model without its exceptions, two
 flops of chain 3 swapped, the DEF stamped with another commit, a DEF pin 0.42 um off the abstract's, a taps file
-with one north VSS tap moved 20 um east, one without a south VDD tap, and an abstract with a VDD port added at a
-west strap end.
+with one north VSS tap moved 20 um east, one without a south VDD tap, an abstract with a VDD port added at a
+west strap end, and on copies without the drop map, with the IR report cut after half its lines, the EM report cut
+in the middle of a line, the drop map cut after half its bytes, the EM report stamped with another commit, and an
+IR report of run19 held against a build whose final DEF had since been rebuilt. The supply reports' checks alone
+failed on an IR report without one VSS tap row, one with a VDD tap 10 mA short so that the rail's taps no longer
+sum to its current, and EM reports without the Via3 row, the tenth worst element, the macro note or the finger
+count. It failed on run20's views without the activity's power report, and with the activity cut after 400 kB.
 """
 
 import argparse
@@ -12,10 +17,13 @@ import hashlib
 import mmap
 import os
 import re
+import struct
 import sys
+import zlib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from model_exceptions import HOLD, read_sdc  # noqa: E402
+from activity_view import check_activity, check_power_report  # noqa: E402
 
 # Nominal voltage and temperature that each timing view must carry
 CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
@@ -39,6 +47,19 @@ GRID = 1000
 
 STAMP = re.compile(r"Cressida-PCL (\S+): run (\S+), commit ([0-9a-f]{7,40}(?:-dirty)?)\b")
 SCAN_CHAINS = 16
+
+# Supply views: the last line of each text report, the supply, the check's own bound on the tap sum, and the
+# layers of the EM table from Metal1 to TopMetal2
+END_LINE = "# end of report"
+SUPPLY_VOLTS = 1.2
+TAP_SUM_TOLERANCE = 0.001
+EM_LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+             "TopVia2", "TopMetal2"]
+EM_WORST = 10
+PNG_SIGNATURE = b"\x89PNG\r\n\x1a\n"
+DROP_ROW = re.compile(r"(\w+)\s+([\d.]+)\s+([\d.]+)%\s+([\d.]+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\w+)\s+(\S+)")
+TAP_ROW = re.compile(r"(\w+)\s+(north|south|east|west)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\w+)\s+([\d.]+)\s+([\d.]+)")
+EM_ROW = re.compile(r"(\w+)\s+(\S.*?)\s+(\d+)\s+([\d.eE+-]+)\s+([\d.eE+-]+)\s+mA/um2?\s+(\d+\.\d{3})\s")
 
 failures = []
 
@@ -339,7 +360,8 @@ def check_def(path, top, lef_size, lef_shapes, layout):
                              for name, rects in straps.items()}
 
 
-def check_supply(path, supply_ports, straps, die):
+def read_taps(path):
+    """(net, edge, x, y) of each supply tap, in nanometres."""
     taps = []
     for line in open(path):
         fields = line.split()
@@ -350,6 +372,11 @@ def check_supply(path, supply_ports, straps, die):
         taps.append((fields[0], fields[1], round(float(fields[2]) * GRID), round(float(fields[3]) * GRID)))
     if len(taps) != SUPPLY_TAPS:
         raise ValueError(f"{len(taps)} taps in {path}, not {SUPPLY_TAPS}")
+    return taps
+
+
+def check_supply(path, supply_ports, straps, die):
+    taps = read_taps(path)
     if {tap[0] for tap in taps} != set(supply_ports):
         raise ValueError(f"taps of {sorted({tap[0] for tap in taps})}, supply pins {sorted(supply_ports)}")
 
@@ -386,6 +413,195 @@ def check_supply(path, supply_ports, straps, die):
     passed(f"supply pins: each of the {len(taps)} taps of {os.path.basename(path)} under one {SUPPLY_LAYER} port of "
            f"its net and no other supply port, {'/'.join(f'{value:g}' for value in lengths)} um along the strap and "
            f"{widths[0]:g} to {widths[-1]:g} um across it, on the DEF's {SUPPLY_LAYER} wires of the net")
+
+
+def report_lines(path):
+    """Lines of a supply report, which must end with the end line."""
+    lines = open(path).read().splitlines()
+    if not lines or lines[-1] != END_LINE:
+        raise ValueError(f"last line is not '{END_LINE}', so the report is cut off")
+    stamp = stamp_of(lines[0])
+    return stamp, lines[1:-1]
+
+
+def sha256_of(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 22), b""):
+            sha.update(chunk)
+    return sha.hexdigest()
+
+
+def check_ir(path, picture, taps_path, layout):
+    _, lines = report_lines(path)
+    taps = read_taps(taps_path)
+    nets = sorted({tap[0] for tap in taps})
+    rail_current = None
+    drops, rows, totals = {}, {}, {}
+    section = None
+    named = False
+    layout_hash = None
+    for line in lines:
+        match = re.fullmatch(r"# layout: final.def sha256 ([0-9a-f]{64})", line)
+        if match:
+            layout_hash = match.group(1)
+            continue
+        match = re.fullmatch(r"# picture: (\S+) sha256 ([0-9a-f]{64})", line)
+        if match:
+            if match.group(1) != os.path.basename(picture):
+                raise ValueError(f"names the picture {match.group(1)}, not {os.path.basename(picture)}")
+            if match.group(2) != sha256_of(picture):
+                raise ValueError(f"the hash of {match.group(1)} differs from the picture's")
+            named = True
+            continue
+        if not line.strip() or line.startswith(("#", "rail ")):
+            continue
+        match = re.fullmatch(r"power ([\d.]+) mW at ([\d.]+) V \(.*\), so ([\d.]+) mA a rail", line)
+        if match:
+            power, volts, rail_current = (float(value) for value in match.groups())
+            if abs(volts - SUPPLY_VOLTS) > 1e-6 or abs(power / volts - rail_current) > 1e-3 * rail_current:
+                raise ValueError(f"'{line}' does not give power / {SUPPLY_VOLTS} V")
+            continue
+        if line == "worst drop" or line.startswith("tap currents:"):
+            section = line.split(":")[0]
+            continue
+        match = DROP_ROW.fullmatch(line)
+        if section == "worst drop" and match:
+            drop, share = float(match.group(2)), float(match.group(3))
+            if abs(100 * drop / (SUPPLY_VOLTS * 1e3) - share) > 1e-3 or float(match.group(4)) > drop:
+                raise ValueError(f"{match.group(1)}: {drop} mV is not {share}% of {SUPPLY_VOLTS} V, or under the mean")
+            drops[match.group(1)] = (drop, share, match.group(9))
+            continue
+        match = TAP_ROW.fullmatch(line)
+        if section == "tap currents" and match:
+            net, edge, x, y, layer, current, scaled = match.groups()
+            if layer != SUPPLY_LAYER or abs(float(scaled) - 1.25 * float(current)) > 2e-3:
+                raise ValueError(f"tap row '{line}' is not on {SUPPLY_LAYER} or not scaled by 1.25")
+            rows.setdefault(net, []).append((edge, round(float(x) * GRID), round(float(y) * GRID), float(current)))
+            continue
+        match = re.fullmatch(r"(\w+)\s+total of (\d+) taps ([\d.]+) mA against ([\d.]+) mA: ([-+\d.]+)%, "
+                             r"tolerance ([\d.]+)%", line)
+        if section == "tap currents" and match:
+            totals[match.group(1)] = (int(match.group(2)), float(match.group(3)), float(match.group(4)))
+            continue
+        raise ValueError(f"unread line: {line[:100]}")
+    if not named:
+        raise ValueError("no picture line")
+    if not layout_hash:
+        raise ValueError("no layout line with the final DEF's hash")
+    if layout and sha256_of(os.path.join(layout, "final.def")) != layout_hash:
+        raise ValueError(f"the supply analysis was of a final DEF other than {os.path.join(layout, 'final.def')}")
+    if rail_current is None:
+        raise ValueError("no power line")
+    if sorted(drops) != nets or sorted(rows) != nets or sorted(totals) != nets:
+        raise ValueError(f"drops of {sorted(drops)}, taps of {sorted(rows)} and totals of {sorted(totals)}, "
+                         f"where the taps file has rails {nets}")
+    for net in nets:
+        wanted = sorted((edge, x, y) for name, edge, x, y in taps if name == net)
+        found = sorted((edge, x, y) for edge, x, y, _ in rows[net])
+        if found != wanted:
+            missing = [f"{edge} ({x / GRID:.2f}, {y / GRID:.2f})" for edge, x, y in wanted if (edge, x, y) not in found]
+            extra = [f"{edge} ({x / GRID:.2f}, {y / GRID:.2f})" for edge, x, y in found if (edge, x, y) not in wanted]
+            raise ValueError(f"{net} tap rows differ from {os.path.basename(taps_path)}: without "
+                             f"{', '.join(missing) or 'none'}, with others at {', '.join(extra) or 'none'}")
+        count, total, against = totals[net]
+        summed = sum(current for *_, current in rows[net])
+        if count != len(wanted) or abs(summed - total) > 1e-3 * len(wanted) or abs(against - rail_current) > 1e-3:
+            raise ValueError(f"{net}: the total line does not add up its {len(wanted)} tap rows")
+        if abs(summed / rail_current - 1) > TAP_SUM_TOLERANCE:
+            raise ValueError(f"{net} taps sum to {summed:.3f} mA, not {rail_current:.3f} mA within "
+                             f"{TAP_SUM_TOLERANCE:.1%}")
+    passed(f"{os.path.basename(path)}: worst drop "
+           + ", ".join(f"{net} {drops[net][0]:.3f} mV ({drops[net][1]:.3f}%) at {drops[net][2]}" for net in nets)
+           + f"; {', '.join(f'{len(rows[net])} {net}' for net in nets)} taps as in {os.path.basename(taps_path)}, "
+           f"each rail's summing to {rail_current:.3f} mA within {TAP_SUM_TOLERANCE:.1%}; picture hash matches"
+           + ("; of the layout's own final DEF" if layout else ""))
+
+
+def check_png(path):
+    """Signature, every chunk whole with its CRC, IHDR first and IEND last, all rows present, stamp in tEXt."""
+    data = open(path, "rb").read()
+    if not data.startswith(PNG_SIGNATURE):
+        raise ValueError("no PNG signature")
+    chunks = []
+    position = len(PNG_SIGNATURE)
+    while position < len(data):
+        if position + 12 > len(data):
+            raise ValueError(f"cut off in a chunk header at byte {position}")
+        length = struct.unpack(">I", data[position:position + 4])[0]
+        end = position + 12 + length
+        if end > len(data):
+            raise ValueError(f"cut off in a chunk at byte {position}")
+        body = data[position + 4:end - 4]
+        if zlib.crc32(body) & 0xffffffff != struct.unpack(">I", data[end - 4:end])[0]:
+            raise ValueError(f"bad CRC in the {body[:4].decode(errors='replace')} chunk at byte {position}")
+        chunks.append((body[:4], body[4:]))
+        position = end
+    kinds = [kind for kind, _ in chunks]
+    if not kinds or kinds[0] != b"IHDR" or kinds[-1] != b"IEND":
+        raise ValueError("does not begin with IHDR and end with IEND")
+    width, height, depth, colour = struct.unpack(">IIBB", chunks[0][1][:10])
+    if (depth, colour) != (8, 2):
+        raise ValueError(f"bit depth {depth} and colour type {colour}, not 8-bit RGB")
+    pixels = zlib.decompress(b"".join(value for kind, value in chunks if kind == b"IDAT"))
+    if len(pixels) != height * (1 + 3 * width):
+        raise ValueError(f"{len(pixels)} bytes of image data for {width} x {height}")
+    comments = [value.split(b"\0", 1)[1].decode("latin-1") for kind, value in chunks
+                if kind == b"tEXt" and value.split(b"\0", 1)[0] == b"Comment"]
+    if not comments:
+        raise ValueError("no tEXt Comment with the stamp")
+    stamp = stamp_of(comments[0])
+    passed(f"{os.path.basename(path)}: {width} x {height} RGB, {len(chunks)} chunks whole, stamp in its tEXt Comment")
+    return stamp
+
+
+def check_em(path):
+    _, lines = report_lines(path)
+    header = [index for index, line in enumerate(lines) if re.match(r"layer\s+source\s+items\s+worst", line)]
+    if len(header) != 1:
+        raise ValueError("no single layer table")
+    layers = []
+    ratios = {}
+    index = header[0] + 1
+    while index < len(lines):
+        row = EM_ROW.match(lines[index])
+        if not row:
+            break
+        layers.append(row.group(1))
+        ratios[row.group(1)] = float(row.group(6))
+        index += 1
+    if layers != EM_LAYERS:
+        missing = [layer for layer in EM_LAYERS if layer not in layers]
+        raise ValueError(f"layer table of {len(layers)} rows, not {len(EM_LAYERS)} from Metal1 to TopMetal2"
+                         + (f" (no {', '.join(missing)})" if missing else " in order"))
+    rest = lines[index:]
+    fingers = [line for line in rest if line.startswith(("estimate finger:", "finger segments judged"))]
+    if len(fingers) != 2:
+        raise ValueError("no finger estimate and count")
+    macros = [line for line in rest if line.startswith("macro hookups:")]
+    if not any("via arrays on the supply pins" in line for line in macros) or \
+            not any("worst ratio" in line for line in macros):
+        raise ValueError("no macro hookup note with its worst ratio")
+    titles = [number for number, line in enumerate(rest) if line == f"{EM_WORST} worst elements:"]
+    if len(titles) != 1:
+        raise ValueError(f"no list of the {EM_WORST} worst elements")
+    worst = []
+    for line in rest[titles[0] + 1:]:
+        row = re.match(r"\s*(\d+)\s+(\d+\.\d{3})\s", line)
+        if not row:
+            break
+        worst.append((int(row.group(1)), float(row.group(2))))
+    if [rank for rank, _ in worst] != list(range(1, EM_WORST + 1)) or \
+            any(later > earlier for (_, earlier), (_, later) in zip(worst, worst[1:])):
+        raise ValueError(f"{len(worst)} worst elements, not ranks 1 to {EM_WORST} in falling order")
+    verdict = re.fullmatch(r"em_check: pass, worst ratio (\d+\.\d{3})", rest[-1]) if rest else None
+    if not verdict:
+        raise ValueError(f"does not end with the check's pass: {rest[-1][:100] if rest else ''}")
+    top = max(ratios.values())
+    if abs(float(verdict.group(1)) - top) > 5e-4 or abs(worst[0][1] - top) > 5e-4:
+        raise ValueError(f"worst ratio {verdict.group(1)}, first element {worst[0][1]}, table {top}")
+    passed(f"{os.path.basename(path)}: {len(layers)} layers from Metal1 to TopMetal2, worst ratio {top:.3f} "
+           f"({max(ratios, key=ratios.get)}), finger and macro notes, {EM_WORST} worst elements, pass")
 
 
 def parse_def_pin(block):
@@ -739,6 +955,8 @@ def main():
     parser.add_argument("--chains", help="stitch report to hold the scan chains against")
     parser.add_argument("--layout", help="build folder whose final.def and final.gds the views must hold")
     parser.add_argument("--taps", help="supply taps of the layout, which the abstract's supply pins must be")
+    parser.add_argument("--no-supply", action="store_true",
+                        help="the layout and timing views alone, without the IR, EM and activity views")
     args = parser.parse_args()
     top = args.top
 
@@ -748,6 +966,8 @@ def main():
     names = [f"{top}.{suffix}" for suffix in ("v", "lef", "def", "gds")] + [f"{top}_scan.txt"]
     names += [f"{top}_{mode}.sdc" for mode in args.modes]
     names += [f"{top}_{corner}.{suffix}" for corner in args.corners for suffix in ("lib", "spef")]
+    if not args.no_supply:
+        names += [f"{top}_ir.txt", f"{top}_ir.png", f"{top}_em.txt", f"{top}_peak.saif.gz", f"{top}_peak_power.txt"]
     for name in names + [f"{top}.sha256"]:
         if not os.path.isfile(path(name)) or os.path.getsize(path(name)) == 0:
             fail(f"{name}: missing or empty")
@@ -757,7 +977,7 @@ def main():
     # One stamp on every view
     stamps = {}
     for name in names:
-        if name.endswith(".gds"):
+        if name.endswith((".gds", ".png", ".gz")):
             continue
         stamps[name] = run(name, stamp_of, first_line(path(name)))
     stamps[f"{top}.sha256"] = run(f"{top}.sha256", check_manifest, path(f"{top}.sha256"), args.views, names)
@@ -776,6 +996,19 @@ def main():
         run("supply pins", check_supply, args.taps, lef[2], layout[1], layout[0])
     stamps[f"{top}.gds"] = run(f"{top}.gds", check_gds, path(f"{top}.gds"), top, args.layout)
     run(f"{top}_scan.txt", check_scan, path(f"{top}_scan.txt"), instances, pins, args.chains)
+    if args.no_supply:
+        print("note supply views (IR, EM, activity) not written or checked: --no-supply")
+    else:
+        stamps[f"{top}_ir.png"] = run(f"{top}_ir.png", check_png, path(f"{top}_ir.png"))
+        if args.taps:
+            run(f"{top}_ir.txt", check_ir, path(f"{top}_ir.txt"), path(f"{top}_ir.png"), args.taps, args.layout)
+        else:
+            fail(f"{top}_ir.txt: no taps file given (--taps)")
+        run(f"{top}_em.txt", check_em, path(f"{top}_em.txt"))
+        stamps[f"{top}_peak.saif.gz"] = run(f"{top}_peak.saif.gz", check_activity, path(f"{top}_peak.saif.gz"), top,
+                                            "pcl_tb/dut", MODES["func"][0], [name for name in pins if pins[name]])
+        stamps[f"{top}_peak_power.txt"] = run(f"{top}_peak_power.txt", check_power_report,
+                                              path(f"{top}_peak_power.txt"), top, 1.0)
     sdcs = {mode: run(f"{top}_{mode}.sdc", check_sdc, path(f"{top}_{mode}.sdc"), top, ports, mode)
             for mode in args.modes if mode in MODES}
     for mode in set(args.modes) - set(MODES):

@@ -27,6 +27,9 @@ step em-check bash tests/em/run.sh
 # RTL and testbench through sign-off, coverage included from RTL freeze on
 step function signoff run signoff/pcl.toml --only lock,design,bench,coverage,mutants
 
+# bench runs that sign-off leaves out: the 9-bit root cut and the timestamp wrap
+step directed bash tb/run.sh root9 wrap
+
 # full-size flow through placement, constraints and floorplan targets on the placed design
 step place make place picture
 step early make early
@@ -34,7 +37,7 @@ step floorplan make check-floorplan
 
 # the flow through detailed routing and GDS, then routing, antennas, slack and electrical limits
 step layout make ci-layout
-step views make views
+step views make views VIEW_SET=layout
 
 # the last netlist of the flow proved equal to the RTL, and no control output unknown after reset
 step equiv make equiv

@@ -813,10 +813,13 @@ The reference model is a linear search of the flat rule list plus the
 two-rate three-color policer, with a small cut-tree builder that turns a rule
 list into table images for the tests. The self-checking testbench is written
 from the interface specification alone and runs in both simulators. It has
-twelve runs: workload, random, overlap, policer, tables, ahb, reset_pkt,
-reset_fab, reset_both, bist, l4 and fill. Every run prints its latency in
-cycles, and the workload run also prints the throughput and gives the
-activity for power. Mutants are run from the first landing whose testbench
+twelve runs that sign-off repeats: workload, random, overlap, policer, tables,
+ahb, reset_pkt, reset_fab, reset_both, bist, l4 and fill. Two directed runs
+stand beside them in ``tb/run.sh`` and CI, since sign-off takes twelve runs
+at most and the second alone needs 25 s: root9, a 9-bit root cut that reaches
+level-1 words 256 to 511, and wrap, policer traffic across the 16-bit
+timestamp's wrap at 2^22 cycles. Every run prints its latency in cycles, and
+the workload run also prints the throughput and gives the activity for power. Mutants are run from the first landing whose testbench
 passes, and coverage from RTL freeze on.
 
 

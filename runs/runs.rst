@@ -9,9 +9,13 @@ of it (28,861 cells, 10,456 registers). The RTL hash is the SHA-256 of the
 
 Timing is at the slow corner for setup and the fast corner for hold, with ideal clocks up to detailed
 placement and propagated clocks after the tree. Overflow is the global router's total over the layer reserves
-(tracks), at placement unless the stage column names the post-tree route. Area is the design area that the
-place-and-route tool reports (macros included), and utilization is the specification's (cells over the core
-less macros and halos, from ``make check-floorplan``).
+(tracks), at placement unless the stage column names the post-tree route. The reserves hold back 40% of the
+Metal2 and Metal3 tracks and 15% of Metal4 and Metal5 from the global router (flow/route_layers.tcl), so that
+the detailed router keeps room for pin access and for the detours round the row via stacks; overflow over them
+uses up that room. Edges over full capacity are gcell edges with more routes than tracks, which the global
+router reports as edges without free tracks and which stop the flow before detailed routing. Area is the design
+area that the place-and-route tool reports (macros included), and utilization is the specification's (cells over
+the core less macros and halos, from ``make check-floorplan``).
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +26,8 @@ less macros and halos, from ``make check-floorplan``).
      - WNS (ns)
      - TNS (ns)
      - Hold (ns)
-     - Overflow
+     - Overflow over reserves
+     - Edges over full capacity
      - DRC
      - Area (um2)
      - Utilization
@@ -33,6 +38,7 @@ less macros and halos, from ``make check-floorplan``).
      - -55.19
      - not run
      - 21,237
+     - not read
      - not run
      - 4,417,549
      - 34.9%
@@ -43,6 +49,7 @@ less macros and halos, from ``make check-floorplan``).
      - -5.75
      - not run
      - 14,886
+     - not read
      - not run
      - 4,417,160
      - 31.5%
@@ -53,6 +60,7 @@ less macros and halos, from ``make check-floorplan``).
      - not read
      - not run
      - 41,256
+     - not read
      - not run
      - not read
      - not read
@@ -63,6 +71,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - not run
      - 32
+     - not read
      - not run
      - 4,403,079
      - 31.0%
@@ -73,6 +82,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - 0.05
      - 33
+     - 0
      - not run
      - 4,417,396
      - 31.5%
@@ -84,6 +94,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.03
      - 30
      - 0
+     - 0
      - 4,467,659
      - 31.5%
    * - run06 routed
@@ -93,6 +104,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - 0.07
      - 91
+     - 0
      - 1
      - 4,480,947
      - 31.2%
@@ -104,6 +116,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.10
      - 404
      - 0
+     - 0
      - 4,473,766
      - not read
    * - run07 pd3-ci, repair margins
@@ -113,6 +126,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - 0.06
      - 280
+     - 0
      - 0
      - not read
      - not read
@@ -124,6 +138,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.048
      - 325
      - 0
+     - 0
      - 4,467,161
      - 33.1%
    * - run09 wide row stacks, tap pair 6 um apart
@@ -134,6 +149,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.068
      - 406
      - 0
+     - 0
      - 4,472,733
      - 33.3%
    * - run10 trial A, portrait at 5.6 mm2
@@ -143,6 +159,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - 0.04
      - 5,456
+     - 0
      - not run
      - not read
      - 57.5% placed
@@ -153,6 +170,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - not read
      - 52,809 at placement
+     - not read
      - not run
      - not read
      - not read
@@ -164,6 +182,7 @@ less macros and halos, from ``make check-floorplan``).
      - -0.64
      - 3,325
      - 0
+     - 0
      - not read
      - 57.8% placed
    * - run10 trial C2, stack to the top edge
@@ -173,6 +192,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - not read
      - 8,750 at placement
+     - not read
      - not run
      - not read
      - not read
@@ -184,6 +204,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.07
      - 3,148
      - 0
+     - 0
      - not read
      - 61.0%
    * - run11 unbroken straps, tap boxes
@@ -193,6 +214,7 @@ less macros and halos, from ``make check-floorplan``).
      - not read
      - not read
      - 9,081
+     - 0
      - 1
      - not read
      - 57.1% placed
@@ -204,6 +226,7 @@ less macros and halos, from ``make check-floorplan``).
      - -0.019
      - 4,995
      - 0
+     - 0
      - not read
      - 61.3%
    * - run13 south tap boxes, 6 threads
@@ -213,6 +236,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - 0.081
      - 3,828
+     - 0
      - 0
      - not read
      - 61.8%
@@ -224,6 +248,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.099
      - 8,284
      - 0
+     - 0
      - not read
      - 61.7%
    * - run15 grid: 13 um TopMetal1, tap vias, sized stacks
@@ -233,6 +258,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - 0.09 (flow)
      - 13,272
+     - 0
      - 0
      - not read
      - not read
@@ -244,6 +270,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.09 (flow)
      - 13,192
      - 0
+     - 0
      - not read
      - not read
    * - run18 landscape feeds, lateral straps off the macros
@@ -253,6 +280,7 @@ less macros and halos, from ``make check-floorplan``).
      - 0.00
      - 0.11 (flow)
      - 14,510
+     - 0
      - 0
      - not read
      - not read
@@ -264,15 +292,29 @@ less macros and halos, from ``make check-floorplan``).
      - 0.075
      - 14,112
      - 0
+     - 0
      - not read
      - 61.1%
+   * - run20 extraction and port budgets as sign-off's, final
+     - 772aabc
+     - whole sign-off
+     - 0.120
+     - 0.00
+     - 0.112
+     - 14,112
+     - 0
+     - 0
+     - not read
+     - 61.2%
 
 The timing of run05 is after the tree with placement wires. That of the routed runs is on extracted wires
 after detailed routing, in the functional mode, and their overflow is that of the last global-route pass
 (every edge with free tracks left). The timing of run08, run09 and run10 to run14 is sign-off's own, that of
 the run10 trials the flow's at global route; run15 to run18 give the flow's own figures after the routed ECO
 (marked flow). Utilization from run10 on is of the routed layout unless marked placed. The run10 trials and
-run10 to run19 are at the 5.6 mm2 outline (2,992.80 x 1,870.26 um). run17, a trial layout in a build folder of
+run10 to run20 are at the 5.6 mm2 outline (2,992.80 x 1,870.26 um). From run20 on the flow extracts as
+sign-off does, and its final figures agree with sign-off's within 5 ps on sign-off's worst endpoints
+(runs/run20_correlation.rst). run17, a trial layout in a build folder of
 its own, is in runs/run15_grid.rst.
 
 Records
@@ -292,6 +334,7 @@ Records
 * ``run11_closure.rst``, runs run10 to run14: the grid at the sustained peak and the whole sign-off
 * ``run15_grid.rst``, grid trials and runs run15 to run19: the supply grid under the EM limit and the whole
   sign-off
+* ``run20_correlation.rst``, the flow's timing against sign-off's path by path, its two causes, and run20
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

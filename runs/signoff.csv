@@ -3,17 +3,17 @@ pcl,bench_latency_cycles,17
 pcl,bench_peak_from_ns,914272
 pcl,bench_peak_to_ns,946144
 pcl,bench_throughput_mpps,124.98
-pcl,cell_area_um2,1.01789e+06
+pcl,cell_area_um2,1.02033e+06
 pcl,core_area_um2,5.48345e+06
 pcl,die_area_um2,5.59731e+06
 pcl,excepted_endpoints,365
 pcl,exceptions,16
-pcl,hold_slack_ns,0.07543
+pcl,hold_slack_ns,0.111594
 pcl,latency_spread_cycles,0
 pcl,max_delays_ns,8
 pcl,period_ns,8
-pcl,power_mw,335.083
-pcl,setup_slack_ns,0.013123
+pcl,power_mw,335.274
+pcl,setup_slack_ns,0.11996
 pcl,synth_cells,28851
 pcl,timed_endpoints,75402
-pcl,wire_length_um,7.61612e+06
+pcl,wire_length_um,7.62241e+06

@@ -436,8 +436,12 @@ Resets.
        unsorted report printed first. On the reset path the flow read
        +1.76 ns; the 0.11 ns gap is the flow's extraction, about 5% more
        capacitance than sign-off's on long nets. The report is now sorted
-       by slack and names each group's worst endpoint.
-     - flow final report (final_wns.txt); run09 ECO rebuilt at 0.03 ns
+       by slack and names each group's worst endpoint. From run20 the flow
+       extracts in the open tool as sign-off does, with the LEF's cut
+       resistance, and reads the port budgets on the extracted wires.
+     - flow final report (final_wns.txt); run09 ECO rebuilt at 0.03 ns;
+       make timing-correlation on run20: within 4.1 ps of sign-off over
+       its 20 worst setup and hold endpoints of each mode and corner
    * - L12
      - The two portrait macro rows need 3,345 um of width, so no die of
        5.6 mm2 at 1.6:1 can hold them, and the 62% outline cannot be built.

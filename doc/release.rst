@@ -1,13 +1,12 @@
-Cressida-PCL release 1.1
+Cressida-PCL release 1.2
 ========================
 
-Release 1.1 hands the routed Cressida-PCL block, ``pcl_top``, to the
-gateway's top level. It is made from run19, the layout whose supply grid
-keeps under the EM limit at the sustained peak, on which ``signoff run
-signoff/pcl.toml`` ended in SIGNOFF PASS and every own check passed. It
-replaces release 1.0 (run14, commit f817cf5), whose supply electromigration
-was open at 2.39 times the limit and whose north VDD tap strap broke
-Slt.c.TM2.
+Release 1.2 hands the routed Cressida-PCL block, ``pcl_top``, to the
+gateway's top level. It is made from run20, the layout rebuilt with a flow
+whose timing agrees with sign-off's, on which ``signoff run
+signoff/pcl.toml`` ended in SIGNOFF PASS and every own check passed. It adds
+the IR and EM reports and the activity they used to the hand-off, and
+replaces release 1.1 (run19, commit 5faa48b).
 
 .. list-table::
    :header-rows: 1
@@ -16,35 +15,35 @@ Slt.c.TM2.
    * - Item
      - Value
    * - Run
-     - run19
+     - run20
    * - Commit
-     - 5faa48b (layout, sign-off and views)
+     - RELEASE_COMMIT (layout, sign-off and views)
    * - Die
      - 2992.8 x 1870.26 um
    * - Sign-off
-     - ``signoff run signoff/pcl.toml --release`` on a fresh clone of commit
-       5faa48b after ``make gds`` in an empty build folder with 8 threads:
-       SIGNOFF PASS, 30 checks passed and 4 not applicable (lock, since the
-       clone has no lock folder beside it, frozen, rebuilt, levels), record
-       20 of 20 figures within their bounds of runs/signoff.csv, in the func,
-       mbist and shift modes at the slow, typical and fast corners; the same
-       routed DEF as run19, byte for byte
+     - RELEASE_SIGNOFF
    * - Own checks
-     - ``make signoff-own`` there: scan shift, X-propagation, clock tree,
-       supply EM (0.996 at worst), TopMetal2 spacing, utilization (61.1%) and
-       equivalence, 7 checks run and none failed
+     - RELEASE_OWN
    * - Views
-     - ``make views RUN_NAME=run19`` there: all 15 files passed their check,
-       each stamped with run run19 and commit 5faa48b
+     - RELEASE_VIEWS
+   * - Changed from 1.1
+     - the flow extracts the routed wires in the open tool as sign-off does
+       (the layout tool's extraction had taken a tenth of the LEF's cut
+       resistance) and reads the port budgets on the extracted wires, so the
+       routed ECO repaired the paths that sign-off sees: setup +0.120 ns
+       against +0.013 ns, hold +0.112 ns against +0.075 ns, 2,440 um2 more
+       cells (61.2% utilization); the IR, EM and activity views are new;
+       the bench has the directed runs root9 and wrap
    * - Not met or not run
-     - the aim of 0.9 for the EM ratio (0.996 at worst, doc/supply_em.rst);
+     - the aim of 0.9 for the EM ratio (0.997 at worst, doc/supply_em.rst);
        the kit's density rules (the block is not filled); the kit's extra DRC
-       rules are left out of sign-off as at a release of over 10,000 cells, and
-       run on their own over run19 they ended with no marker
+       rules are left out of sign-off as at a release of over 10,000 cells,
+       and were last run on their own over run19, whose grid run20 shares
 
 The views are written by ``make views RUN_NAME=<run>`` into
-``build/pcl/views/``, and ``scripts/check_views.py`` checks them there before
-the command ends. Each view names the run and the commit it was written from in
+``build/pcl/views/``, after ``make signoff`` of the same layout, whose supply
+analysis and power the IR, EM and activity views come from, and
+``scripts/check_views.py`` checks them there before the command ends. Each view names the run and the commit it was written from in
 its first line (the GDS in its library name, the drop map in a PNG text chunk),
 and ``pcl_top.sha256`` holds the hash of every view.
 
@@ -82,8 +81,20 @@ and ``pcl_top.sha256`` holds the hash of every view.
      - report of the supply EM check on the same currents: the worst element
        of each layer, the ten worst elements, and the notes on cell pin
        fingers and SRAM hookups
+   * - ``pcl_top_peak.saif.gz``
+     - switching activity of the workload's peak window (914,272 to
+       946,144 ns, its FIGURE lines at the top) on the final netlist, from the
+       project's own run of the bench's workload test, one scope a cell; the
+       stamp is the first line inside the compressed file
+   * - ``pcl_top_peak_power.txt``
+     - that activity's power at the typical corner in the open tool, with
+       every cell pin annotated, against sign-off's window figure (within 1%)
    * - ``pcl_top.sha256``
      - hashes of the views above
+
+The activity is regenerated from a checkout by ``make gds``, ``make signoff``
+and ``make views`` (its rules are in ``flow/activity.mk``); the simulation of
+the window takes about two minutes.
 
 The integration notes give the pins, budgets, clocks, resets, supply taps,
 test procedures and the constraints that the top must add for the timing

@@ -8,19 +8,25 @@ policer and returns a verdict exactly 17 cycles later. It is hardened flat in
 IHP SG13G2 with 23 SRAM macros; software loads it over an AHB-Lite slave on an
 asynchronous 80 MHz fabric clock.
 
-![Routed layout of run19, cells and macros](runs/run19_final_layout.png)
+![Routed layout of run20, cells and macros](runs/run20_final_layout.png)
 
 ## Status
 
-The routed layout of run19 is signed off: `signoff run signoff/pcl.toml`
+The routed layout of run20 is signed off: `signoff run signoff/pcl.toml`
 ends in SIGNOFF PASS (30 checks pass, 4 do not apply), in the func, mbist
 and shift modes at the slow, typical and fast corners, and every own check
 passes, supply electromigration included. It was built by `make gds` with 8
-threads on the flow of commit ea5e9eb and the RTL of commit 772aabc, and
-judged by `make signoff` at commit 70eac23, which changed only the sign-off
-configuration's crossing entry; the own clock check was run again after its
-fix (4484b26). The figures below come from that run (runs/run15_grid.rst),
-and `signoff/pending` is empty.
+threads from an empty build folder on the flow of commit 0224562 and the
+RTL of commit 772aabc, and judged by `make signoff` at commit 42073e5. The
+figures below come from that run (runs/run20_correlation.rst), and
+`signoff/pending` is empty.
+
+From run20 on, the flow extracts the routed wires as sign-off does and reads
+the port budgets on them, so its timing agrees with sign-off's: over
+sign-off's 20 worst setup and hold endpoints of each mode at the slow and
+fast corners the two lie within 4.1 ps (`make timing-correlation`). On
+run19 they were up to 323 ps apart, and the flow read the worst setup path
+0.1 ns better than sign-off did.
 
 The die is 2,992.80 x 1,870.26 um (5.597 mm2). The lane macros stand
 portrait at the die's east and west edges and the node and policer macros
@@ -33,35 +39,36 @@ RTL freeze is declared at commit 772aabc, and `rtl/` has not changed since.
 A change needs a reason from a report, a review finding or a failing test,
 written in its commit message.
 
-Closed: the bench's twelve runs, coverage, mutants, gate-level simulation of
-both netlists, equivalence, structure and crossings, setup and hold in every
-mode and corner, electrical limits, clocks, routing, antennas, power at the
-sustained peak, static IR drop, DRC with the kit's main rules, LVS, and the
-project's own scan shift, X-propagation, clock tree (with the trunk rule),
-supply electromigration, TopMetal2 spacing, utilization and equivalence
-checks.
+Closed: the bench's twelve runs, the directed runs root9 and wrap (a 9-bit
+root cut and the timestamp's wrap, which sign-off's twelve runs leave out),
+coverage, mutants, gate-level simulation of both netlists, equivalence,
+structure and crossings, setup and hold in every mode and corner, electrical
+limits, clocks, routing, antennas, power at the sustained peak, static IR
+drop, DRC with the kit's main rules, LVS, and the project's own scan shift,
+X-propagation, clock tree (with the trunk rule), supply electromigration,
+TopMetal2 spacing, utilization and equivalence checks.
 
 Open: nothing in `signoff/pending`. Not met: the aim of 0.9 for the EM ratio;
-run19 passes at 0.996, with nine elements between 0.9 and 1.0
+run20 passes at 0.997, with nine elements between 0.9 and 1.0
 (doc/supply_em.rst, Margin). The EM check judges the SRAMs' hookup arrays at
 the current that the grid analysis gives them, which joins a macro's pin
 shapes with no resistance (an upper bound), and bounds a cell pin finger's
 current by its cell's own (design review L14).
 
-Not run: the kit's density rules (the block is not filled). Sign-off leaves
-out the kit's extra DRC rules, as a release of over 10,000 cells does; run on
-their own over run14 they marked only the 34.48 um north VDD tap strap
-(Slt.c.TM2), and the tap straps are now 30 um at most. Run on their own over run19 (42 minutes), every deck
-ended with no marker. The
-constraints set no clock slew limit, so the own clock check holds the tree
-only to Liberty's max_transition.
+Not run: the kit's density rules (the block is not filled), and the kit's
+extra DRC rules on run20 (sign-off leaves them out, as a release of over
+10,000 cells does; run on their own over run19, whose grid run20 shares,
+every deck ended with no marker in 42 minutes). The constraints set no clock
+slew limit, so the own clock check holds the tree only to Liberty's
+max_transition.
 
-Weak spots: the setup slack at the slow corner is +0.013 ns, on the MBIST
-compare path from `u_mbist.bist_expect` to a lane's `bist_fail` across the
-die; the EM margin is under 0.5%; the lane channels carry one key each with
-little room to spare (plan, Lane channels), and the per-lane last-key
+Weak spots: the EM margin is under 0.5%; the lane channels carry one key each
+with little room to spare (plan, Lane channels), and the per-lane last-key
 register of design review L1 is not built; mutant survivors 10, 101 and 103
-keep the reasons of design review L8.
+keep the reasons of design review L8; the flow still reads two output ports'
+budgets up to 143 ps worse than sign-off (it times both corners in one
+session, runs/run20_correlation.rst); the directed runs root9 and wrap run
+in CI but not in sign-off's gate-level simulation, coverage or mutants.
 
 ## Targets and results
 
@@ -69,22 +76,22 @@ keep the reasons of design review L8.
 |---|---|---|---|
 | Throughput | at least 124 Mpps | 124.98 Mpps | bench workload |
 | Latency | 17 cycles, fixed | 17, every header | every bench run |
-| Packet clock | 8.0 ns at the slow corner | setup +0.013 ns, hold +0.075 ns, 63 of 63 slack items | run19 sign-off |
-| Clock insertion delay | at most 3.0 ns | 1.95 to 2.38 ns slow, 0.87 to 1.08 ns fast | run19, own clock check |
-| Clock skew | at most 0.6 ns | 0.430 ns slow, 0.213 ns fast | run19, own clock check |
-| Port budgets | hdr 3.2, vd 4.0, fd 3.6, AHB 6.25 ns | sdc and slack pass | run19 sign-off |
-| Peak power | from the sustained run | 335.1 mW over the back-to-back window, typical corner | run19 sign-off |
-| Static IR drop | at most 1.6% at peak | 0.40% on each rail | run19 sign-off |
-| Supply electromigration | under half the LEF limit at 1.25 x peak | 0.996 of it at worst (Via4), every layer under it | run19, own EM check |
-| Outline | at most 5.6 mm2, 1.6:1 | 2,992.80 x 1,870.26 um, 5.597 mm2 | run19 |
-| Utilization | 62% (59 to 65%) | 61.1% | run19, own check |
-| Cells | 58,000 at most (twice the trial synthesis) | 28,851 synthesized; 1,017,891 um2 of cells after routing | run19 |
-| Routing DRC and antennas | none | 0 router violations, antennas pass, DRC pass | run19 sign-off |
-| LVS | clean | pass | run19 sign-off |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.3% branches | run19 sign-off |
-| Mutants | at least 85%, control 70% | 96.7%, control 90% | run19 sign-off |
+| Packet clock | 8.0 ns at the slow corner | setup +0.120 ns, hold +0.112 ns, 63 of 63 slack items | run20 sign-off |
+| Clock insertion delay | at most 3.0 ns | 1.95 to 2.38 ns slow, 0.87 to 1.08 ns fast | run20, own clock check |
+| Clock skew | at most 0.6 ns | 0.430 ns slow, 0.213 ns fast | run20, own clock check |
+| Port budgets | hdr 3.2, vd 4.0, fd 3.6, AHB 6.25 ns | sdc and slack pass | run20 sign-off |
+| Peak power | from the sustained run | 335.3 mW over the back-to-back window, typical corner | run20 sign-off |
+| Static IR drop | at most 1.6% at peak | 0.40% on each rail | run20 sign-off |
+| Supply electromigration | under half the LEF limit at 1.25 x peak | 0.997 of it at worst (Via4), every layer under it | run20, own EM check |
+| Outline | at most 5.6 mm2, 1.6:1 | 2,992.80 x 1,870.26 um, 5.597 mm2 | run20 |
+| Utilization | 62% (59 to 65%) | 61.2% | run20, own check |
+| Cells | 58,000 at most (twice the trial synthesis) | 28,851 synthesized; 1,020,331 um2 of cells after routing | run20 |
+| Routing DRC and antennas | none | 0 router violations, antennas pass, DRC pass | run20 sign-off |
+| LVS | clean | pass | run20 sign-off |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.3% branches | run20 sign-off |
+| Mutants | at least 85%, control 70% | 96.7%, control 90% | run20 sign-off |
 
-The figures come from the build of the flow of commit ea5e9eb and the sign-off at commit 70eac23 (run19).
+The figures come from the build of the flow of commit 0224562 and the sign-off at commit 42073e5 (run20).
 
 ## Running it
 
@@ -93,27 +100,31 @@ The test command, which CI runs from a clean checkout:
     bash scripts/ci.sh
 
 It runs the reference model's self-checks, the unit tests and the EM
-check's test grids, the sign-off
-command's lock, design, bench, coverage and mutant checks, the full-size
-flow through placement with the early constraint checks and the floorplan
-check, then the flow through detailed routing, the routed ECO and GDS with
+check's test grids, the sign-off command's lock, design, bench, coverage and
+mutant checks, the directed bench runs root9 and wrap, the full-size flow
+through placement with the early constraint checks and the floorplan check,
+then the flow through detailed routing, the routed ECO and GDS with
 sign-off's routing, antenna, slack and electrical checks (`make ci-layout`),
-the hand-off views (`make views`), equivalence of the final netlist to the
-RTL and the reset X-check. It ends with a line counting passed and failed
-steps. A miss fails CI unless `signoff/pending` lists it.
+the layout and timing views (`make views VIEW_SET=layout`: the IR, EM and
+activity views need a whole sign-off run, which CI does not make),
+equivalence of the final netlist to the RTL and the reset X-check. It ends
+with a line counting passed and failed steps. A miss fails CI unless
+`signoff/pending` lists it.
 
 Other targets: `make gds` builds the layout under `build/`, restarting from
 the first stage whose inputs changed; `make views` writes the hand-off views
 (doc/release.rst lists them) and checks them with `scripts/check_views.py`;
 `make signoff` runs the whole sign-off and then the own checks; `make
+timing-correlation` times sign-off's worst endpoints as the flow does and as
+sign-off does, side by side (runs/run20_correlation.rst); `make
 grid-trial` rebuilds the supply grid on a routed layout and judges it with
 the grid analysis and the EM check (runs/run15_grid.rst).
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the synthesis, place-and-route, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD for the
-pictures and the clock and supply checks, KLayout, Python 3 and the IHP SG13G2
-kit under `$PDK_ROOT`.
+extraction of routed layouts, the pictures and the clock, supply and power
+checks, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Where things are
 

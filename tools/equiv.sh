@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a netlist to the RTL: equiv.sh NETLIST STAGES_DIR WORK_DIR
+# DESIGN_JSON names another design.json for the RTL, whose paths count from the project's root.
 # Seen to fail (not equivalent, exit 1) on a copy of the placed netlist with one nand2 made a nor2.
 set -euo pipefail
 
@@ -23,7 +24,7 @@ libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in $macros; do
     libraries+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-$root/design.json}")
 
 # Reference without the scan outputs, which the RTL ties low
 (cd "$root" && gatesyn ref --top pcl_top $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \

@@ -17,15 +17,28 @@ replaces release 1.1 (run19, commit 5faa48b).
    * - Run
      - run20
    * - Commit
-     - RELEASE_COMMIT (layout, sign-off and views)
+     - a8ea177 (layout, sign-off and views)
    * - Die
      - 2992.8 x 1870.26 um
    * - Sign-off
-     - RELEASE_SIGNOFF
+     - ``signoff run signoff/pcl.toml --release`` on a fresh clone of commit
+       a8ea177 after ``make gds`` in an empty build folder with 8 threads:
+       SIGNOFF PASS, 30 checks passed and 4 not applicable (lock, since the
+       clone has no lock folder beside it, frozen, rebuilt, levels), record
+       20 of 20 figures within their bounds of runs/signoff.csv, in the func,
+       mbist and shift modes at the slow, typical and fast corners; the same
+       routed DEF as run20, byte for byte
    * - Own checks
-     - RELEASE_OWN
+     - ``make signoff-own`` there: scan shift, X-propagation, clock tree,
+       supply EM (0.997 at worst), TopMetal2 spacing, utilization (61.2%) and
+       equivalence, 7 checks run and none failed
    * - Views
-     - RELEASE_VIEWS
+     - ``make views RUN_NAME=run20`` there: all 20 files passed their check,
+       each stamped with run run20 and commit a8ea177; the new ones are
+       ``pcl_top_ir.txt`` (1,825 bytes), ``pcl_top_ir.png`` (56,049),
+       ``pcl_top_em.txt`` (4,062), ``pcl_top_peak.saif.gz`` (989,442) and
+       ``pcl_top_peak_power.txt`` (1,317; 335.27 mW, +0.000% against
+       sign-off's window figure); 34 minutes for the whole release run
    * - Changed from 1.1
      - the flow extracts the routed wires in the open tool as sign-off does
        (the layout tool's extraction had taken a tenth of the LEF's cut

@@ -161,3 +161,22 @@ The ECO's 493 changed cells lie on run19's placement, so the layout looks as run
 (``runs/run20_final_layout.png``). The EM margin stays at 0.3% of peak, the ten worst elements lying between 0.940 and 0.997; the aim
 of 0.9 is not met. The views of run20, written by ``make views BUILD=build/run20 RUN_NAME=run20``, pass their
 check (20 files), and the peak window's SAIF gives 335.27 mW in the open tool, +0.000% against sign-off.
+
+Release 1.2
+-----------
+
+A fresh clone of commit a8ea177, with an empty build folder and 8 threads (``make gds picture-final``, then
+``signoff run signoff/pcl.toml --release -j 8``, ``make signoff-own`` and ``make views RUN_NAME=run20``), took
+34 minutes:
+
+::
+
+   55451a61d18e4abe3130f4e00b1713be31fa3cb35586fbe01e4b02d561d8594f  build/pcl/final.def   (run20's, the same)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pcl: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   signoff-own: 7 checks run, none failed
+   ok   every view stamped with run run20, commit a8ea177
+   views: all 20 files pass
+
+The lock check does not apply in the clone, which has no lock folder beside it; it passed in the working tree's
+sign-off of run20.

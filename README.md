@@ -140,44 +140,52 @@ checks, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | the runs table, a record of each run that decided something, and the sign-off figures (`signoff.csv`, written by `make signoff`) |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the layout of run19, built and signed off from commit 5faa48b. Its hand-off
+Release 1.2 is the layout of run20, built and signed off from commit a8ea177. Its hand-off
 views, their places and how they are checked are listed in
 [doc/release.rst](doc/release.rst); the integration notes are in
 [doc/integration.rst](doc/integration.rst) and the supply electromigration
-report in [doc/supply_em.rst](doc/supply_em.rst). It replaces release 1.0
-(run14, commit f817cf5), whose supply electromigration was open at 2.39 times
-the limit.
+report in [doc/supply_em.rst](doc/supply_em.rst). It replaces release 1.1
+(run19, commit 5faa48b).
 
-On a fresh clone of commit 5faa48b with an empty build folder and 8 threads,
-`make gds` rebuilt the layout from synthesis (the same routed DEF as run19,
+Changed from 1.1: the flow extracts the routed wires as sign-off does and
+reads the port budgets on them, so the routed ECO repaired what sign-off
+sees (setup +0.120 ns against +0.013 ns, hold +0.112 ns against +0.075 ns;
+runs/run20_correlation.rst); the hand-off has the static IR report with its
+drop map, the EM check's report and the peak window's activity, whose power
+equals sign-off's; the bench has the directed runs root9 and wrap.
+
+On a fresh clone of commit a8ea177 with an empty build folder and 8 threads,
+`make gds` rebuilt the layout from synthesis (the same routed DEF as run20,
 byte for byte), `signoff run signoff/pcl.toml --release` ended in SIGNOFF
 PASS (30 checks pass; lock, frozen, rebuilt and levels do not apply, the
 first since the clone has no lock folder beside it; the record check found
 all 20 figures of `runs/signoff.csv` within their bounds), `make signoff-own`
-ran its 7 checks with none failing, and `make views RUN_NAME=run19` wrote the
-15 views, which pass their check, stamped with commit 5faa48b; 27 minutes in
-all. The commits after 5faa48b touch only documents, records and a comment in
-the sign-off configuration.
+ran its 7 checks with none failing, and `make views RUN_NAME=run20` wrote the
+20 views, which pass their check, stamped with commit a8ea177; 34 minutes in
+all.
+The commits after a8ea177 touch documents, records, the ECO's files and two
+scripts' choice of design.json, and no file that the layout is built from.
 
 Closed: everything in the Status section above, at the figures of the
 targets table.
 
 Not met or not run:
 
-- The aim of 0.9 for the EM ratio: 0.996 at worst, nine elements between 0.9
+- The aim of 0.9 for the EM ratio: 0.997 at worst, nine elements between 0.9
   and 1.0 (doc/supply_em.rst, Margin).
 - The kit's density rules (the block is not filled). The kit's extra DRC
-  rules, which a release of over 10,000 cells leaves out, were run on their
-  own over run19 and ended with no marker (runs/run15_grid.rst).
+  rules, which a release of over 10,000 cells leaves out, were last run on
+  their own over run19, whose grid run20 shares, and ended with no marker
+  (runs/run15_grid.rst); they were not run on run20.
 
 To rebuild every result from the committed files, with the tools below
 installed and `$PDK_ROOT` and `$FLOW_HOME` set:
 
     make gds NUM_THREADS=8        # synthesis to GDS, in build/pcl
     make signoff NUM_THREADS=8    # the whole sign-off, then the own checks
-    make views RUN_NAME=run19     # the hand-off views, checked
+    make views RUN_NAME=run20     # the hand-off views, checked
 
 The layout repeats exactly only at the same thread count. The project needs the sign-off command
 `signoff`, whose SIGNOFF PASS alone counts as signed off, the synthesis,

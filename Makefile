@@ -207,3 +207,4 @@ FORCE:
 # Own sign-off checks
 include signoff/checks.mk
 include flow/views.mk
+include eco/eco.mk

@@ -43,5 +43,10 @@ step views make views VIEW_SET=layout
 step equiv make equiv
 step xprop make check-xprop-rtl
 
+# the YELLOW_COUNT ECO on its patched copy of the sources: bench, synthesis, and that synthesis equal to its RTL
+step eco-bench make eco-bench
+step eco-synth make eco-synth
+step eco-equiv make eco-equiv-synth
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -207,4 +207,5 @@ FORCE:
 # Own sign-off checks
 include signoff/checks.mk
 include flow/views.mk
+include flow/functional_eco.mk
 include eco/eco.mk

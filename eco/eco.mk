@@ -77,3 +77,26 @@ eco-synth: $(ECO1_NETLIST)
 # Equivalence of the patched synthesis to the patched RTL
 eco-equiv-synth: $(ECO1_NETLIST)
 	DESIGN_JSON=$(ECO1_SRC)/design.json $(EQUIV_RUN) $(ECO1_NETLIST) $(ECO1_SYNTH)/stages $(ECO1_EQUIV)/run
+
+# Sign-off of the ECO's layout against the released one, then the own checks on it, with the patched RTL
+ECO1_SIGNOFF_OUT ?= build/signoff/pcl-eco1
+.PHONY: eco1-signoff eco1-signoff-own
+eco1-signoff: eco1-layout $(ECO1_NETLIST)
+	@status=0; \
+	signoff run signoff/pcl-eco1.toml -D build=$(ECO1_LAYOUT) -D start=$(BUILD) -j $(NUM_THREADS) --record \
+		--out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-signoff-own || status=1; \
+	exit $$status
+
+eco1-signoff-own: $(ECO1_SRC)/design.json $(ECO1_NETLIST)
+	DESIGN_JSON=$(ECO1_SRC)/design.json $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own \
+		BUILD=$(ECO1_LAYOUT) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SYNTH_STAGES=$(ECO1_SYNTH)/stages
+
+# Hand-off views of the ECO's layout, after its sign-off, with the patched bench's activity. The layout is the
+# functional ECO's, so the flow's own rules for it are held off.
+ECO1_RUN_NAME ?= eco1
+.PHONY: eco1-views
+eco1-views: $(ECO1_SRC)/design.json
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views BUILD=$(ECO1_LAYOUT) \
+		SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) ACTIVITY_BENCH=$(CURDIR)/$(ECO1_SRC) RUN_NAME=$(ECO1_RUN_NAME) \
+		-o $(ECO1_LAYOUT)/final.odb -o $(ECO1_LAYOUT)/final.gds

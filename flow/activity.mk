@@ -8,6 +8,8 @@ ACTIVITY_THREADS ?= 4
 ACTIVITY_SCOPE := pcl_tb/dut
 ACTIVITY_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 ACTIVITY_LIMIT ?= 1
+# The testbench that runs the workload; an ECO's views take its patched copy
+ACTIVITY_BENCH ?= $(CURDIR)
 
 # Sign-off's typical parasitics when its run has them, else the flow's own (nominal capacitance, as typ)
 ACTIVITY_SPEF ?= $(or $(wildcard $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef),$(BUILD)/final.spef)
@@ -15,10 +17,11 @@ ACTIVITY_SPEF ?= $(or $(wildcard $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef),$
 .PHONY: activity
 
 $(ACTIVITY_VIEW): $(FINAL_NETLIST) $(STAMPS)/views scripts/peak_activity scripts/activity_view.py $(SIMULATE) \
-		$(SIMULATE_ACTIVITY) tb/files.f $(wildcard tb/*.sv) $(wildcard tests/cases/workload/*)
+		$(SIMULATE_ACTIVITY) $(ACTIVITY_BENCH)/tb/files.f $(wildcard $(ACTIVITY_BENCH)/tb/*.sv) \
+		$(wildcard tests/cases/workload/*)
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "activity: log in $(LOGS)/activity.log"
-	@SIMULATE=$(SIMULATE) SIMULATE_ACTIVITY=$(SIMULATE_ACTIVITY) SIM_THREADS=$(ACTIVITY_THREADS) \
+	@SIMULATE=$(SIMULATE) SIMULATE_ACTIVITY=$(SIMULATE_ACTIVITY) SIM_THREADS=$(ACTIVITY_THREADS) BENCH_ROOT=$(ACTIVITY_BENCH) \
 		scripts/peak_activity $(FINAL_NETLIST) $(ACTIVITY_WORK) $@ '$(VIEW_STAMP)' > $(LOGS)/activity.log 2>&1 \
 		|| { tail -10 $(LOGS)/activity.log; exit 1; }
 	@tail -1 $(LOGS)/activity.log

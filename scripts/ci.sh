@@ -48,5 +48,11 @@ step eco-bench make eco-bench
 step eco-synth make eco-synth
 step eco-equiv make eco-equiv-synth
 
+# the ECO's layout on the routed release layout, and sign-off's routing, antenna, slack, electrical and frozen
+# checks on it; the whole sign-off of the ECO runs in make signoff only
+step eco-layout make eco1-layout
+step eco-checks signoff run signoff/pcl-eco1.toml --only routing,antenna,slack,electrical,frozen \
+    -D build=build/eco1/layout -D start=build/pcl -j 8 --out build/signoff/ci-eco1
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -53,11 +53,13 @@ check-utilization:
 equiv: $(FINAL_NETLIST)
 	$(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_STAGES) $(CHECKS)/equiv
 
-# The whole sign-off, then the own checks on its parasitics and currents
+# The whole sign-off, then the own checks on its parasitics and currents; then the same for the functional ECO's
+# layout on this one (eco/eco.mk)
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/pcl.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-signoff || status=1; \
 	exit $$status
 
 # Every check runs. One that fails is open if signoff/pending has a row under its name, and a row whose

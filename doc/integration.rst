@@ -7,11 +7,14 @@ It has a single supply (VDD and VSS at 1.2 V), two asynchronous clocks and
 they sit, feeds the supply at the block's taps and routes nothing across the
 block. These notes say what the top has to provide and what it gets. The
 ports' behaviour and the register map are in the interface specification, and
-the release note (Cressida-PCL release 1.1) lists the views and where they
+the release note (Cressida-PCL release 1.2) lists the views and where they
 are.
 
-The figures here come from run19, the final layout, on which the whole
-sign-off passed. The run record "run15 to run19: a supply grid under the EM
+The figures here come from run19, on which the whole sign-off passed, and
+hold for run20, the layout of release 1.2: run20 was rebuilt with a flow that
+extracts as sign-off does, and shares run19's floorplan, pins, grid and
+placement up to the routed timing ECO. run20's own supply figures (the tap
+currents, the drop and EM) are in its IR and EM views. The run record "run15 to run19: a supply grid under the EM
 limit at the sustained peak" tells how its grid was reached; the record "run10
 to run14: closure at the 5.6 mm2 outline and the sustained peak" tells how the
 floorplan was. A figure that names run14 was taken on run14's layout or views
@@ -544,14 +547,20 @@ Software reaches the block through the AHB-Lite slave on ``fab_clk``, with
 specification gives the whole map in its sections Address map and Registers,
 and how requests meet in its section Where requests meet.
 
+YELLOW_COUNT at 0x4C, the count of yellow verdicts, exists from release 1.3
+on. Releases up to 1.2 answer a read of 0x4C with ERROR, and ID reads
+0x50434C01 in every release, so it does not tell them apart. Software that
+reads YELLOW_COUNT must know which release it runs on, or take an ERROR at
+0x4C as a block without the register.
+
 
 Open and not run
 ----------------
 
 - Electromigration passes with little margin: at 1.25 times the sustained
   peak the worst supply element, a Via4 array at the bottom of a south-row
-  lane macro's VDD! rails, carries 0.996 of the limit, and nine elements are
-  over 0.9. The grid analysis joins a macro's pin shapes with no resistance,
+  lane macro's VDD! rails, carries 0.997 of the limit on run20 (0.996 on
+  run19), and nine elements are over 0.9. The grid analysis joins a macro's pin shapes with no resistance,
   so the macros' hookup arrays are judged at an upper bound; a cell pin
   finger's current is bounded by its cell's own. A top that feeds the block
   at other points than the ten taps, or at a higher peak, needs the check

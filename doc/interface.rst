@@ -690,6 +690,12 @@ registers.
      - RO
      - 0
      - verdicts with color red, modulo 2^32
+   * - 0x4C
+     - YELLOW_COUNT
+     - RO
+     - 0
+     - verdicts with color yellow (``vd_color`` 1), modulo 2^32; from release
+       1.3 (the pcl-eco1 layout), and an ERROR in releases up to 1.2
 
 With one slice, ROOT1, ROOT1_LIVE, SPLIT and SPLIT_LIVE get ERROR. BIST_FAIL
 numbers the memories of slice *s* from 10 x *s*: level-1 table, level-2 table,

@@ -481,6 +481,37 @@ Resets.
        and the grid is shaped to keep it low (L13).
      - tests/em (finger cases: bounded for an idle cell, failing for a cell
        drawing 1 mW and without the power table); run19 check-em
+   * - L15
+     - The functional ECO (YELLOW_COUNT) puts 33 new flops into the scan
+       chains of the routed layout, whose order the stitch by location had
+       fixed, and rewires links that were routed.
+     - moderate
+     - Each new flop goes in next to its nearest chain element, the chain
+       ends move so that the chains stay within one flop of each other, and
+       no chain ends on a synchronizer's first stage or crosses the lockup
+       latch. The new order is written as the stitch report.
+     - eco1: own scan shift check (16 chains of 655 to 656 flops, 4,096
+       bits, no error; it fails with the old order); sign-off crossings and
+       structure on pcl-eco1
+   * - L16
+     - The ECO's 33 new clock sinks need room on the pkt_clk tree, whose
+       leaves mostly drive the 8 pins that Liberty's fanout limit allows.
+     - moderate
+     - No leaf near the new flops had room, so they hang on five copies of
+       nearby leaf drivers, each on its sibling's input net, which keeps
+       their insertion near their neighbours'.
+     - eco1: own clock check (slow 1.945 to 2.392 ns, skew 0.447 ns; fast
+       skew 0.213 ns); sign-off clocks and slack on pcl-eco1
+   * - L17
+     - The ECO's cells lie beside the south taps, where the supply EM margin
+       of release 1.2 was 0.3%.
+     - moderate
+     - The grid is unchanged and the ECO's cells draw little; their current
+       enters the rails near the tap at x 1,995 um, whose Metal1 segments
+       are checked with the rest.
+     - eco1: own EM check (0.998 at worst, the south-east tap's Via4 array;
+       the Metal1 segments near the south tap at 0.974 and 0.958) and
+       sign-off ir on pcl-eco1 (0.40%)
 
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

@@ -213,11 +213,16 @@ def main():
         worst_mv = float(report["figures"]["ir_drop_mv"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         fail(f"{args.report}: {error}")
-    if len(inputs) != 1:
-        fail(f"{args.report} names {len(inputs)} final DEFs among its inputs")
+    # An ECO's run also names its start layout's DEF, so the one of this path is taken where there are several
+    if os.path.normpath(args.def_file) in inputs:
+        judged = inputs[os.path.normpath(args.def_file)]
+    elif len(inputs) == 1:
+        judged = list(inputs.values())[0]
+    else:
+        fail(f"{args.report} names {len(inputs)} final DEFs among its inputs, none of them {args.def_file}")
     layout_hash = sha256(args.def_file)
-    if list(inputs.values())[0] != layout_hash:
-        fail(f"{args.report} was run on a final DEF with sha256 {list(inputs.values())[0]}, not on {args.def_file}")
+    if judged != layout_hash:
+        fail(f"{args.report} was run on a final DEF with sha256 {judged}, not on {args.def_file}")
 
     # Taps, as the build wrote them and as the configuration feeds them
     try:

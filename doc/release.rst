@@ -1,5 +1,46 @@
-Cressida-PCL release 1.2
+Cressida-PCL release 1.3
 ========================
+
+Release 1.3 is the layout of the functional ECO eco1, which adds YELLOW_COUNT at
+0x4C (the Cressida-PCL interface specification, section Registers), made on the
+routed layout of release 1.2 by ``make eco1-layout`` and judged as pcl-eco1. Its
+views are those of release 1.2 in kind, written from the ECO's layout by ``make
+eco1-views``; the activity view comes from the patched bench's workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Layout
+     - eco1, on run20 (release 1.2)
+   * - Commit
+     - fb89f7b (ECO stage, sign-off configuration and views)
+   * - Sign-off
+     - ``make eco1-signoff``: SIGNOFF OPEN pcl-eco1, 30 checks passed; open:
+       the ECO's goals (cells_added 704 against 300, cells_moved 8 against 0,
+       nets_rerouted 2,734 against 600), listed in signoff/pending; the
+       release bar was not run, since items are open
+   * - Own checks
+     - scan shift (16 chains of 655 to 656 flops), X-propagation, clock tree
+       (skew 0.447 ns slow), supply EM (0.998), TopMetal2 spacing,
+       utilization (61.5%) and equivalence to the patched RTL: 7 run, none
+       failed
+   * - Views
+     - ``make eco1-views`` at commit fb89f7b: all 20 files passed their
+       check, stamped with run eco1; the activity is the patched workload's
+       peak window (914,400 to 946,272 ns), 335.76 mW, +0.000% against
+       sign-off's figure of pcl-eco1
+   * - Changed from 1.2
+     - the register YELLOW_COUNT; setup +0.026 ns against +0.120 ns, hold
+       +0.112 ns, 335.76 mW against 335.27 mW
+   * - Not run
+     - a fresh-clone rebuild and sign-off of the ECO; the kit's extra DRC and
+       density rules
+
+Cressida-PCL release 1.2
+------------------------
 
 Release 1.2 hands the routed Cressida-PCL block, ``pcl_top``, to the
 gateway's top level. It is made from run20, the layout rebuilt with a flow

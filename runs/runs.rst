@@ -335,6 +335,7 @@ Records
 * ``run15_grid.rst``, grid trials and runs run15 to run19: the supply grid under the EM limit and the whole
   sign-off
 * ``run20_correlation.rst``, the flow's timing against sign-off's path by path, its two causes, and run20
+* ``eco1_yellow_count.rst``, the functional ECO of YELLOW_COUNT on run20's routed layout, signed off as pcl-eco1
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

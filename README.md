@@ -28,6 +28,13 @@ fast corners the two lie within 4.1 ps (`make timing-correlation`). On
 run19 they were up to 323 ps apart, and the flow read the worst setup path
 0.1 ns better than sign-off did.
 
+The first change after release, YELLOW_COUNT at 0x4C, is made on release
+1.2's routed layout by a scripted ECO (`make eco1-layout`) from one patch in
+`eco/` that make applies to a copy of the sources, and signed off as
+pcl-eco1: SIGNOFF OPEN, 30 checks pass and the ECO's own goals (cells added,
+cells moved, nets rerouted) are open in `signoff/pending`; every own check
+passes on it (runs/eco1_yellow_count.rst). Its layout is release 1.3.
+
 The die is 2,992.80 x 1,870.26 um (5.597 mm2). The lane macros stand
 portrait at the die's east and west edges and the node and policer macros
 lie landscape in a stack in the middle (doc/plan.rst, Floorplan). The
@@ -48,7 +55,10 @@ drop, DRC with the kit's main rules, LVS, and the project's own scan shift,
 X-propagation, clock tree (with the trunk rule), supply electromigration,
 TopMetal2 spacing, utilization and equivalence checks.
 
-Open: nothing in `signoff/pending`. Not met: the aim of 0.9 for the EM ratio;
+Open: for pcl (release 1.2), nothing in `signoff/pending`; for pcl-eco1, the
+ECO's goals, set before it ran and missed (704 cells added against 300, 8
+start cells moved against none, 2,734 nets rerouted against 600). Not met:
+the aim of 0.9 for the EM ratio;
 run20 passes at 0.997, with nine elements between 0.9 and 1.0
 (doc/supply_em.rst, Margin). The EM check judges the SRAMs' hookup arrays at
 the current that the grid analysis gives them, which joins a macro's pin
@@ -62,7 +72,10 @@ every deck ended with no marker in 42 minutes). The constraints set no clock
 slew limit, so the own clock check holds the tree only to Liberty's
 max_transition.
 
-Weak spots: the EM margin is under 0.5%; the lane channels carry one key each
+Weak spots: the EM margin is under 0.5% (0.2% on the ECO's layout); the
+ECO leaves setup at +0.026 ns; a mutant of YELLOW_COUNT's bit 24, drawn
+outside sign-off's draw, survives, since no bench run reaches 2^24 yellow
+verdicts; the lane channels carry one key each
 with little room to spare (plan, Lane channels), and the per-lane last-key
 register of design review L1 is not built; mutant survivors 10, 101 and 103
 keep the reasons of design review L8; the flow still reads two output ports'
@@ -107,14 +120,21 @@ then the flow through detailed routing, the routed ECO and GDS with
 sign-off's routing, antenna, slack and electrical checks (`make ci-layout`),
 the layout and timing views (`make views VIEW_SET=layout`: the IR, EM and
 activity views need a whole sign-off run, which CI does not make),
-equivalence of the final netlist to the RTL and the reset X-check. It ends
-with a line counting passed and failed steps. A miss fails CI unless
+equivalence of the final netlist to the RTL and the reset X-check, and then
+the functional ECO: its patched bench, its synthesis and that synthesis's
+equivalence to the patched RTL, the ECO stage on the routed layout, and
+sign-off's routing, antenna, slack, electrical and frozen checks on the ECO's
+layout (its whole sign-off runs in `make signoff`). It ends with a line
+counting passed and failed steps. A miss fails CI unless
 `signoff/pending` lists it.
 
 Other targets: `make gds` builds the layout under `build/`, restarting from
 the first stage whose inputs changed; `make views` writes the hand-off views
 (doc/release.rst lists them) and checks them with `scripts/check_views.py`;
-`make signoff` runs the whole sign-off and then the own checks; `make
+`make signoff` runs the whole sign-off and then the own checks, for pcl and
+then for the functional ECO's layout as pcl-eco1 (`make eco1-signoff`); `make
+eco-src`, `eco-bench`, `eco-synth`, `eco1-layout` and `eco1-views` make the
+ECO's patched sources, bench, synthesis, layout and views; `make
 timing-correlation` times sign-off's worst endpoints as the flow does and as
 sign-off does, side by side (runs/run20_correlation.rst); `make
 grid-trial` rebuilds the supply grid on a routed layout and judges it with
@@ -137,8 +157,29 @@ checks, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `constraints/` | one SDC per mode (func, mbist, shift) |
 | `flow/`, `Makefile` | one Tcl script per stage of the layout flow |
 | `tools/` | everything that names a particular tool |
+| `eco/` | the functional ECO's patch and its make rules |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | the runs table, a record of each run that decided something, and the sign-off figures (`signoff.csv`, written by `make signoff`) |
+
+## Release 1.3
+
+Release 1.3 is the layout of the functional ECO eco1, YELLOW_COUNT at 0x4C
+(runs/eco1_yellow_count.rst), made on release 1.2's routed layout from the
+files of commit fb89f7b. It differs from 1.2 only by that register:
+704 cells added, 350 removed, 10 resized and 8 moved, 2,734 nets with changed
+wires, setup +0.026 ns, hold +0.112 ns, EM 0.998, IR 0.40%. `make
+eco1-signoff` ended in SIGNOFF OPEN pcl-eco1: 30 checks pass, and the ECO's
+three goals are open in `signoff/pending`, so the release bar (`signoff run
+signoff/pcl-eco1.toml --release`) was not run. The own checks pass on it.
+`make eco1-views` wrote its views (doc/release.rst), which pass their check,
+stamped with run eco1 and commit fb89f7b.
+
+Software that reads YELLOW_COUNT must know that it runs on release 1.3 or
+later: earlier releases answer 0x4C with ERROR, and ID is the same in all of
+them (doc/integration.rst, Registers).
+
+Not run on release 1.3: a fresh-clone rebuild and sign-off (release 1.2's was
+run), the kit's extra DRC rules and its density rules.
 
 ## Release 1.2
 

@@ -19,7 +19,7 @@ passes, supply electromigration included. It was built by `make gds` with 8
 threads from an empty build folder on the flow of commit 0224562 and the
 RTL of commit 772aabc, and judged by `make signoff` at commit 42073e5. The
 figures below come from that run (runs/run20_correlation.rst), and
-`signoff/pending` is empty.
+`signoff/pending` has no row for pcl.
 
 From run20 on, the flow extracts the routed wires as sign-off does and reads
 the port budgets on them, so its timing agrees with sign-off's: over
@@ -58,8 +58,8 @@ TopMetal2 spacing, utilization and equivalence checks.
 Open: for pcl (release 1.2), nothing in `signoff/pending`; for pcl-eco1, the
 ECO's goals, set before it ran and missed (704 cells added against 300, 8
 start cells moved against none, 2,734 nets rerouted against 600). Not met:
-the aim of 0.9 for the EM ratio;
-run20 passes at 0.997, with nine elements between 0.9 and 1.0
+the aim of 0.9 for the EM ratio; run20 passes at 0.997, with nine elements
+between 0.9 and 1.0
 (doc/supply_em.rst, Margin). The EM check judges the SRAMs' hookup arrays at
 the current that the grid analysis gives them, which joins a macro's pin
 shapes with no resistance (an upper bound), and bounds a cell pin finger's

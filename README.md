@@ -206,8 +206,9 @@ all 20 figures of `runs/signoff.csv` within their bounds), `make signoff-own`
 ran its 7 checks with none failing, and `make views RUN_NAME=run20` wrote the
 20 views, which pass their check, stamped with commit a8ea177; 34 minutes in
 all.
-The commits after a8ea177 touch documents, records, the ECO's files and two
-scripts' choice of design.json, and no file that the layout is built from.
+The commits after a8ea177 add the functional ECO and its records, and change
+documents, the views' scripts and two scripts' choice of design.json; none
+changes what `make gds` builds (run20's DEF).
 
 Closed: everything in the Status section above, at the figures of the
 targets table.

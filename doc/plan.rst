@@ -269,6 +269,20 @@ the interface specification, section Metering, across both buckets. The
 placed timing of stages 13 to 15 is the check on these estimates.
 
 
+Timing in the flow and in sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed ECO closes on the flow's own extracted timing, so that timing must
+read as sign-off's does. The flow extracts the routed wires in the open tool
+that sign-off runs, from a DEF of the layout with the LEF's cut resistance,
+and reads the constraints again once the wires are extracted, since each port
+budget counts from the mean clock arrival at the time it is read. On run20 the
+flow's slack lies within 4.1 ps of sign-off's over sign-off's 20 worst setup
+and hold endpoints of each mode at the slow and fast corners; on run19, before
+both changes, the flow read the worst setup path 0.1 ns better than sign-off
+and port paths up to 0.32 ns apart (runs/run20_correlation.rst). Sign-off's
+setup slack is +0.120 ns on run20 and +0.026 ns after the YELLOW_COUNT ECO.
+
 Memories
 --------
 

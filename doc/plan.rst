@@ -836,6 +836,18 @@ timestamp's wrap at 2^22 cycles. Every run prints its latency in cycles, and
 the workload run also prints the throughput and gives the activity for power. Mutants are run from the first landing whose testbench
 passes, and coverage from RTL freeze on.
 
+A counter reaches bit 24 only after 2^24 events (about 134 ms of simulated
+time), so the counters have a bench top of their own, ``pcl_tb_counters``,
+with the run carries in ``tb/run.sh``. It deposits each
+counter a few events short of a carry into bit 8, 16 or 24 or of the wrap at
+2^32, sends headers of all four colors and reads every counter over AHB before
+and after. The deposit writes ``low``, ``high`` and ``low_full`` of
+``pcl_counter`` together, since ``low_full`` runs one edge ahead of the lower
+half. It is a backdoor by hierarchical name that only this testbench uses, so
+carries runs on the RTL alone. Sign-off cannot take it as an extra bench either,
+because its mutant check simulates a flattened copy of the RTL that has lost the
+instance names, and the bench does not build there.
+
 
 Open points
 -----------

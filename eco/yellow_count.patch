@@ -278,6 +278,52 @@ index 61e9b92..1c68f87 100644
    endtask
  
    initial begin
+diff --git a/tb/pcl_tb_counters.sv b/tb/pcl_tb_counters.sv
+index 94024de..41aee8e 100644
+--- a/tb/pcl_tb_counters.sv
++++ b/tb/pcl_tb_counters.sv
+@@ -13,7 +13,8 @@ module pcl_tb_counters;
+   localparam int HDR = 0;
+   localparam int HIT = 1;
+   localparam int RED = 2;
+-  localparam int COUNTERS = 3;
++  localparam int YELLOW = 3;
++  localparam int COUNTERS = 4;
+ 
+   localparam int ROW = 5;
+   localparam int MISS = 3;
+@@ -135,6 +136,7 @@ module pcl_tb_counters;
+       HDR: return 1'b1;
+       HIT: return color != MISS;
+       RED: return color == 2;
++      YELLOW: return color == 1;
+       default: return 1'b0;
+     endcase
+   endfunction
+@@ -144,6 +146,7 @@ module pcl_tb_counters;
+       HDR: return REG_HDR_COUNT;
+       HIT: return REG_HIT_COUNT;
+       RED: return REG_RED_COUNT;
++      YELLOW: return REG_YELLOW_COUNT;
+       default: return -1;
+     endcase
+   endfunction
+@@ -153,6 +156,7 @@ module pcl_tb_counters;
+       HDR: return "HDR_COUNT";
+       HIT: return "HIT_COUNT";
+       RED: return "RED_COUNT";
++      YELLOW: return "YELLOW_COUNT";
+       default: return "?";
+     endcase
+   endfunction
+@@ -171,6 +175,7 @@ module pcl_tb_counters;
+       HDR: `PCL_DEPOSIT(dut.u_regs.u_hdr_count)
+       HIT: `PCL_DEPOSIT(dut.u_regs.u_hit_count)
+       RED: `PCL_DEPOSIT(dut.u_regs.u_red_count)
++      YELLOW: `PCL_DEPOSIT(dut.u_regs.u_yellow_count)
+       default: fail($sformatf("bench: no counter %0d", counter));
+     endcase
+     expected[counter] = value;
 diff --git a/tb/pcl_tb_pkg.sv b/tb/pcl_tb_pkg.sv
 index 0449fbd..0dc767d 100644
 --- a/tb/pcl_tb_pkg.sv

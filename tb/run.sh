@@ -1,8 +1,9 @@
 #!/bin/bash
-# Build the testbench with Verilator and run the given tests. By default it runs the twelve that
-# sign-off runs and then root9 and wrap, which sign-off leaves out (wrap alone takes about 30 s).
-# Run from the project root. The build goes to build/tb unless BUILD is set, and
-# VERILATOR_FLAGS adds options to the build.
+# Build the testbenches with Verilator and run the given tests. By default it runs the twelve that
+# sign-off runs and then root9, wrap and carries, which sign-off leaves out (wrap alone takes about 30 s).
+# carries runs on its own bench top, pcl_tb_counters, which deposits into the counters by hierarchical
+# name and so runs on the RTL only. Run from the project root. The builds go to build/tb unless BUILD is
+# set, and VERILATOR_FLAGS adds options to them.
 set -euo pipefail
 
 build=${BUILD:-build/tb}
@@ -17,23 +18,38 @@ models=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 )
 
-mkdir -p "$build"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module pcl_tb ${VERILATOR_FLAGS:-} \
-  -j 3 --Mdir "$build/obj" -o pcl_tb "${models[@]}" -f tb/files.f > "$build/build.log" 2>&1 || {
-  tail -40 "$build/build.log"
-  exit 1
+# top, object folder and log; further arguments are extra files
+compile() {
+  local top=$1 obj=$2 log=$3
+  shift 3
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$top" ${VERILATOR_FLAGS:-} \
+    -j 3 --Mdir "$obj" -o "$top" "${models[@]}" -f tb/files.f "$@" > "$log" 2>&1 || {
+    tail -40 "$log"
+    exit 1
+  }
 }
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload random overlap policer tables ahb reset_pkt reset_fab reset_both bist l4 fill root9 wrap)
+  tests=(workload random overlap policer tables ahb reset_pkt reset_fab reset_both bist l4 fill root9 wrap carries)
 fi
+
+mkdir -p "$build"
+main=0
+counters=0
+for test in "${tests[@]}"; do
+  if [ "$test" = carries ]; then counters=1; else main=1; fi
+done
+[ $main -eq 0 ] || compile pcl_tb "$build/obj" "$build/build.log"
+[ $counters -eq 0 ] || compile pcl_tb_counters "$build/counters_obj" "$build/counters_build.log" tb/pcl_tb_counters.sv
 
 status=0
 for test in "${tests[@]}"; do
   log="$build/$test.log"
+  binary="$build/obj/pcl_tb"
+  [ "$test" != carries ] || binary="$build/counters_obj/pcl_tb_counters"
   start=$(date +%s.%N)
-  "$build/obj/pcl_tb" +test="$test" +period_ns=8 > "$log" 2>&1 || true
+  "$binary" +test="$test" +period_ns=8 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   result=$(grep -a "^BENCH" "$log" | tail -n 1)
   printf '%-12s %-11s %6.1f s\n' "$test" "$result" "$seconds"

@@ -152,7 +152,7 @@ checks, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 |---|---|
 | `doc/` | the interface specification, the plan with its derived budgets, the design-review table, the integration notes, the supply EM report and the release note |
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/` | the self-checking top-level testbench and its twelve runs |
+| `tb/` | the self-checking top-level testbench and its twelve runs, and the counter carry bench, which presets the counters through a backdoor that only the testbench uses and so runs on the RTL alone |
 | `model/`, `tests/` | the reference model, the case generator and its cases, unit tests |
 | `constraints/` | one SDC per mode (func, mbist, shift) |
 | `flow/`, `Makefile` | one Tcl script per stage of the layout flow |

@@ -1,58 +1,88 @@
 #!/usr/bin/env bash
-# The checks run at every landing, at full size; the last line counts them.
+# The checks run at every landing, at full size; the last line counts them. Groups that share no build files
+# run side by side: the RTL group (model, units, sign-off's function checks, bench runs, the ECO's bench and
+# syntheses) on up to 6 threads beside the layout flow on 8, then the views and equivalence on 4 beside the
+# ECO's layout and its checks on 8. Each step's output goes to build/ci/NAME.log and is printed when it ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
+logs=build/ci
+mkdir -p "$logs"
+rm -f "$logs"/*.result
 
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "-- $name: pass"
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "pass $((SECONDS - start))" > "$logs/$name.result"
   else
-    failed=$((failed + 1))
-    echo "-- $name: FAIL"
+    echo "FAIL $((SECONDS - start))" > "$logs/$name.result"
   fi
+  { echo "== $name: $*"; cat "$logs/$name.log"; echo "-- $name: $(cut -d' ' -f1 "$logs/$name.result") in $((SECONDS - start)) s"; } \
+    > "$logs/$name.out"
+  cat "$logs/$name.out"
 }
 
-# reference model and unit tests
-step model python3 tests/model/test_model.py
-step units bash tests/unit/run.sh
-step em-check bash tests/em/run.sh
+rtl_group() {
+  # reference model and unit tests
+  step model python3 tests/model/test_model.py
+  step units bash tests/unit/run.sh
+  step em-check bash tests/em/run.sh
 
-# RTL and testbench through sign-off, coverage included from RTL freeze on
-step function signoff run signoff/pcl.toml --only lock,design,bench,coverage,mutants
+  # RTL and testbench through sign-off, coverage included from RTL freeze on
+  step function signoff run signoff/pcl.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
-# bench runs that sign-off leaves out: the 9-bit root cut and the timestamp wrap
-step directed bash tb/run.sh root9 wrap
+  # bench runs that sign-off leaves out: the 9-bit root cut, the timestamp wrap and the counter carries
+  step directed bash tb/run.sh root9 wrap carries
 
-# full-size flow through placement, constraints and floorplan targets on the placed design
-step place make place picture
-step early make early
-step floorplan make check-floorplan
+  # no control output unknown after reset
+  step xprop make check-xprop-rtl NUM_THREADS=6
 
-# the flow through detailed routing and GDS, then routing, antennas, slack and electrical limits
-step layout make ci-layout
-step views make views VIEW_SET=layout
+  # the YELLOW_COUNT ECO: the patched copy's bench, and its synthesis equal to its RTL
+  step eco-bench make eco-bench NUM_THREADS=6
+  step eco-synth make eco-synth NUM_THREADS=6
+  step eco-equiv make eco-equiv-synth NUM_THREADS=6
+}
 
-# the last netlist of the flow proved equal to the RTL, and no control output unknown after reset
-step equiv make equiv
-step xprop make check-xprop-rtl
+layout_group() {
+  # full-size flow through placement, constraints and floorplan targets on the placed design
+  step place make place picture NUM_THREADS=8
+  step early make early NUM_THREADS=8
+  step floorplan make check-floorplan NUM_THREADS=8
 
-# the YELLOW_COUNT ECO on its patched copy of the sources: bench, synthesis, and that synthesis equal to its RTL
-step eco-bench make eco-bench
-step eco-synth make eco-synth
-step eco-equiv make eco-equiv-synth
+  # the flow through detailed routing and GDS, then routing, antennas, slack and electrical limits
+  step layout make ci-layout NUM_THREADS=8
+}
 
-# the ECO's layout on the routed release layout, and sign-off's routing, antenna, slack, electrical and frozen
-# checks on it; the whole sign-off of the ECO runs in make signoff only
-step eco-layout make eco1-layout
-step eco-checks signoff run signoff/pcl-eco1.toml --only routing,antenna,slack,electrical,frozen \
+views_group() {
+  step views make views VIEW_SET=layout NUM_THREADS=4
+
+  # the last netlist of the flow proved equal to the RTL
+  step equiv make equiv NUM_THREADS=4
+}
+
+# The ECO's layout needs the released layout and the ECO's syntheses, so it waits for the RTL group and runs
+# beside the views
+eco_group() {
+  step eco-layout make eco1-layout NUM_THREADS=8
+  step eco-checks signoff run signoff/pcl-eco1.toml --only routing,antenna,slack,electrical,frozen \
     -D build=build/eco1/layout -D start=build/pcl -j 8 --out build/signoff/ci-eco1
+}
 
+rtl_group > "$logs/rtl_group.txt" 2>&1 &
+rtl=$!
+layout_group
+views_group > "$logs/views_group.txt" 2>&1 &
+views=$!
+wait $rtl
+cat "$logs/rtl_group.txt"
+eco_group
+wait $views
+cat "$logs/views_group.txt"
+
+passed=$(grep -l "^pass" "$logs"/*.result | wc -l)
+failed=$(grep -l "^FAIL" "$logs"/*.result | wc -l)
+grep -H . "$logs"/*.result | sed "s|$logs/||; s|.result:| |" | sort
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -512,6 +512,31 @@ Resets.
      - eco1: own EM check (0.998 at worst, the south-east tap's Via4 array;
        the Metal1 segments near the south tap at 0.974 and 0.958) and
        sign-off ir on pcl-eco1 (0.40%)
+   * - L18
+     - An ECO that keeps the frozen logic taps its nets (the DECODE state,
+       the register-read decode, the address and verdict registers and the
+       answer registers' inputs), so nets on paths that the flow had closed
+       gain loads, and an override gate stands in front of each answer
+       register.
+     - high
+     - Taps by function pick, among the nets with the wanted truth table,
+       one with room under the fanout limit. The override gates stand at
+       their registers. Start cells and start nets are held during the
+       ECO's repair, so a tapped path can only be mended by new cells.
+     - eco2 runs (runs/eco2_yellow_count.rst): no tapped path was among the
+       worst, but the routes of neighbouring nets, moved or released to make
+       room, slowed two frozen paths by 0.3 to 1 ns, and no run met setup.
+       Not closed.
+   * - L19
+     - Attempt 1's ECO stage took the decap cells out with the fill cells
+       and put back only fill cells.
+     - moderate
+     - Release 1.3's layout has none of release 1.2's 1,112 decap cells.
+       Sign-off's frozen figures leave decap cells out, and its IR and EM
+       checks are static, so no check saw it. The attempt 2 stage takes out
+       fill cells only.
+     - Found by counting the cells of the two DEFs (eco2 record); release
+       1.3 is not rebuilt. Open.
 
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

@@ -317,6 +317,52 @@ sign-off does, and its final figures agree with sign-off's within 5 ps on sign-o
 (runs/run20_correlation.rst). run17, a trial layout in a build folder of
 its own, is in runs/run15_grid.rst.
 
+ECO runs
+--------
+
+The functional ECO of YELLOW_COUNT runs on run20's routed layout (release 1.2). Setup is at the slow corner on
+extracted wires; cells and nets are counted against release 1.2's DEF, by sign-off's frozen check for eco1 and
+by ``scripts/def_changes.py`` of the branch ``eco-attempt2`` for eco2. The goals are at most 300 cells added,
+no start cell moved and at most 600 nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Method
+     - Setup (ns)
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Nets rerouted
+   * - eco1
+     - attempt 1: cones of the flat resynthesis copied in (release 1.3)
+     - 0.026
+     - 704
+     - 350
+     - 10
+     - 8
+     - 2,734
+   * - eco2b
+     - attempt 2: module beside the frozen logic, held routing
+     - -0.280
+     - 293
+     - 0
+     - 0
+     - 0
+     - 841
+   * - eco2h
+     - attempt 2: module beside the frozen logic, open routing
+     - -0.137
+     - 347
+     - 0
+     - 0
+     - 0
+     - 1,683
+
+The other eco2 runs are in runs/eco2_yellow_count.rst.
+
 Records
 -------
 
@@ -336,6 +382,8 @@ Records
   sign-off
 * ``run20_correlation.rst``, the flow's timing against sign-off's path by path, its two causes, and run20
 * ``eco1_yellow_count.rst``, the functional ECO of YELLOW_COUNT on run20's routed layout, signed off as pcl-eco1
+* ``eco2_yellow_count.rst``, the second attempt at that ECO, with the frozen logic kept, which missed setup and
+  was not adopted
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

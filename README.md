@@ -35,6 +35,16 @@ pcl-eco1: SIGNOFF OPEN, 30 checks pass and the ECO's own goals (cells added,
 cells moved, nets rerouted) are open in `signoff/pending`; every own check
 passes on it (runs/eco1_yellow_count.rst). Its layout is release 1.3.
 
+A second attempt at that ECO keeps every start cell and puts in only the new
+logic, synthesized alone, with its ports on frozen nets found by query. It
+removes, resizes and moves no start cell and matches the patched netlist, but
+none of its eight runs met setup (best -0.137 ns), and it added 293 to 438
+cells against 300 and rerouted 841 to 1,683 nets against 600
+(runs/eco2_yellow_count.rst, figures from the flow and `scripts/def_changes.py`
+on the branch `eco-attempt2`, commit 3444bac, which also holds its code). It
+was not adopted: the head keeps attempt 1's stage, release 1.3 is unchanged,
+and no release 1.4 was made.
+
 The die is 2,992.80 x 1,870.26 um (5.597 mm2). The lane macros stand
 portrait at the die's east and west edges and the node and policer macros
 lie landscape in a stack in the middle (doc/plan.rst, Floorplan). The
@@ -46,8 +56,9 @@ RTL freeze is declared at commit 772aabc, and `rtl/` has not changed since.
 A change needs a reason from a report, a review finding or a failing test,
 written in its commit message.
 
-Closed: the bench's twelve runs, the directed runs root9 and wrap (a 9-bit
-root cut and the timestamp's wrap, which sign-off's twelve runs leave out),
+Closed: the bench's twelve runs, the directed runs root9, wrap and carries (a
+9-bit root cut, the timestamp's wrap and the counters' carries, which
+sign-off's twelve runs leave out),
 coverage, mutants, gate-level simulation of both netlists, equivalence,
 structure and crossings, setup and hold in every mode and corner, electrical
 limits, clocks, routing, antennas, power at the sustained peak, static IR
@@ -57,7 +68,9 @@ TopMetal2 spacing, utilization and equivalence checks.
 
 Open: for pcl (release 1.2), nothing in `signoff/pending`; for pcl-eco1, the
 ECO's goals, set before it ran and missed (704 cells added against 300, 8
-start cells moved against none, 2,734 nets rerouted against 600). Not met:
+start cells moved against none, 2,734 nets rerouted against 600), and an ECO
+that keeps the frozen logic and meets setup and its goals (attempt 2 above;
+a third attempt was not made). Not met:
 the aim of 0.9 for the EM ratio; run20 passes at 0.997, with nine elements
 between 0.9 and 1.0
 (doc/supply_em.rst, Margin). The EM check judges the SRAMs' hookup arrays at
@@ -73,14 +86,22 @@ slew limit, so the own clock check holds the tree only to Liberty's
 max_transition.
 
 Weak spots: the EM margin is under 0.5% (0.2% on the ECO's layout); the
-ECO leaves setup at +0.026 ns; a mutant of YELLOW_COUNT's bit 24, drawn
-outside sign-off's draw, survives, since no bench run reaches 2^24 yellow
-verdicts; the lane channels carry one key each
+ECO leaves setup at +0.026 ns; release 1.3's layout lost all 1,112 decap
+cells of release 1.2 in the ECO stage, which no check counts (design review
+L19); the counter mutants at bit 24 and above survive sign-off's draws,
+since no bench run reaches 2^24 events and sign-off's mutant check cannot
+build a bench that deposits into the design. The run carries of
+`tb/pcl_tb_counters.sv` does, in `tb/run.sh` and CI only, and it fails on
+the two counter survivors of sign-off's seed-3 draw on the patched
+design (YELLOW_COUNT's bit 24 and HDR_COUNT's bit 19) built into scratch
+copies, which the twelve runs pass; sign-off's mutant draws with seeds 2 and
+3 on the patched design score 76.7% and 73.3% against the bar of 85%, so the
+default draw's 96.7% depends on the draw; the lane channels carry one key each
 with little room to spare (plan, Lane channels), and the per-lane last-key
 register of design review L1 is not built; mutant survivors 10, 101 and 103
 keep the reasons of design review L8; the flow still reads two output ports'
 budgets up to 143 ps worse than sign-off (it times both corners in one
-session, runs/run20_correlation.rst); the directed runs root9 and wrap run
+session, runs/run20_correlation.rst); the directed runs root9, wrap and carries run
 in CI but not in sign-off's gate-level simulation, coverage or mutants.
 
 ## Targets and results
@@ -114,7 +135,7 @@ The test command, which CI runs from a clean checkout:
 
 It runs the reference model's self-checks, the unit tests and the EM
 check's test grids, the sign-off command's lock, design, bench, coverage and
-mutant checks, the directed bench runs root9 and wrap, the full-size flow
+mutant checks, the directed bench runs root9, wrap and carries, the full-size flow
 through placement with the early constraint checks and the floorplan check,
 then the flow through detailed routing, the routed ECO and GDS with
 sign-off's routing, antenna, slack and electrical checks (`make ci-layout`),
@@ -124,8 +145,10 @@ equivalence of the final netlist to the RTL and the reset X-check, and then
 the functional ECO: its patched bench, its synthesis and that synthesis's
 equivalence to the patched RTL, the ECO stage on the routed layout, and
 sign-off's routing, antenna, slack, electrical and frozen checks on the ECO's
-layout (its whole sign-off runs in `make signoff`). It ends with a line
-counting passed and failed steps. A miss fails CI unless
+layout (its whole sign-off runs in `make signoff`). The RTL checks run beside
+the layout flow, and the views and equivalence beside the ECO's layout; each
+step's log is in `build/ci`. It ends with a line counting passed and failed
+steps. A miss fails CI unless
 `signoff/pending` lists it.
 
 Other targets: `make gds` builds the layout under `build/`, restarting from

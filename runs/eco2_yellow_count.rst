@@ -131,19 +131,20 @@ What limits it
   only the touched nets are routed and spliced back (``flow/def_hold.py``, ``flow/route_held.tcl``). It works
   on small edits (30 nets routed and spliced with the rest of the DEF byte for byte, full DRC clean), but the
   new cells go into fill sites under other nets' Metal1 and Metal2 wiring, and their pins then have no way in
-  (DRT-0073) or are shorted (110 shorts, 129 spacing faults on eco2's first route). The nets over each new
+  (DRT-0073) or are shorted (110 shorts and 114 spacing faults on routed nets in the first full-size route). The nets over each new
   cell must be routed again too: 350 to 500 of them per run. Routed among held wires they take detours, and
-  one such net (``net9774``, behind ``u_regs.cmd_data[26]``) grew to 0.55 pF, which cost a frozen path 1 ns.
+  one such net (``net9774``, behind ``u_regs.cmd_data[26]``) grew to 0.55 pF, which cost a frozen path about
+  0.9 ns (eco2g).
 * Open routing (eco2h) takes shorter paths but moves 1,683 nets, and still slows the frozen path from
   ``u_regs.cmd_data[30]`` into ``u_policer.g_bucket[0].s13_room[23]`` from +0.152 to -0.137 ns: its
   buffered net ``rebuffer15007`` now carries 0.10 pF.
 * Room. The fill sites near the answer registers and the verdict registers are few. Placed at the mean of
   their neighbours, the module's cells were legalized up to 480 um apart, and the counter's carry logic,
   built for 8 ns, missed by up to 4.9 ns; its repair on extracted wires, with every start cell held, then
-  added up to 174 buffers, most of them in the wrong place. The cluster search (eco2f, eco2g) keeps the
-  counter together within about 100 um, but the override gates stand at the answer registers (up to 150 um
-  away from where the placer would put them), and their frozen inputs have less slack than the counter.
-* Goals. 293 cells is the fewest added (eco2b); the 152 cells of the module, four clock leaf copies and the
+  added up to 174 buffers, which the placer could only put where sites were free. The cluster search (eco2f,
+  eco2g) keeps the counter within about 100 um, but new cells were still legalized 107 to 150 um from their
+  starting places, and the override gates' frozen inputs have less slack than the counter.
+* Goals. The fewest cells added were 284 (the trial with free start nets) and 293 (eco2b); the 152 cells of the module, four clock leaf copies and the
   repair's buffers leave little of the 300. No run came near 600 nets: the new and tapped nets and the relinked
   scan links are about 350, and the nets over the new cells add as many again.
 

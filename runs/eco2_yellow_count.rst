@@ -110,8 +110,17 @@ resized, 8 moved and 2,744 rerouted against sign-off's 704, 350, 10, 8 and 2,734
      - -0.137
      - 347
      - 1,683
+   * - eco2i
+     - as eco2g, sites under Metal1 wiring blocked and left out of the free space
+     - held, neighbours released only where pins had no way in or faults stayed
+     - -0.889
+     - 427
+     - 1,301
 
-Two more trials started from eco2h's first routing: its repair with the start nets free for new buffers (start
+eco2i ran from a working copy of the branch's last commit with its two changes (blockages kept through the
+cluster search, no release over new cells up front), which were not committed; the release rounds still took
+490 held nets beside the first routing's faults and 436 beside the second's. Two more trials started from
+eco2h's first routing: its repair with the start nets free for new buffers (start
 cells still held) ended at -1.331 ns, and its routing with the constraints read, so that the router weighs
 slack, at -0.164 ns. Sign-off's frozen check (``--only frozen,goals`` on eco2h) counts 347 cells added and
 1,665 nets rerouted, and passes cells_removed, cells_resized and cells_moved at 0; its frozen item fails only

@@ -38,7 +38,7 @@ passes on it (runs/eco1_yellow_count.rst). Its layout is release 1.3.
 A second attempt at that ECO keeps every start cell and puts in only the new
 logic, synthesized alone, with its ports on frozen nets found by query. It
 removes, resizes and moves no start cell and matches the patched netlist, but
-none of its ten runs met setup (best -0.137 ns), the two that stayed within
+none of its eleven runs met setup (best -0.137 ns), the two that stayed within
 300 added cells missed setup by 0.28 ns or more, and every run rerouted 841
 to 1,683 nets against 600
 (runs/eco2_yellow_count.rst, figures from the flow and `scripts/def_changes.py`

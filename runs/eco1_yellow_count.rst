@@ -182,3 +182,13 @@ and 103 of release 1.2. The release bar (``--release``) was not run, since the g
 peak window runs from 914,400 to 946,272 ns (128 ns later than the frozen bench's, for its added register
 reads), and its SAIF gives 335.76 mW, +0.000% against pcl-eco1's sign-off. The kit's extra
 DRC rules and density rules were not run on the ECO's layout.
+
+Later checks
+------------
+
+After release, the kit's extra DRC rules ran over this layout on their own (a copy of the configuration with
+``decks.extra_rules = true``, ``signoff run COPY --only drc -D build=build/eco1/layout -j 2``): 862 rules, drc
+passes 3 of 3 items, in 86 minutes. A fresh clone of commit 8281f7c rebuilt this layout's DEF byte for byte in
+``make signoff``, whose pcl-eco1 part ended SIGNOFF OPEN on the goals, with every own check passing. Counting
+the cells of the two DEFs showed that the stage took all 1,112 decap cells of release 1.2 out with the fill
+cells and put back only fill cells, which sign-off's frozen figures do not count (design review L19).

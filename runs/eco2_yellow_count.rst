@@ -165,9 +165,11 @@ Not run
 -------
 
 The whole sign-off of an eco2 layout was not run, since the flow's own timing already showed setup missed;
-only its frozen and goals checks ran, on eco2h (above). Neither the fresh-clone ``make signoff`` over both
-configurations, nor ``--release`` on pcl-eco1, nor the kit's extra DRC rules on an ECO layout, nor
-``make eco1-views`` for a release 1.4 was run.
+only its frozen and goals checks ran, on eco2h (above). Neither ``--release`` on pcl-eco1 nor ``make
+eco1-views`` for a release 1.4 was run. With attempt 1 still at the head, a fresh clone of commit 8281f7c ran
+``make signoff`` over both configurations (pcl SIGNOFF PASS, pcl-eco1 SIGNOFF OPEN on its goals, own checks
+passing, both DEFs rebuilt byte for byte), and the kit's extra DRC rules ran on release 1.3's ECO layout on
+their own (862 rules, drc 3 of 3 items passed, 86 minutes).
 
 Found on the way
 ----------------

@@ -82,9 +82,18 @@ current by its cell's own (design review L14).
 Not run: the kit's density rules (the block is not filled), and the kit's
 extra DRC rules on run20 (sign-off leaves them out, as a release of over
 10,000 cells does; run on their own over run19, whose grid run20 shares,
-every deck ended with no marker in 42 minutes). The constraints set no clock
-slew limit, so the own clock check holds the tree only to Liberty's
-max_transition.
+every deck ended with no marker in 42 minutes). On release 1.3's ECO
+layout they were run on their own (a copy of the configuration with
+`decks.extra_rules = true`, `--only drc`): 862 rules, drc passes 3 of 3
+items, in 86 minutes. The constraints set no clock slew limit, so the own
+clock check holds the tree only to Liberty's max_transition.
+
+A fresh clone of commit 8281f7c (whose later commits change documents only)
+ran `make signoff NUM_THREADS=8` over both configurations in 49 minutes:
+pcl SIGNOFF PASS, pcl-eco1 SIGNOFF OPEN (open: goals), and both sets of own
+checks pass (7 of 7 each). It rebuilt release 1.2's and release 1.3's DEFs
+byte for byte. CI (`.ci/run` on a fresh clone of be0c311, empty HOME) took
+18.3 minutes for its 17 steps, against 32.7 at a4d697c.
 
 Weak spots: the EM margin is under 0.5% (0.2% on the ECO's layout); the
 ECO leaves setup at +0.026 ns; release 1.3's layout lost all 1,112 decap

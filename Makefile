@@ -32,11 +32,16 @@ all: gds
 
 # Stage stamps hold the hash of each stage's inputs and settings, and change only when that content does,
 # so make restarts from the first stage whose inputs changed.
+# The new hash goes to a file of the shell's own, so that two makes run side by side on one build never take each
+# other's; the move is atomic.
 define stamp
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(STAMPS); new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
+
+# Synthesis runs at a fixed thread count, whatever NUM_THREADS a later target is called with, so that its netlist
+# and stamp stay the same (CI calls the views at 4 threads beside the ECO's layout at 8).
+SYNTH_THREADS := 8
 
 define stage
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -47,12 +52,12 @@ endef
 
 # Synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(NUM_THREADS) $(MACROS))
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_THREADS) $(MACROS))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(BUILD)/synth $(LOGS)
 	@echo "synth: log in $(LOGS)/synth.log"
-	@SYNTH_DIR=$(BUILD)/synth MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	@NUM_THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(BUILD)/synth MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 		$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(LOGS)/synth.log || true
 

@@ -63,12 +63,12 @@ eco-bench: $(ECO1_SRC)/design.json
 # Synthesis of the patched RTL, with the settings of the frozen synthesis
 $(ECO1_STAMPS)/synth: STAMPS := $(ECO1_STAMPS)
 $(ECO1_STAMPS)/synth: $(ECO1_SRC)/design.json FORCE
-	$(call stamp,$(ECO1_RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(NUM_THREADS) $(MACROS))
+	$(call stamp,$(ECO1_RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_THREADS) $(MACROS))
 
 $(ECO1_NETLIST): $(ECO1_STAMPS)/synth
 	@mkdir -p $(ECO1_SYNTH) $(ECO1_LOGS)
 	@echo "eco-synth: log in $(ECO1_LOGS)/synth.log"
-	@SYNTH_DIR=$(ECO1_SYNTH) MACROS="$(MACROS)" RTL_FILES="$(ECO1_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	@NUM_THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(ECO1_SYNTH) MACROS="$(MACROS)" RTL_FILES="$(ECO1_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 		$(SYNTH_RUN) > $(ECO1_LOGS)/synth.log 2>&1 || { tail -20 $(ECO1_LOGS)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(ECO1_LOGS)/synth.log || true
 

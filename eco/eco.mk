@@ -78,6 +78,29 @@ eco-synth: $(ECO1_NETLIST)
 eco-equiv-synth: $(ECO1_NETLIST)
 	DESIGN_JSON=$(ECO1_SRC)/design.json $(EQUIV_RUN) $(ECO1_NETLIST) $(ECO1_SYNTH)/stages $(ECO1_EQUIV)/run
 
+# The new logic alone: the module that the ECO stage inserts beside the frozen register block, synthesized with
+# the project's synthesis settings and its own constraints
+ECO1_MODULE := pcl_eco1_yellow
+ECO1_MODULE_DIR := $(ECO1)/module
+ECO1_MODULE_NETLIST := $(ECO1_MODULE_DIR)/$(ECO1_MODULE).v
+ECO1_MODULE_FILES := eco/$(ECO1_MODULE).sv
+ECO1_MODULE_SDC := eco/$(ECO1_MODULE).sdc
+
+.PHONY: eco-module
+$(ECO1_STAMPS)/module: STAMPS := $(ECO1_STAMPS)
+$(ECO1_STAMPS)/module: FORCE
+	$(call stamp,$(ECO1_MODULE_FILES) $(ECO1_MODULE_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_THREADS))
+
+$(ECO1_MODULE_NETLIST): $(ECO1_STAMPS)/module
+	@mkdir -p $(ECO1_MODULE_DIR) $(ECO1_LOGS)
+	@echo "eco-module: log in $(ECO1_LOGS)/module_synth.log"
+	@NUM_THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(ECO1_MODULE_DIR) DESIGN_TOP=$(ECO1_MODULE) MACROS="" \
+		RTL_FILES="$(ECO1_MODULE_FILES)" SYNTH_SDC=$(ECO1_MODULE_SDC) $(SYNTH_RUN) > $(ECO1_LOGS)/module_synth.log 2>&1 \
+		|| { tail -20 $(ECO1_LOGS)/module_synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO1_LOGS)/module_synth.log || true
+
+eco-module: $(ECO1_MODULE_NETLIST)
+
 # Sign-off of the ECO's layout against the released one, then the own checks on it, with the patched RTL
 ECO1_SIGNOFF_OUT ?= build/signoff/pcl-eco1
 .PHONY: eco1-signoff eco1-signoff-own

@@ -1,4 +1,6 @@
-# Functional ECO: new and changed registers of a patched synthesis, copied by name into a routed layout
+# Functional ECO: a separately synthesized module put into a routed layout beside the frozen logic, its ports on
+# nets of the layout, its registers on the scan chains and clock leaves. This session edits and places; the
+# routing and the later sessions are in flow/functional_eco.mk.
 
 source $::env(FLOW_DIR)/read_libraries.tcl
 read_db $::env(PREVIOUS_ODB)
@@ -8,6 +10,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set reports $::env(REPORTS_DIR)
+set work $::env(ECO_WORK)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,50 +19,9 @@ set prefix $::env(ECO_NAME)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr*
     sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
 source $::env(FLOW_DIR)/route_layers.tcl
-source $::env(FLOW_DIR)/route_repair.tcl
 source $::env(FLOW_DIR)/extract_corners.tcl
-
-# Timing summary
 set scenes {slow fast mbist_slow mbist_fast shift_slow shift_fast}
-proc report_timing_summary {path title} {
-    global scenes
-    set file [open $path w]
-    puts $file $title
-    puts $file [format "%-12s %10s %10s %10s %10s" scene setup "setup tns" hold "hold tns"]
-    set slacks {}
-    foreach scene $scenes {
-        set setup [worst_slack -max -scene $scene]
-        set hold [worst_slack -min -scene $scene]
-        puts $file [format "%-12s %10.3f %10.3f %10.3f %10.3f" $scene $setup [total_negative_slack -max -scene $scene] \
-            $hold [total_negative_slack -min -scene $scene]]
-        dict set slacks $scene [list $setup $hold]
-    }
-    close $file
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
-    puts [read_file $path]
-    return $slacks
-}
-
-# Insertion delay and skew over every packet-clock sink, SRAM clock pins included
-proc clock_arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-    if {![regexp {\(pkt_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { error "no pkt_clk arrival at $pin" }
-    expr {($early + $late) / 2}
-}
-proc clock_sinks {} {
-    set sinks {}
-    foreach pin [concat [all_registers -clock pkt_clk -edge_triggered -clock_pins] [get_pins {*u_macro/*CLK}]] {
-        dict set sinks [get_full_name $pin] $pin
-    }
-    return $sinks
-}
-proc clock_spread {sinks scene} {
-    set arrivals {}
-    dict for {name pin} $sinks { lappend arrivals [clock_arrival $pin $scene] }
-    set arrivals [lsort -real $arrivals]
-    format "pkt_clk %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f" $scene [llength $arrivals] \
-        [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-}
+source $::env(FLOW_DIR)/eco_common.tcl
 
 # Extracted timing before the ECO
 extract_corners $reports/${prefix}_before {mbist shift}
@@ -68,416 +30,10 @@ set_propagated_clock [all_clocks]
 set slacks_before [report_timing_summary $reports/${prefix}_before.txt "before the functional ECO"]
 set sinks [clock_sinks]
 set clock_before [join [lmap scene {slow fast} { clock_spread $sinks $scene }] \n]
-
-# Netlists
-# Each netlist is held in three arrays: the master of each cell, each cell's pins and nets, and each net's driver.
-# Names are kept as the database writes them, with the brackets of escaped Verilog names escaped.
-proc is_output {master pin} {
-    global db output_pin
-    if {![info exists output_pin($master,$pin)]} {
-        set cell [$db findMaster $master]
-        if {$cell eq "NULL"} { error "no library cell $master" }
-        set mterm [$cell findMTerm $pin]
-        if {$mterm eq "NULL"} { error "$master has no pin $pin" }
-        set output_pin($master,$pin) [expr {[$mterm getIoType] eq "OUTPUT"}]
-    }
-    return $output_pin($master,$pin)
-}
-
-proc verilog_name {text} {
-    set text [string trim $text]
-    if {[string index $text 0] ne "\\"} { return $text }
-    return [string map {[ \\[ ] \\]} [string range $text 1 end]]
-}
-
-proc read_netlist {name path} {
-    upvar #0 cell_$name cell pins_$name pins driver_$name driver outputs_$name outputs
-    set text [read_file $path]
-    if {[regexp {\n\s*assign\s} $text]} { error "$path has assign statements, which the ECO does not copy" }
-    set outputs {}
-    foreach {-> range high low port} [regexp -all -inline {\n\s*output\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $text] {
-        if {$range eq ""} {
-            dict set outputs $port $port
-        } else {
-            for {set bit $low} {$bit <= $high} {incr bit} { dict set outputs "$port\[$bit\]" "$port\[$bit\]" }
-        }
-    }
-    foreach statement [split [string map [list ";\n" \x01] $text] \x01] {
-        if {![regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> master inst body]} continue
-        if {$master in {module input output inout wire}} continue
-        set inst [verilog_name $inst]
-        set cell($inst) $master
-        set connections {}
-        foreach {-> pin value} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $body] {
-            set value [string trim $value]
-            if {$value eq ""} continue
-            if {[string index $value 0] eq "\{"} {
-                set bits [split [string trim $value "{} "] ,]
-                set width [llength $bits]
-                for {set index 0} {$index < $width} {incr index} {
-                    lappend connections "$pin\[[expr {$width - 1 - $index}]\]" [verilog_name [lindex $bits $index]]
-                }
-            } else {
-                lappend connections $pin [verilog_name $value]
-            }
-        }
-        set pins($inst) $connections
-        foreach {pin net} $connections {
-            if {[is_output $master $pin]} { set driver($net) [list $inst $pin] }
-        }
-    }
-    puts "functional eco: $path holds [array size cell] cells"
-}
-
-# The layout's netlist in the same form; an undriven net on an input port is named after the port
-proc read_layout {name} {
-    upvar #0 cell_$name cell pins_$name pins driver_$name driver outputs_$name outputs port_$name port
-    global block
-    array unset cell
-    array unset pins
-    array unset driver
-    array unset port
-    foreach inst [$block getInsts] {
-        set connections {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$iterm isSpecial]} continue
-            lappend connections [[$iterm getMTerm] getName] [$net getName]
-            if {[$iterm isOutputSignal]} {
-                set driver([$net getName]) [list [$inst getName] [[$iterm getMTerm] getName]]
-            }
-        }
-        if {![llength $connections]} continue
-        set cell([$inst getName]) [[$inst getMaster] getName]
-        set pins([$inst getName]) $connections
-    }
-    set outputs {}
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            dict set outputs [$bterm getName] [$net getName]
-        } elseif {![info exists driver([$net getName])]} {
-            set port([$net getName]) [$bterm getName]
-        }
-    }
-}
-
-# Cell functions
-# Liberty's functions become trees of not, and, or and xor over the input pins. Cells without one (registers,
-# latches, SRAMs) are where cones end.
-proc parse_function {text} {
-    set ::function_tokens [regexp -all -inline {[A-Za-z_]\w*|[01]|[!*+^()]} $text]
-    set ::function_at 0
-    return [parse_or]
-}
-proc next_token {} { lindex $::function_tokens $::function_at }
-proc take_token {} {
-    set token [lindex $::function_tokens $::function_at]
-    incr ::function_at
-    return $token
-}
-proc parse_or {} {
-    set tree [parse_xor]
-    while {[next_token] eq "+"} { take_token; set tree [list or $tree [parse_xor]] }
-    return $tree
-}
-proc parse_xor {} {
-    set tree [parse_and]
-    while {[next_token] eq "^"} { take_token; set tree [list xor $tree [parse_and]] }
-    return $tree
-}
-proc parse_and {} {
-    set tree [parse_not]
-    while {[next_token] eq "*"} { take_token; set tree [list and $tree [parse_not]] }
-    return $tree
-}
-proc parse_not {} {
-    set token [take_token]
-    if {$token eq "!"} { return [list not [parse_not]] }
-    if {$token eq "("} {
-        set tree [parse_or]
-        if {[take_token] ne ")"} { error "unbalanced function" }
-        return $tree
-    }
-    if {$token in {0 1}} { return [list const $token] }
-    return [list pin $token]
-}
-proc tree_pins {tree} {
-    switch [lindex $tree 0] {
-        pin { return [list [lindex $tree 1]] }
-        const { return {} }
-        not { return [tree_pins [lindex $tree 1]] }
-        default { return [lsort -unique [concat [tree_pins [lindex $tree 1]] [tree_pins [lindex $tree 2]]]] }
-    }
-}
-proc tree_expr {tree} {
-    switch [lindex $tree 0] {
-        pin { return "\$[lindex $tree 1]" }
-        const { return [expr {[lindex $tree 1] ? "\$::mask" : "0"}] }
-        not { return "(~[tree_expr [lindex $tree 1]])" }
-        and { return "([tree_expr [lindex $tree 1]] & [tree_expr [lindex $tree 2]])" }
-        or { return "([tree_expr [lindex $tree 1]] | [tree_expr [lindex $tree 2]])" }
-        xor { return "([tree_expr [lindex $tree 1]] ^ [tree_expr [lindex $tree 2]])" }
-    }
-}
-
-set functions {}
-set file [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set liberty_cell ""
-set liberty_pin ""
-while {[gets $file line] >= 0} {
-    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> liberty_cell]} continue
-    if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> liberty_pin]} continue
-    if {[regexp {^\s*function\s*:\s*"([^"]*)"} $line -> text] && ![regexp {\mIQN?\M} $text]} {
-        set tree [parse_function $text]
-        set inputs [tree_pins $tree]
-        set evaluate [list $inputs [list expr "([tree_expr $tree]) & \$::mask"]]
-        dict set functions $liberty_cell $liberty_pin [list $tree $inputs $evaluate]
-    }
-}
+set file [open $work/before.tcl w]
+puts $file [list set slacks_before $slacks_before]
+puts $file [list set clock_before $clock_before]
 close $file
-
-proc is_gate {master pin} { dict exists $::functions $master $pin }
-proc gate_tree {master pin} { lindex [dict get $::functions $master $pin] 0 }
-proc gate_inputs {master pin} { lindex [dict get $::functions $master $pin] 1 }
-proc is_buffer {master pin} { expr {[is_gate $master $pin] && [lindex [gate_tree $master $pin] 0] eq "pin"} }
-
-# Where a cone ends: a port, a register, latch or SRAM output, or a constant
-proc leaf_key {name net} {
-    upvar #0 cell_$name cell driver_$name driver port_$name port
-    if {![info exists driver($net)]} {
-        if {[info exists port($net)]} { return "P:$port($net)" }
-        return "P:$net"
-    }
-    lassign $driver($net) inst pin
-    if {![is_gate $cell($inst) $pin]} { return "R:$inst:$pin" }
-    set tree [gate_tree $cell($inst) $pin]
-    if {[lindex $tree 0] eq "const"} { return "C[lindex $tree 1]" }
-    return ""
-}
-
-# Structural signatures: one number for each distinct gate over distinct inputs, buffers passed through and
-# drive strengths left out, shared by all netlists
-proc intern {key} {
-    global interned
-    if {![info exists interned($key)]} { set interned($key) [array size interned] }
-    return $interned($key)
-}
-proc signature {name net} {
-    upvar #0 cell_$name cell pins_$name pins driver_$name driver signature_$name known
-    if {[info exists known($net)]} { return $known($net) }
-    set leaf [leaf_key $name $net]
-    if {$leaf ne ""} { return [set known($net) [intern $leaf]] }
-    lassign $driver($net) inst pin
-    set master $cell($inst)
-    if {[is_buffer $master $pin]} {
-        return [set known($net) [signature $name [dict get $pins($inst) [gate_inputs $master $pin]]]]
-    }
-    regsub {_\d+$} $master {} kind
-    set key "$kind.$pin"
-    foreach input [gate_inputs $master $pin] { append key " $input=[signature $name [dict get $pins($inst) $input]]" }
-    return [set known($net) [intern $key]]
-}
-
-# Random simulation, one bit of a wide integer for each pattern, the same patterns for every netlist
-set pattern_bits 4096
-set mask [expr {(1 << $pattern_bits) - 1}]
-expr {srand(20140)}
-proc leaf_value {key} {
-    global leaf_values pattern_bits
-    if {![info exists leaf_values($key)]} {
-        set words [lmap _ [lrepeat [expr {$pattern_bits / 32}] 0] { expr {int(rand() * 4294967296.0)} }]
-        binary scan [binary format I* $words] H* hex
-        set leaf_values($key) [expr "0x$hex"]
-    }
-    return $leaf_values($key)
-}
-proc simulate {name net} {
-    upvar #0 cell_$name cell pins_$name pins driver_$name driver value_$name known
-    if {[info exists known($net)]} { return $known($net) }
-    set leaf [leaf_key $name $net]
-    if {$leaf ne "" && ![string match C* $leaf]} { return [set known($net) [leaf_value $leaf]] }
-    lassign $driver($net) inst pin
-    set master $cell($inst)
-    set values {}
-    foreach input [gate_inputs $master $pin] { lappend values [simulate $name [dict get $pins($inst) $input]] }
-    return [set known($net) [apply [lindex [dict get $::functions $master $pin] 2] {*}$values]]
-}
-
-# Exact comparison with binary decision diagrams, within a node budget. The variables follow the cones depth
-# first, deepest input first, and the two leaves of each xor stand together, as in a comparator.
-proc bdd_reset {} {
-    global bdd_var bdd_low bdd_high bdd_unique bdd_computed bdd_count bdd_order
-    array unset bdd_var
-    array unset bdd_low
-    array unset bdd_high
-    array unset bdd_unique
-    array unset bdd_computed
-    array unset bdd_order
-    set bdd_var(0) 1000000
-    set bdd_var(1) 1000000
-    set bdd_count 2
-}
-proc bdd_node {var low high} {
-    global bdd_var bdd_low bdd_high bdd_unique bdd_count bdd_budget
-    if {$low == $high} { return $low }
-    set key $var,$low,$high
-    if {[info exists bdd_unique($key)]} { return $bdd_unique($key) }
-    if {$bdd_count >= $bdd_budget} { error bdd_budget }
-    set node $bdd_count
-    incr bdd_count
-    set bdd_var($node) $var
-    set bdd_low($node) $low
-    set bdd_high($node) $high
-    return [set bdd_unique($key) $node]
-}
-proc bdd_ite {f g h} {
-    global bdd_var bdd_low bdd_high bdd_computed
-    if {$f == 1} { return $g }
-    if {$f == 0} { return $h }
-    if {$g == $h} { return $g }
-    if {$g == 1 && $h == 0} { return $f }
-    set key $f,$g,$h
-    if {[info exists bdd_computed($key)]} { return $bdd_computed($key) }
-    set var $bdd_var($f)
-    if {$bdd_var($g) < $var} { set var $bdd_var($g) }
-    if {$bdd_var($h) < $var} { set var $bdd_var($h) }
-    foreach node [list $f $g $h] side {f g h} {
-        if {$bdd_var($node) == $var} {
-            set ${side}0 $bdd_low($node)
-            set ${side}1 $bdd_high($node)
-        } else {
-            set ${side}0 $node
-            set ${side}1 $node
-        }
-    }
-    set result [bdd_node $var [bdd_ite $f0 $g0 $h0] [bdd_ite $f1 $g1 $h1]]
-    return [set bdd_computed($key) $result]
-}
-proc bdd_apply {tree inputs} {
-    switch [lindex $tree 0] {
-        pin { return [dict get $inputs [lindex $tree 1]] }
-        const { return [lindex $tree 1] }
-        not { return [bdd_ite [bdd_apply [lindex $tree 1] $inputs] 0 1] }
-        and { return [bdd_ite [bdd_apply [lindex $tree 1] $inputs] [bdd_apply [lindex $tree 2] $inputs] 0] }
-        or { return [bdd_ite [bdd_apply [lindex $tree 1] $inputs] 1 [bdd_apply [lindex $tree 2] $inputs]] }
-        xor {
-            set right [bdd_apply [lindex $tree 2] $inputs]
-            return [bdd_ite [bdd_apply [lindex $tree 1] $inputs] [bdd_ite $right 0 1] $right]
-        }
-    }
-}
-proc cone_depth {name net} {
-    upvar #0 cell_$name cell pins_$name pins driver_$name driver depth_$name known
-    if {[info exists known($net)]} { return $known($net) }
-    if {[leaf_key $name $net] ne ""} { return [set known($net) 0] }
-    lassign $driver($net) inst pin
-    set depth 0
-    foreach input [gate_inputs $cell($inst) $pin] {
-        set below [cone_depth $name [dict get $pins($inst) $input]]
-        if {$below > $depth} { set depth $below }
-    }
-    return [set known($net) [expr {$depth + 1}]]
-}
-# the leaf behind inverters and buffers, or nothing
-proc single_leaf {name net} {
-    upvar #0 cell_$name cell pins_$name pins driver_$name driver
-    set leaf [leaf_key $name $net]
-    if {$leaf ne ""} { return $leaf }
-    lassign $driver($net) inst pin
-    set inputs [gate_inputs $cell($inst) $pin]
-    if {[llength $inputs] != 1} { return "" }
-    return [single_leaf $name [dict get $pins($inst) $inputs]]
-}
-proc bdd_walk {name net} {
-    upvar #0 cell_$name cell pins_$name pins driver_$name driver
-    global bdd_seen bdd_leaves bdd_partner
-    if {[info exists bdd_seen($name,$net)]} return
-    set bdd_seen($name,$net) 1
-    set leaf [leaf_key $name $net]
-    if {$leaf ne ""} {
-        if {![string match C* $leaf]} { lappend bdd_leaves $leaf }
-        return
-    }
-    lassign $driver($net) inst pin
-    set inputs [gate_inputs $cell($inst) $pin]
-    if {[lindex [gate_tree $cell($inst) $pin] 0] eq "xor" || [lindex [gate_tree $cell($inst) $pin] 1 0] eq "xor"} {
-        set pair [lmap input $inputs { single_leaf $name [dict get $pins($inst) $input] }]
-        if {[llength $pair] == 2 && [lindex $pair 0] ne "" && [lindex $pair 1] ne ""} {
-            lappend bdd_partner([lindex $pair 0]) [lindex $pair 1]
-            lappend bdd_partner([lindex $pair 1]) [lindex $pair 0]
-        }
-    }
-    set ranked {}
-    foreach input $inputs {
-        set below [dict get $pins($inst) $input]
-        lappend ranked [list [cone_depth $name $below] $below]
-    }
-    foreach item [lsort -integer -decreasing -index 0 $ranked] { bdd_walk $name [lindex $item 1] }
-}
-proc bdd_build {name net} {
-    upvar #0 cell_$name cell pins_$name pins driver_$name driver bdd_$name known
-    global bdd_order
-    if {[info exists known($net)]} { return $known($net) }
-    set leaf [leaf_key $name $net]
-    if {$leaf ne ""} {
-        if {[string match C* $leaf]} { return [set known($net) [string index $leaf 1]] }
-        return [set known($net) [bdd_node $bdd_order($leaf) 0 1]]
-    }
-    lassign $driver($net) inst pin
-    set inputs {}
-    foreach input [gate_inputs $cell($inst) $pin] {
-        dict set inputs $input [bdd_build $name [dict get $pins($inst) $input]]
-    }
-    return [set known($net) [bdd_apply [gate_tree $cell($inst) $pin] $inputs]]
-}
-# 1 if the two nets are equal, 0 if not, empty if the budget ran out
-proc prove_equal {name_a net_a name_b net_b budget} {
-    global bdd_seen bdd_leaves bdd_partner bdd_order bdd_budget
-    bdd_reset
-    array unset bdd_seen
-    array unset bdd_partner
-    array unset ::bdd_$name_a
-    array unset ::bdd_$name_b
-    set bdd_leaves {}
-    bdd_walk $name_a $net_a
-    bdd_walk $name_b $net_b
-    foreach leaf $bdd_leaves {
-        if {![info exists bdd_order($leaf)]} { set bdd_order($leaf) [array size bdd_order] }
-        if {![info exists bdd_partner($leaf)]} continue
-        foreach partner $bdd_partner($leaf) {
-            if {![info exists bdd_order($partner)]} { set bdd_order($partner) [array size bdd_order] }
-        }
-    }
-    set bdd_budget $budget
-    if {[catch { set a [bdd_build $name_a $net_a]; set b [bdd_build $name_b $net_b] } message]} {
-        if {$message ne "bdd_budget"} { error $message }
-        return ""
-    }
-    return [expr {$a == $b}]
-}
-
-# Endpoints: the inputs of registers, latches and SRAMs, and the output ports
-proc endpoints {name} {
-    upvar #0 cell_$name cell pins_$name pins outputs_$name outputs
-    set found {}
-    foreach inst [array names cell] {
-        set master $cell($inst)
-        set sequential 0
-        foreach {pin net} $pins($inst) {
-            if {[is_output $master $pin] && ![is_gate $master $pin]} { set sequential 1 }
-        }
-        if {!$sequential} continue
-        foreach {pin net} $pins($inst) {
-            if {![is_output $master $pin]} { dict set found "$inst/$pin" $net }
-        }
-    }
-    dict for {output net} $outputs {
-        if {![string match scan_out* $output]} { dict set found "port:$output" $net }
-    }
-    return $found
-}
 
 # Which registers change
 # An endpoint whose cone has the same structure in both netlists keeps its function. The others are compared
@@ -528,100 +84,217 @@ foreach end [lsort $by_simulation] { puts $file "simulated $end" }
 close $file
 puts "functional eco: [llength $new_registers] new registers, [llength $changed] changed endpoints"
 
-# The start, as routed
-# Fillers come out first, so that new cells find room; they go in again at the end.
-remove_fillers
-proc wire_key {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return "" }
-    set box [$wire getBBox]
-    return "[$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-proc net_pins {net} {
-    set found {}
-    foreach iterm [$net getITerms] { lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    foreach bterm [$net getBTerms] { lappend found "port:[$bterm getName]" }
-    return [lsort $found]
-}
-proc snapshot {} {
+
+# Names as the database holds them: the brackets of escaped Verilog names escaped
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+proc find_inst {name} {
     global block
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} { error "no cell $name in the layout" }
+    return $inst
+}
+proc find_iterm {name pin} {
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "$name has no pin $pin" }
+    return $iterm
+}
+
+# The new logic
+# The module's registers are the patched netlist's new registers, under its names; every other cell takes the
+# ECO's prefix. Its outputs drive exactly the endpoints that the patched netlist changes.
+read_netlist module $::env(ECO_MODULE_NETLIST)
+set module_text [read_file $::env(ECO_MODULE_NETLIST)]
+set module_ports {}
+foreach {-> direction range high low port} [regexp -all -inline \
+        {\n\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $module_text] {
+    if {$range eq ""} {
+        dict set module_ports $port $direction
+    } else {
+        for {set bit $low} {$bit <= $high} {incr bit} { dict set module_ports "$port\[$bit\]" $direction }
     }
-    set nets [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        dict set nets [$net getName] [list [net_pins $net] [wire_key $net]]
+}
+source $::env(ECO_TAPS)
+dict for {port direction} $module_ports {
+    if {![dict exists $taps $port]} { error "the module's port $port has no tap" }
+}
+dict for {port tap} $taps {
+    if {![dict exists $module_ports $port]} { error "tap $port is not a port of the module" }
+}
+
+proc base_name {name} { regsub {\$_[A-Z0-9_]+$} $name {} base; return $base }
+set register_names {}
+foreach name $new_registers { dict set register_names [base_name $name] $name }
+set module_registers {}
+foreach inst [array names cell_module] {
+    if {![string match sg13g2_df* $cell_module($inst)]} continue
+    set base "$eco_scope.[base_name $inst]"
+    if {![dict exists $register_names $base]} { error "the module's register $inst is not new in the patched netlist" }
+    dict set module_registers $inst [dict get $register_names $base]
+}
+if {[dict size $module_registers] != [llength $new_registers]} {
+    error "the module has [dict size $module_registers] registers, the patched netlist [llength $new_registers] new ones"
+}
+set driven {}
+dict for {port tap} $taps {
+    if {[lindex $tap 0] eq "drive"} { lappend driven "[db_name [lindex $tap 1]]/[lindex $tap 2]" }
+}
+if {[lsort $driven] ne [lsort $changed]} {
+    error "the module drives [llength $driven] endpoints, the patched netlist changes [llength $changed]"
+}
+
+# Taps by function
+# A port given as a function of frozen registers takes a net of the layout that has exactly that function: the
+# candidates are the nets within eight gates of those registers whose cones end at them alone, compared by an
+# exhaustive truth table. Of the matches, one with room under the fanout limit nearest the endpoints is taken.
+read_layout layout
+foreach inst [array names pins_layout] {
+    foreach {pin net} $pins_layout($inst) {
+        if {![is_output $cell_layout($inst) $pin]} { lappend loads_layout($net) $inst }
     }
-    return [list $cells $nets]
+}
+proc table_of {net} {
+    upvar #0 cell_layout cell pins_layout pins driver_layout driver
+    global table_cache table_leaves table_mask
+    if {[info exists table_cache($net)]} { return $table_cache($net) }
+    set leaf [leaf_key layout $net]
+    if {$leaf ne ""} {
+        if {$leaf eq "C0"} { return [set table_cache($net) 0] }
+        if {$leaf eq "C1"} { return [set table_cache($net) $table_mask] }
+        if {![dict exists $table_leaves $leaf]} { error outside }
+        return [set table_cache($net) [dict get $table_leaves $leaf]]
+    }
+    lassign $driver($net) inst pin
+    set values {}
+    foreach input [gate_inputs $cell($inst) $pin] { lappend values [table_of [dict get $pins($inst) $input]] }
+    return [set table_cache($net) [expr {[apply [lindex [dict get $::functions $cell($inst) $pin] 2] {*}$values] & $table_mask}]]
+}
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        incr count
+    }
+    return $count
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc distance {a b} { expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])} }
+set fanout_limit 8
+set sum_x 0
+set sum_y 0
+foreach end $driven {
+    lassign [centre [$block findInst [lindex [split $end /] 0]]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set endpoint_centre [list [expr {$sum_x / [llength $driven]}] [expr {$sum_y / [llength $driven]}]]
+proc truth {expression assignment} {
+    dict with assignment {}
+    expr $expression
+}
+proc find_function {port expression variables} {
+    global table_cache table_leaves table_mask block endpoint_centre fanout_limit dbu loads_layout cell_layout pins_layout
+    set count [dict size $variables]
+    set patterns [expr {1 << $count}]
+    set table_mask [expr {(1 << $patterns) - 1}]
+    set table_leaves {}
+    set wanted 0
+    set index 0
+    set frontier {}
+    dict for {variable where} $variables {
+        lassign $where name pin
+        set value 0
+        for {set pattern 0} {$pattern < $patterns} {incr pattern} {
+            if {($pattern >> $index) & 1} { set value [expr {$value | (1 << $pattern)}] }
+        }
+        dict set table_leaves "R:[db_name $name]:$pin" $value
+        lappend frontier [[find_iterm $name $pin] getNet]
+        incr index
+    }
+    for {set pattern 0} {$pattern < $patterns} {incr pattern} {
+        set assignment {}
+        set index 0
+        foreach variable [dict keys $variables] {
+            dict set assignment $variable [expr {($pattern >> $index) & 1}]
+            incr index
+        }
+        if {[truth $expression $assignment]} { set wanted [expr {$wanted | (1 << $pattern)}] }
+    }
+    set seen {}
+    set candidates {}
+    set nets [lmap net $frontier { $net getName }]
+    for {set depth 0} {$depth <= 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            lappend candidates $net
+            if {![info exists loads_layout($net)]} continue
+            foreach inst $loads_layout($net) {
+                foreach {pin out} $pins_layout($inst) {
+                    if {[is_output $cell_layout($inst) $pin] && [is_gate $cell_layout($inst) $pin]} { lappend next $out }
+                }
+            }
+        }
+        set nets $next
+    }
+    set matches {}
+    foreach name $candidates {
+        array unset table_cache
+        if {[catch { set table [table_of $name] } message]} {
+            if {$message ne "outside"} { error $message }
+            continue
+        }
+        if {$table != $wanted} continue
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} continue
+        lappend matches [list $net [load_count $net] [distance [centre $driver] $endpoint_centre]]
+    }
+    if {![llength $matches]} { error "no net of the layout has the function of $port" }
+    set best ""
+    foreach match [lsort -real -index 2 $matches] {
+        if {[lindex $match 1] < $fanout_limit} { set best $match; break }
+    }
+    if {$best eq ""} { error "every net with the function of $port is at the fanout limit" }
+    puts [format "functional eco: %s on %s (%d loads, %.1f um from the endpoints), of %d nets with its function" \
+        $port [[lindex $best 0] getName] [lindex $best 1] [expr {[lindex $best 2] / $dbu}] [llength $matches]]
+    return [lindex $best 0]
+}
+
+set tap_nets {}
+set drive_pins {}
+set tap_report {}
+dict for {port tap} $taps {
+    set kind [lindex $tap 0]
+    switch $kind {
+        clock - reset { continue }
+        pin - load {
+            set net [[find_iterm [lindex $tap 1] [lindex $tap 2]] getNet]
+            if {$net eq "NULL"} { error "[lindex $tap 1]/[lindex $tap 2] has no net" }
+        }
+        function { set net [find_function $port [lindex $tap 1] [lindex $tap 2]] }
+        drive {
+            dict set drive_pins $port [find_iterm [lindex $tap 1] [lindex $tap 2]]
+            continue
+        }
+        default { error "tap $port: unknown kind $kind" }
+    }
+    dict set tap_nets $port $net
+    lappend tap_report [format "%-20s %-8s %s" $port $kind [$net getName]]
+}
+
+# The start, as routed
+# Fill cells come out first, so that new cells find room; they go in again at the end. Decap cells stay.
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
 }
 lassign [snapshot] start_cells start_nets
 
-# Cells that stand as they did in the reference are locked while the others are legalized. The repair before
-# routing runs under the same lock, because it legalizes its own buffers by pushing placed neighbours aside, held
-# cells too. The repair on extracted wires runs without it: locked, it put in 610 buffers to gain 0.14 ns that
-# two resized cells gave it unlocked.
-proc lock_unchanged {reference} {
-    global block
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $reference [$inst getName]]} continue
-        lassign [dict get $reference [$inst getName]] master location
-        if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    return $locked
-}
-proc unlock {locked} {
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-proc place_new_cells {reference} {
-    set locked [lock_unchanged $reference]
-    detailed_placement
-    unlock $locked
-}
-
-# Nets whose pins changed since the reference, and those of cells that moved or were resized, lose their wires
-# and are routed again
-set rerouted {}
-proc route_touched {cells nets} {
-    global block rerouted reports
-    set dirty {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $nets $name] || [lindex [dict get $nets $name] 0] ne [net_pins $net]} {
-            dict set dirty $name 1
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {![dict exists $cells [$inst getName]]} continue
-        lassign [dict get $cells [$inst getName]] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
-        }
-    }
-    foreach name [dict keys $dirty] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        if {$name ni $rerouted} { lappend rerouted $name }
-    }
-    puts "functional eco: [dict size $dirty] nets to route again"
-    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-    untie_knots
-    cure_antennas
-}
-
-global_route -start_incremental
-
-# New registers
-# They are made as scan flops at once, under the patched netlist's names, and keep its names for their outputs.
+# Cells of the module
 set scan_twin {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -629,126 +302,65 @@ set scan_twin {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set added {}
-foreach name $new_registers {
-    set master $cell_patched($name)
-    if {![dict exists $scan_twin $master]} { error "new register $name is a $master, which has no scan twin" }
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master]] $name]
-    lappend added $inst
-    foreach {pin net} $pins_patched($name) {
-        if {![is_output $master $pin]} continue
-        set output [odb::dbNet_create $block $net]
-        if {$output eq "NULL"} { set output [odb::dbNet_create $block "${prefix}_$net"] }
-        [$inst findITerm $pin] connect $output
+set new_registers {}
+set layout_inst {}
+foreach inst [lsort [array names cell_module]] {
+    set master $cell_module($inst)
+    if {[dict exists $module_registers $inst]} {
+        if {![dict exists $scan_twin $master]} { error "register $inst is a $master, which has no scan twin" }
+        set name [dict get $module_registers $inst]
+        set master [dict get $scan_twin $master]
+        lappend new_registers $name
+    } else {
+        set name "${prefix}_$inst"
     }
+    set created [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$created eq "NULL"} { error "cell $name could not be made" }
+    dict set layout_inst $inst $created
+    lappend added $created
 }
 
-# Cones
-# A gate of the patched netlist is copied unless the start netlist has a net of the same structure that the
-# layout still drives from the same gate. Buffers are not copied, since repair buffers the layout's own way.
-foreach net [array names driver_frozen] {
-    lappend frozen_by_signature([signature frozen $net]) $net
+# Nets of the module: its inputs are the tapped nets, a register's output keeps the patched netlist's name, and
+# the rest take the prefix. Each output gets a net of its own, which the endpoint's pin then takes.
+set module_nets {}
+proc module_net {net} {
+    global module_nets tap_nets module_registers pins_patched block prefix driver_module module_ports
+    if {[dict exists $module_nets $net]} { return [dict get $module_nets $net] }
+    if {[dict exists $tap_nets $net]} {
+        dict set module_nets $net [dict get $tap_nets $net]
+        return [dict get $tap_nets $net]
+    }
+    set name "${prefix}_$net"
+    if {[dict exists $module_ports $net]} { set name "${prefix}_[db_name $net]" }
+    if {[info exists driver_module($net)]} {
+        lassign $driver_module($net) inst pin
+        if {[dict exists $module_registers $inst]} { set name [dict get $pins_patched([dict get $module_registers $inst]) $pin] }
+    }
+    set created [odb::dbNet_create $block $name]
+    if {$created eq "NULL"} { error "net $name could not be made" }
+    dict set module_nets $net $created
+    return $created
 }
-proc kind {master} {
-    regsub {_\d+$} $master {} kind
-    return $kind
+foreach inst [lsort [array names cell_module]] {
+    set created [dict get $layout_inst $inst]
+    foreach {pin net} $pins_module($inst) {
+        if {[dict exists $module_registers $inst] && $pin in {CLK RESET_B}} continue
+        [$created findITerm $pin] connect [module_net $net]
+    }
 }
-proc frozen_twin {net} {
-    global block frozen_by_signature cell_frozen driver_frozen
-    set wanted [signature patched $net]
-    if {![info exists frozen_by_signature($wanted)]} { return "" }
-    foreach candidate $frozen_by_signature($wanted) {
-        set found [$block findNet $candidate]
-        if {$found eq "NULL" || ![info exists driver_frozen($candidate)]} continue
-        lassign $driver_frozen($candidate) inst pin
-        set layout_inst [$block findInst $inst]
-        if {$layout_inst eq "NULL" || [kind [[$layout_inst getMaster] getName]] ne [kind $cell_frozen($inst)]} continue
-        set iterm [$layout_inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] eq $found} { return $found }
-    }
-    return ""
-}
-proc port_net {name} {
-    global block
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { error "no port $name" }
-    set net [$bterm getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
-    }
-    if {[llength $loads] == 1} {
-        set inst [[lindex $loads 0] getInst]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [is_buffer [[$inst getMaster] getName] [[$iterm getMTerm] getName]]} {
-                return [$iterm getNet]
-            }
-        }
-    }
-    return $net
-}
-proc output_net {inst pin} {
-    global block prefix
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "${prefix}_[$inst getName]_$pin"]
-        $iterm connect $net
-    }
-    return $net
-}
-set reused {}
-proc copy_net {net} {
-    upvar #0 cell_patched cell pins_patched pins driver_patched driver
-    global block db prefix copied added reused
-    if {[info exists copied($net)]} { return $copied($net) }
-    if {![info exists driver($net)]} { return [set copied($net) [port_net $net]] }
-    lassign $driver($net) inst pin
-    set master $cell($inst)
-    if {![is_gate $master $pin]} {
-        set layout_inst [$block findInst $inst]
-        if {$layout_inst eq "NULL"} { error "$inst, which the new logic reads, is not in the layout" }
-        return [set copied($net) [output_net $layout_inst $pin]]
-    }
-    if {[is_buffer $master $pin]} {
-        return [set copied($net) [copy_net [dict get $pins($inst) [gate_inputs $master $pin]]]]
-    }
-    set twin [frozen_twin $net]
-    if {$twin ne ""} {
-        lappend reused [$twin getName]
-        return [set copied($net) $twin]
-    }
-    set gate [odb::dbInst_create $block [$db findMaster $master] "${prefix}_$inst"]
-    lappend added $gate
-    set output [odb::dbNet_create $block "${prefix}_$net"]
-    [$gate findITerm $pin] connect $output
-    set copied($net) $output
-    foreach input [gate_inputs $master $pin] {
-        [$gate findITerm $input] connect [copy_net [dict get $pins($inst) $input]]
-    }
-    return $output
-}
-
-# The new registers' data and the changed endpoints take the copied cones; the tree pins of the new registers
-# are hung on the trees below
 set loose {}
-foreach name $new_registers {
-    set inst [$block findInst $name]
-    foreach {pin net} $pins_patched($name) {
-        if {[is_output $cell_patched($name) $pin] || $pin in {CLK RESET_B}} continue
-        [$inst findITerm $pin] connect [copy_net $net]
-    }
-}
-foreach end $changed {
-    lassign [split $end /] name pin
-    set iterm [[$block findInst $name] findITerm $pin]
+dict for {port iterm} $drive_pins {
     set old [$iterm getNet]
     $iterm disconnect
-    $iterm connect [copy_net [dict get $patched_ends $end]]
+    $iterm connect [module_net $port]
     if {$old ne "NULL"} { lappend loose [$old getName] }
 }
 set copied_count [llength $added]
-puts "functional eco: $copied_count cells added, [llength [lsort -unique $reused]] nets of the start reused"
+puts "functional eco: [llength $added] cells of the module placed in the layout, [llength $new_registers] of them registers"
+set file [open $reports/${prefix}_taps.txt w]
+puts $file [join $tap_report \n]
+close $file
+
 
 # Sweep
 # Gates, buffers and antenna diodes left driving nothing go, and then the gates before them.
@@ -798,15 +410,9 @@ proc sweep {names} {
 }
 sweep $loose
 set swept_count [llength $removed]
-puts "functional eco: $swept_count cells swept"
-
 # Placement
-# Each new cell starts at the mean place of the cells it shares nets with, new ones included, and the placer
-# then finds it free sites nearby.
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
+# The cells that drive endpoints stand at them; the rest of the module is placed as one cluster in free sites
+# near the cells it connects to, and the placer then legalizes each nearby.
 set new_cells {}
 foreach inst $added { dict set new_cells [$inst getName] $inst }
 set neighbours {}
@@ -827,7 +433,11 @@ foreach inst $added {
         }
     }
 }
-set places {}
+# The new logic's own cluster goes where free sites are: the die is cut into 20 um bins, and the centre is the
+# bin that needs the smallest ring of bins to gather four times the cluster's area in free sites, a ring step
+# counting as much as 160 um of distance from the mean of the outside cells the module connects to. The
+# counter's carry logic is what binds; its few nets to the outside have slack. Left at the anchors, the cells
+# fell where there was little room, and legalization spread the counter over 270 to 480 um, which cost it 4.5 ns.
 set sum_x 0
 set sum_y 0
 set count 0
@@ -839,24 +449,111 @@ dict for {name points} $anchors {
     }
 }
 set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-foreach inst $added { dict set places [$inst getName] $middle }
-for {set round 0} {$round < 50} {incr round} {
-    foreach inst $added {
-        set name [$inst getName]
-        set points {}
-        if {[dict exists $anchors $name]} { set points [dict get $anchors $name] }
-        if {[dict exists $neighbours $name]} {
-            foreach peer [dict get $neighbours $name] { lappend points [dict get $places $peer] }
-        }
-        if {![llength $points]} continue
-        set x 0
-        set y 0
-        foreach point $points {
-            set x [expr {$x + [lindex $point 0]}]
-            set y [expr {$y + [lindex $point 1]}]
-        }
-        dict set places $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+
+# A cell that drives an endpoint's pin stands at that endpoint, since the frozen logic before it had closed timing
+# with the endpoint where it is
+set pinned {}
+dict for {port iterm} $drive_pins {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { dict set pinned [[$other getInst] getName] [centre [$iterm getInst]] }
     }
+}
+set cluster_area 0.0
+foreach inst $added {
+    if {[dict exists $pinned [$inst getName]]} continue
+    set master [$inst getMaster]
+    set cluster_area [expr {$cluster_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set bin [expr {20 * $dbu}]
+set core [$block getCoreArea]
+set columns [expr {([$core xMax] - [$core xMin]) / $bin}]
+set rows_count [expr {([$core yMax] - [$core yMin]) / $bin}]
+set used {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [dict exists $new_cells [$inst getName]]} continue
+    set box [$inst getBBox]
+    for {set column [expr {max(0, ([$box xMin] - [$core xMin]) / $bin)}]} \
+            {$column <= min($columns - 1, ([$box xMax] - 1 - [$core xMin]) / $bin)} {incr column} {
+        for {set row [expr {max(0, ([$box yMin] - [$core yMin]) / $bin)}]} \
+                {$row <= min($rows_count - 1, ([$box yMax] - 1 - [$core yMin]) / $bin)} {incr row} {
+            set left [expr {max([$box xMin], [$core xMin] + $column * $bin)}]
+            set right [expr {min([$box xMax], [$core xMin] + ($column + 1) * $bin)}]
+            set bottom [expr {max([$box yMin], [$core yMin] + $row * $bin)}]
+            set top [expr {min([$box yMax], [$core yMin] + ($row + 1) * $bin)}]
+            dict incr used "$column,$row" [expr {wide($right - $left) * ($top - $bottom)}]
+        }
+    }
+}
+# A bin holds what its rows hold, less the placement blockages (the macros' halos) and the cells
+set capacity {}
+proc add_area {bins box sign} {
+    upvar $bins found
+    global bin core columns rows_count
+    lassign $box x0 y0 x1 y1
+    for {set column [expr {max(0, ($x0 - [$core xMin]) / $bin)}]} \
+            {$column <= min($columns - 1, ($x1 - 1 - [$core xMin]) / $bin)} {incr column} {
+        for {set row [expr {max(0, ($y0 - [$core yMin]) / $bin)}]} \
+                {$row <= min($rows_count - 1, ($y1 - 1 - [$core yMin]) / $bin)} {incr row} {
+            set left [expr {max($x0, [$core xMin] + $column * $bin)}]
+            set right [expr {min($x1, [$core xMin] + ($column + 1) * $bin)}]
+            set bottom [expr {max($y0, [$core yMin] + $row * $bin)}]
+            set top [expr {min($y1, [$core yMin] + ($row + 1) * $bin)}]
+            if {$right > $left && $top > $bottom} {
+                dict incr found "$column,$row" [expr {$sign * wide($right - $left) * ($top - $bottom)}]
+            }
+        }
+    }
+}
+foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    add_area capacity [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    add_area capacity [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] -1
+}
+set free {}
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows_count} {incr row} {
+        set room [expr {[dict exists $capacity "$column,$row"] ? [dict get $capacity "$column,$row"] : 0}]
+        set taken [expr {[dict exists $used "$column,$row"] ? [dict get $used "$column,$row"] : 0}]
+        dict set free "$column,$row" [expr {max(0, $room - $taken)}]
+    }
+}
+lassign $middle middle_x middle_y
+set middle_column [expr {int(($middle_x - [$core xMin]) / $bin)}]
+set middle_row [expr {int(($middle_y - [$core yMin]) / $bin)}]
+set wanted [expr {4.0 * $cluster_area}]
+set best ""
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows_count} {incr row} {
+        set gathered 0.0
+        for {set reach 0} {$reach <= 6 && $gathered < $wanted} {incr reach} {
+            for {set other_column [expr {$column - $reach}]} {$other_column <= $column + $reach} {incr other_column} {
+                for {set other_row [expr {$row - $reach}]} {$other_row <= $row + $reach} {incr other_row} {
+                    if {max(abs($other_column - $column), abs($other_row - $row)) != $reach} continue
+                    if {[dict exists $free "$other_column,$other_row"]} {
+                        set gathered [expr {$gathered + [dict get $free "$other_column,$other_row"]}]
+                    }
+                }
+            }
+        }
+        if {$gathered < $wanted} continue
+        set here [list [expr {[$core xMin] + ($column + 0.5) * $bin}] [expr {[$core yMin] + ($row + 0.5) * $bin}]]
+        set cost [expr {[distance $here $middle] + 8.0 * $reach * $bin}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $here $reach] }
+    }
+}
+if {$best eq ""} { error "no free space near the new logic's anchors" }
+lassign $best cost cluster_centre reach
+puts [format "functional eco: the new logic's cluster at (%.1f, %.1f) um, %.1f um from its anchors' mean, within %d bins" \
+    [expr {[lindex $cluster_centre 0] / $dbu}] [expr {[lindex $cluster_centre 1] / $dbu}] \
+    [expr {[distance $cluster_centre $middle] / $dbu}] $reach]
+set places {}
+foreach inst $added {
+    set name [$inst getName]
+    dict set places $name [expr {[dict exists $pinned $name] ? [dict get $pinned $name] : $cluster_centre}]
 }
 foreach inst $added {
     lassign [dict get $places [$inst getName]] x y
@@ -878,25 +575,15 @@ puts [format "functional eco: %d new cells placed, at most %.1f um from their st
 # Where none is near enough, a clock pin gets a branch of its own: a copy of a leaf driver, on that driver's input
 # net, so that its delay matches its neighbours'. A reset or scan enable pin joins the nearest net of its tree
 # regardless, and repair_design splits that net, which it does not do for clock nets.
-set fanout_limit 8
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return ""
 }
-proc load_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
-        incr count
-    }
-    return $count
-}
 proc connected_inputs {inst} {
     lmap iterm [$inst getITerms] { if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue; set iterm }
 }
-proc distance {a b} { expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])} }
 set branches {}
 proc hang {pins nets reach label branch} {
     global block db prefix fanout_limit dbu added branches
@@ -1030,10 +717,30 @@ foreach inst [$block getInsts] {
 hang [lmap name $new_registers { [$block findInst $name] findITerm SCE }] [dict keys $enable_nets] 100 scan_enable 0
 
 # Scan chains
+# The net after the buffers of an input port, where the port drives a single buffer
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [is_buffer [[$inst getMaster] getName] [[$iterm getMTerm] getName]]} {
+                return [$iterm getNet]
+            }
+        }
+    }
+    return $net
+}
 # The sixteen chains are read from the layout. Each new register goes in next to the chain element nearest to
 # it, as its own chain's part of one sequence that runs through the packet-clock part of every chain; then the
 # chain ends move along that sequence until all chains are within one flop of each other. Only the links that
-# change are wired again, and the buffers of the links they replace are swept.
+# change are wired again.
 set chain_count 16
 proc chain_next {net} {
     set queue [list $net]
@@ -1224,28 +931,47 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set source [[$inst findITerm Q] getNet]
     }
 }
-set relinked 0
-set loose {}
+# A link that the new order drops may run through hold buffers. Where the new order takes its source again for
+# another pin (a new register put in between, or a chain end that moves), that pin takes the buffered net, so the
+# buffers stay in use rather than being swept.
+set relinks {}
+set offered {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set source [lindex $entries $chain]
     foreach inst [lindex $new_chains $chain] {
         set pin [expr {[string match sg13g2_dl* [[$inst getMaster] getName]] ? "D" : "SCD"}]
         if {![dict exists $old_source $inst] || [dict get $old_source $inst] ne $source} {
             set iterm [$inst findITerm $pin]
-            if {[$iterm getNet] ne "NULL"} { lappend loose [[$iterm getNet] getName] }
-            $iterm disconnect
-            $iterm connect $source
-            incr relinked
+            set actual [$iterm getNet]
+            if {[dict exists $old_source $inst] && $actual ne "NULL" && $actual ne [dict get $old_source $inst]} {
+                dict lappend offered [[dict get $old_source $inst] getName] $actual
+            }
+            lappend relinks [list $iterm $source]
         }
         set source [[$inst findITerm Q] getNet]
     }
     if {[lindex $chains $chain end] ne [lindex $new_chains $chain end]} {
         set exit [lindex $exits $chain]
-        lappend loose [[$exit getNet] getName]
-        $exit disconnect
-        $exit connect $source
-        incr relinked
+        set old_end [[[lindex $chains $chain end] findITerm Q] getNet]
+        if {[$exit getNet] ne $old_end} { dict lappend offered [$old_end getName] [$exit getNet] }
+        lappend relinks [list $exit $source]
     }
+}
+set relinked 0
+set reused_links {}
+set loose {}
+foreach relink $relinks {
+    lassign $relink iterm source
+    set target $source
+    if {[dict exists $offered [$source getName]] && [llength [dict get $offered [$source getName]]]} {
+        set rest [lassign [dict get $offered [$source getName]] target]
+        dict set offered [$source getName] $rest
+        lappend reused_links [$target getName]
+    }
+    if {[$iterm getNet] ne "NULL"} { lappend loose [[$iterm getNet] getName] }
+    $iterm disconnect
+    $iterm connect $target
+    incr relinked
 }
 sweep $loose
 set file [open $::env(STAGE_CHAINS) w]
@@ -1288,208 +1014,50 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unlock $locked
 foreach object $held { $object setDoNotTouch 0 }
 
-# Legal places for the repair's cells, then the first routing of the touched nets
+
+# Legal places for the repair's cells; the touched nets lose their wires
 place_new_cells $start_cells
 global_connect
-route_touched $start_cells $start_nets
+set dirty [touched_nets $start_cells $start_nets]
+foreach name $dirty {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "functional eco: [llength $dirty] nets to route"
 
-# Repair on extracted wires, as the routed ECO does
-# The mode straps are freed for repair_design as there, and the constraints read again after it.
-extract_corners $reports/${prefix}_routed {mbist shift}
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-report_timing_summary $reports/${prefix}_routed.txt "the new logic routed, before repair"
-lassign [snapshot] routed_cells routed_nets
-global_route -start_incremental
-unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
-repair_design -slew_margin 10 -cap_margin 10
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-source $::env(FLOW_DIR)/repair_hold.tcl
-source $::env(FLOW_DIR)/port_buffers.tcl
-
-# Start cells that the repair pushed aside without resizing them go back where their old place is still free
-set pushed {}
+# Hand-over to the routing session: the nets to route, the start's cells and the nets still as they were
+set file [open $work/route1.txt w]
+puts $file [join [lsort $dirty] \n]
+close $file
+set file [open $work/start_cells.txt w]
+puts $file [join [lsort [dict keys $start_cells]] \n]
+close $file
+set held_nets {}
+foreach name [dict keys $start_nets] {
+    if {$name ni $dirty && [$block findNet $name] ne "NULL"} { lappend held_nets $name }
+}
+set file [open $work/held_nets.txt w]
+puts $file [join [lsort $held_nets] \n]
+close $file
+# The new cells: held wires over them are routed again, since pins under a held wire may have no way in
+set file [open $work/route1.cells.txt w]
 foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [dict get $start_cells [$inst getName]] master location orient
-    if {$master eq [[$inst getMaster] getName] && $location ne [$inst getLocation]} { lappend pushed $inst }
-}
-set returned 0
-if {[llength $pushed]} {
-    set reach [expr {20 * $dbu}]
-    set around {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-        set box [$inst getBBox]
-        foreach other $pushed {
-            lassign [dict get $start_cells [$other getName]] master location
-            if {abs([$box xMin] - [lindex $location 0]) < $reach && abs([$box yMin] - [lindex $location 1]) < $reach} {
-                lappend around [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                break
-            }
-        }
+    if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        puts $file [$inst getName]
     }
-    foreach inst $pushed {
-        lassign [dict get $start_cells [$inst getName]] master location orient
-        lassign $location x0 y0
-        set x1 [expr {$x0 + [[$inst getMaster] getWidth]}]
-        set y1 [expr {$y0 + [[$inst getMaster] getHeight]}]
-        set free 1
-        foreach item $around {
-            lassign $item other left bottom right top
-            if {$other eq $inst} continue
-            if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} { set free 0; break }
-        }
-        if {!$free} continue
-        $inst setLocation $x0 $y0
-        $inst setOrient $orient
-        lappend around [list "" $x0 $y0 $x1 $y1]
-        incr returned
-    }
-}
-puts "functional eco: [llength $pushed] start cells pushed aside by the repair, $returned of them put back"
-place_new_cells $routed_cells
-global_connect
-route_touched $routed_cells $routed_nets
-
-# Filler and the final database
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-write_db $::env(STAGE_ODB)
-write_def $::env(STAGE_DEF)
-write_verilog $::env(STAGE_NETLIST)
-drt::check_drc -output_file $reports/final_drc.rpt
-check_antennas -report_file $reports/final_antenna.rpt
-
-# Extracted timing after the ECO
-extract_corners [file rootname $::env(STAGE_DEF)] {mbist shift}
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set slacks_after [report_timing_summary $reports/${prefix}_after.txt "after the functional ECO"]
-set file [open $reports/${prefix}_timing.txt w]
-puts $file "worst slack on extracted wires, ns"
-puts $file [format "%-12s %13s %13s %13s %13s" scene "setup before" "setup after" "hold before" "hold after"]
-foreach scene $scenes {
-    lassign [dict get $slacks_before $scene] setup_before hold_before
-    lassign [dict get $slacks_after $scene] setup_after hold_after
-    puts $file [format "%-12s %13.3f %13.3f %13.3f %13.3f" $scene $setup_before $setup_after $hold_before $hold_after]
 }
 close $file
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
-    > $reports/final_setup.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/final_hold.txt
-
-# Clock insertion after the ECO, and that of each new register
-set file [open $reports/${prefix}_clock.txt w]
-puts $file "before the functional ECO\n$clock_before\nafter the functional ECO"
-set sinks [clock_sinks]
-set clock_after {}
-foreach scene {slow fast} {
-    set line [clock_spread $sinks $scene]
-    set arrivals {}
-    foreach name $new_registers {
-        set arrival [clock_arrival [dict get $sinks "[string map {\\ {}} $name]/CLK"] $scene]
-        lappend arrivals $arrival
-        lappend details [format "  %-50s %s %.3f ns" $name $scene $arrival]
-    }
-    set arrivals [lsort -real $arrivals]
-    append line [format ", the %d new registers %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] \
-        [lindex $arrivals end]]
-    lappend clock_after $line
-}
-puts $file [join $clock_after \n]
-puts $file [join $details \n]
+set file [open $work/new_registers.txt w]
+puts $file [join $new_registers \n]
 close $file
-puts [read_file $reports/${prefix}_clock.txt]
-
-# Changes against the start; fillers are left out
-lassign [snapshot] end_cells end_nets
-set lists {added {} removed {} resized {} moved {} rerouted {}}
-dict for {name record} $end_cells {
-    lassign $record master location orient
-    if {[string match sg13g2_fill_* $master]} continue
-    if {![dict exists $start_cells $name]} {
-        dict lappend lists added "$name $master"
-        continue
-    }
-    lassign [dict get $start_cells $name] old_master old_location old_orient
-    if {$master ne $old_master} { dict lappend lists resized "$name $old_master $master" }
-    if {$location ne $old_location || $orient ne $old_orient} {
-        lassign [lmap value [concat $old_location $location] { expr {$value / double($dbu)} }] x0 y0 x1 y1
-        dict lappend lists moved [format "%s %.3f %.3f -> %.3f %.3f" $name $x0 $y0 $x1 $y1]
-    }
-}
-dict for {name record} $start_cells {
-    if {![dict exists $end_cells $name]} { dict lappend lists removed "$name [lindex $record 0]" }
-}
-dict for {name record} $end_nets {
-    if {[lindex $record 1] eq ""} continue
-    if {![dict exists $start_nets $name] || [lindex [dict get $start_nets $name] 1] ne [lindex $record 1]} {
-        dict lappend lists rerouted $name
-    }
-}
-set figures [format "cells_added %d\ncells_removed %d\ncells_resized %d\ncells_moved %d\nnets_rerouted %d" \
-    [llength [dict get $lists added]] [llength [dict get $lists removed]] [llength [dict get $lists resized]] \
-    [llength [dict get $lists moved]] [llength [dict get $lists rerouted]]]
-append figures "\nnets whose wires were taken off and routed again: [llength $rerouted]"
-append figures "\nscan chains: [join $before_lengths {, }] flops before, [join $lengths {, }] after"
-set file [open $reports/${prefix}_changes.txt w]
-puts $file $figures
-dict for {kind items} $lists {
-    puts $file "\n$kind"
-    foreach item [lsort $items] { puts $file "  $item" }
-}
-close $file
-
-# Netlist check
-# The layout must match the patched netlist at every endpoint: by simulation everywhere, and exactly at the
-# endpoints that the ECO touched.
-read_layout layout
-foreach array {signature_layout value_layout depth_layout} { array unset $array }
-set layout_ends [endpoints layout]
-set mismatches {}
-dict for {end net} $patched_ends {
-    if {![dict exists $layout_ends $end]} {
-        lappend mismatches "$end missing"
-        continue
-    }
-    if {[simulate patched $net] != [simulate layout [dict get $layout_ends $end]]} {
-        lappend mismatches "$end differs in simulation"
-    }
-}
-set proved 0
-foreach end [concat $changed [lmap name $new_registers { string cat $name /D }]] {
-    set equal [prove_equal patched [dict get $patched_ends $end] layout [dict get $layout_ends $end] 200000]
-    if {$equal eq "1"} {
-        incr proved
-    } elseif {$equal eq "0"} {
-        lappend mismatches "$end differs"
-    } else {
-        lappend mismatches "$end undecided"
-    }
-}
-set file [open $reports/${prefix}_netlist_check.txt w]
-puts $file "[dict size $patched_ends] endpoints of the patched netlist simulated against the layout\
-    ($pattern_bits patterns), $proved ECO endpoints proved equal, [llength $mismatches] mismatches"
-foreach item $mismatches { puts $file "  $item" }
-close $file
-puts [read_file $reports/${prefix}_netlist_check.txt]
-
-set file [open $reports/${prefix}_summary.txt w]
-puts $file "functional ECO $prefix on $::env(PREVIOUS_ODB), logic from $::env(ECO_NETLIST)"
+set file [open $work/edit_summary.txt w]
 puts $file "[llength $new_registers] new registers and [llength $changed] changed endpoints\
     ([file tail $reports/${prefix}_registers.txt])"
-puts $file "[expr {$copied_count - [llength $new_registers]}] gates and [llength $new_registers] registers copied\
-    from the patched netlist, [llength [lsort -unique $reused]] nets of the start reused, $swept_count start cells\
-    swept, [llength $branches] new clock leaf drivers"
-puts $file "$relinked scan links wired again ([file tail $::env(STAGE_CHAINS)])"
-puts $file [read_file $reports/${prefix}_timing.txt]
-puts $file "clock before the ECO\n$clock_before\nclock after the ECO\n[join $clock_after \n]\n"
-puts $file [read_file $reports/${prefix}_netlist_check.txt]
-puts $file "Changes against the start, fillers left out (lists in [file tail $reports/${prefix}_changes.txt])"
-puts $file $figures
+puts $file "[expr {$copied_count - [llength $new_registers]}] gates and [llength $new_registers] registers of the module\
+    [file tail $::env(ECO_MODULE_NETLIST)], $swept_count start cells swept, [llength $branches] new clock leaf drivers"
+puts $file "$relinked scan links wired again, [llength $reused_links] of them onto the buffers of the link they\
+    replace ([file tail $::env(STAGE_CHAINS)])"
+puts $file "taps ([file tail $reports/${prefix}_taps.txt]):\n[join $tap_report \n]"
 close $file
-if {[llength $mismatches]} { error "the layout's netlist does not match the patched netlist" }
+write_db $work/edit.odb
+write_def $work/edit.def

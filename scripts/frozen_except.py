@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """The [frozen] except list of an ECO's sign-off configuration, from the ECO stage's change report.
 
-The start cells that the ECO removed (the gates left driving nothing once the patched cones took over) and those
-that it moved (resized by the routed repair, or pushed aside by a resized neighbour) are listed, each group under
-a comment, in names as sign-off prints them. Seen to fail on a change report without its removed section.
+The start cells that the ECO removed and those that it moved are listed, each group under a comment, in names as
+sign-off prints them. Seen to fail on a change report without its removed section.
 """
 
 import argparse
@@ -35,11 +34,7 @@ def main():
             sys.exit(f"frozen_except: no {name} section in {args.changes}")
     with open(args.out, "w") as handle:
         handle.write(f"# Written by scripts/frozen_except.py from {args.changes}; do not edit\n")
-        handle.write(f"# {len(found['removed'])} start cells removed: the gates and buffers of the frozen read mux and "
-                     "error decode, left driving nothing once\n# the patched cones took their registers, and the "
-                     "buffers of the scan links that the new flops replaced\n")
-        handle.write(f"# {len(found['moved'])} start cells moved by at most 15 um: resized by the repair on extracted "
-                     "wires, or pushed aside by a resized neighbour\n")
+        handle.write(f"# {len(found['removed'])} start cells removed and {len(found['moved'])} moved\n")
         handle.write("[frozen]\nexcept = [\n")
         for name in found["removed"] + found["moved"]:
             handle.write(f'    "{name}",\n')

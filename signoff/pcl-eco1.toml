@@ -15,18 +15,17 @@ synth = "build/eco1/synth/pcl_top.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# The released layout's ports, pins, their order, the outline and every start cell's place stay, but for the
-# cells that signoff/pcl-eco1.except.toml lists with its reasons (written by scripts/frozen_except.py from the ECO
-# stage's change report): the start gates that the patched cones left driving nothing, which the ECO removes,
-# and eight cells that the repair on extracted wires resized or pushed aside by at most 15 um.
+# The released layout's ports, pins, their order, the outline and every start cell's place stay. The except
+# list (signoff/pcl-eco1.except.toml, written by scripts/frozen_except.py from the ECO's change report) names the
+# start cells that the ECO removed or moved, each with its reason.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO on the routed layout of release 1.2: new cells go into free space and no start cell moves"
 
-# Goals set from the change's size before the run: the patched synthesis adds 84 cells (33 flops), and its cones
-# of the counter, the read mux and the decode, with scan, clock and repair cells, were estimated at 300 cells
-# and 600 rerouted nets at most
+# Goals set from the change's size before the first attempt: the patched synthesis adds 84 cells (33 flops), and
+# its cones of the counter, the read mux and the decode, with scan, clock and repair cells, were estimated at 300
+# cells and 600 rerouted nets at most
 [[goal]]
 figure = "cells_added"
 max = 300
@@ -38,6 +37,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# Goals set before the second attempt from its plan: the module goes in beside the frozen logic, which keeps
+# every start cell and its size
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[mode]]
 name = "func"

@@ -212,5 +212,5 @@ FORCE:
 # Own sign-off checks
 include signoff/checks.mk
 include flow/views.mk
-include flow/functional_eco.mk
 include eco/eco.mk
+include flow/functional_eco.mk

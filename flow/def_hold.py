@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Held wiring for an ECO route: every routed net but the ones to route becomes a special net, whose shapes the
-router keeps, and the routes it then makes are spliced back into the layout's DEF."""
+router keeps, and the routes it then makes are spliced back into the layout's DEF. With --hold-only, only the
+nets of that list are held, and the others keep their wires as ordinary routing, which the router may move."""
 
 import argparse
 import re
@@ -174,6 +175,7 @@ def hold(args):
     free = set(line.strip().replace("\\", "") for line in open(args.free_cells) if line.strip()) if args.free_cells else set()
     free_boxes = cell_boxes(lines, free, args.cell_lef, args.dbu) if free else []
     released = []
+    hold_only = set(line.strip() for line in open(args.hold_only) if line.strip()) if args.hold_only else None
     widths = {layer: round(width * args.dbu) for layer, width in layer_widths(args.lef).items()}
     found = sections(lines)
     ndr = rules(lines, found.get("NONDEFAULTRULES"), args.dbu)
@@ -193,6 +195,9 @@ def hold(args):
             kept.extend(body[:routed_at])
             kept[-1] = kept[-1].rstrip() + " ;"
             continue
+        if hold_only is not None and name not in hold_only:
+            kept.extend(body)
+            continue
         header = " ".join(line.strip() for line in body[:routed_at])
         rule_name = None
         match = re.search(r"\+ NONDEFAULTRULE (\S+)", header)
@@ -203,8 +208,12 @@ def hold(args):
         shapes = special_shapes(body[routed_at:], widths, ndr.get(rule_name, {}), args.dbu, name)
         if free_boxes and name not in ("VDD", "VSS") and blocks(shapes, free_boxes, 100):
             released.append(name)
-            kept.extend(body[:routed_at])
-            kept[-1] = kept[-1].rstrip() + " ;"
+            if hold_only is not None:
+                # as the other neighbours: its wires stay, and the router moves what it must
+                kept.extend(body)
+            else:
+                kept.extend(body[:routed_at])
+                kept[-1] = kept[-1].rstrip() + " ;"
             continue
         held.append("    " + header)
         held.extend("      " + shape for shape in shapes)
@@ -232,10 +241,17 @@ def hold(args):
 def splice(args):
     lines = open(args.defin).read().split("\n")
     routed = open(args.routed).read().split("\n")
-    names = [line.strip() for line in open(args.route) if line.strip()]
     found = sections(routed)
     start, end = found["NETS"]
     new_text = {name: routed[first:last] for name, first, last in entries(routed, start, end)}
+    if args.route == "all":
+        # every net that the scratch layout routes as ordinary wiring: all but those it held. Of these, a net
+        # needs wires if it is to be routed (--needed) or had wires before.
+        names = list(new_text)
+        needed = set(line.strip() for line in open(args.needed) if line.strip()) if args.needed else set()
+    else:
+        names = [line.strip() for line in open(args.route) if line.strip()]
+        needed = set(names)
     missing = [name for name in names if name not in new_text]
     if missing:
         sys.exit(f"def_hold: {len(missing)} routed nets are not in {args.routed}, first {missing[0]}")
@@ -248,7 +264,8 @@ def splice(args):
     for name, first, last in entries(lines, start, end):
         if name in wanted:
             body = new_text[name]
-            if not any(line.strip().startswith("+ ROUTED") for line in body):
+            had = any(line.strip().startswith("+ ROUTED") for line in lines[first:last])
+            if (name in needed or had) and not any(line.strip().startswith("+ ROUTED") for line in body):
                 unrouted.append(name)
             out.extend(body)
             replaced += 1
@@ -267,7 +284,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mode", choices=["hold", "splice"])
     parser.add_argument("--def", dest="defin", required=True, help="the layout's DEF")
-    parser.add_argument("--route", required=True, help="names of the nets to route, one a line")
+    parser.add_argument("--route", required=True,
+                        help="names of the nets to route, one a line; for splice, 'all' takes every ordinary net")
+    parser.add_argument("--needed", help="splice with --route all: the nets that must come out with wires")
+    parser.add_argument("--hold-only", help="hold: only these nets are held; the others keep their wires")
     parser.add_argument("--routed", help="splice: the routed scratch DEF")
     parser.add_argument("--lef", help="hold: the technology LEF, for the layers' default widths")
     parser.add_argument("--free-cells", help="hold: cells whose pins the router could not reach; nets over them are routed")

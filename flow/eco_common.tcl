@@ -525,13 +525,16 @@ proc touched_nets {cells nets} {
 
 # Placement blockages over the Metal1 wiring and Via1 cuts of every routed net: new cells go where no held wire
 # runs over their pins. Fill cells had stood under that wiring.
-proc block_metal1_wiring {} {
+# With a dict of net names, only those nets' wiring is blocked; layers names the metals blocked beside Via1.
+proc block_metal1_wiring {{only {}} {layers {Metal1}}} {
     global block
     set shape [odb::dbShape]
     set walker [odb::dbWireShapeItr]
     set blockages {}
     set margin 200
+    set y_margin 0
     foreach net [$block getNets] {
+        if {[dict size $only] && ![dict exists $only [$net getName]]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         $walker begin $wire
@@ -540,16 +543,53 @@ proc block_metal1_wiring {} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
                 if {$via eq "NULL" || ![string match Via1* [$via getName]]} continue
-            } elseif {[[$shape getTechLayer] getName] ne "Metal1"} {
+            } elseif {[[$shape getTechLayer] getName] ni $layers} {
                 continue
             }
-            lappend blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] [$shape yMin] \
-                [expr {[$shape xMax] + $margin}] [$shape yMax]]
+            lappend blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] \
+                [expr {[$shape yMin] - $y_margin}] [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $y_margin}]]
         }
     }
-    puts "functional eco: [llength $blockages] placement blockages over Metal1 wiring"
+    puts "functional eco: [llength $blockages] placement blockages over [join $layers {, }] wiring and Via1"
     return $blockages
 }
 proc unblock {blockages} {
     foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+}
+
+# Nets of the start that the ECO's routing must not move: every clock net, and every net whose driver lies on a
+# path with less than setup_margin of setup slack or hold_margin of hold slack in any scene, on the timing as it
+# stands (extracted wires). Returns a dict of name to reason.
+proc guarded_nets {setup_margin hold_margin} {
+    global block
+    set guarded {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set guarded [$net getName] clock
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { set driver [get_ports [$bterm getName]] }
+            }
+            if {$driver eq ""} continue
+            set pin $driver
+        } else {
+            set pin [get_pins "[string map {[ \\[ ] \\]} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
+        }
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup < $setup_margin} {
+            dict set guarded [$net getName] setup
+        } elseif {$hold < $hold_margin} {
+            dict set guarded [$net getName] hold
+        }
+    }
+    return $guarded
 }

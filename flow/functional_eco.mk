@@ -9,7 +9,7 @@ ECO1_LAYOUT_STAMPS := $(ECO1_LAYOUT)/stamps
 
 ECO1_INPUTS = $(ECO1_LAYOUT_START) $(ECO1_LAYOUT_FROZEN) $(ECO1_LAYOUT_NETLIST) $(ECO1_MODULE_NETLIST) \
 	eco/$(ECO1_MODULE)_taps.tcl $(FLOW_DIR)/functional_eco.sh $(FLOW_DIR)/functional_eco.tcl $(FLOW_DIR)/eco_common.tcl \
-	$(FLOW_DIR)/functional_eco_repair.tcl $(FLOW_DIR)/functional_eco_final.tcl $(FLOW_DIR)/route_held.tcl $(FLOW_DIR)/route_open.tcl \
+	$(FLOW_DIR)/functional_eco_repair.tcl $(FLOW_DIR)/functional_eco_final.tcl $(FLOW_DIR)/route_held.tcl \
 	$(FLOW_DIR)/def_hold.py scripts/def_changes.py $(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/extract.tcl \
 	$(FLOW_DIR)/repair_hold.tcl $(FLOW_DIR)/modes.tcl $(STAGE_COMMON)
 
@@ -19,7 +19,7 @@ eco1-layout: $(ECO1_LAYOUT)/final.gds
 # Redone when the start layout, the netlists, the scripts or the settings change in content
 $(ECO1_LAYOUT_STAMPS)/layout: STAMPS := $(ECO1_LAYOUT_STAMPS)
 $(ECO1_LAYOUT_STAMPS)/layout: $(ECO1_LAYOUT_START) $(ECO1_LAYOUT_NETLIST) $(ECO1_MODULE_NETLIST) FORCE
-	$(call stamp,$(ECO1_LAYOUT_START:.odb=.def) $(filter-out $(ECO1_LAYOUT_START),$(ECO1_INPUTS)),$(TOOL_VERSIONS) $(NUM_THREADS) $(ECO_SETTINGS))
+	$(call stamp,$(ECO1_LAYOUT_START:.odb=.def) $(filter-out $(ECO1_LAYOUT_START),$(ECO1_INPUTS)),$(TOOL_VERSIONS) $(NUM_THREADS) $(FUNCTIONAL_ECO_SETTINGS))
 
 $(ECO1_LAYOUT)/final.odb: $(ECO1_LAYOUT_STAMPS)/layout
 	@PREVIOUS_ODB=$(ECO1_LAYOUT_START) ECO_START_DEF=$(ECO1_LAYOUT_START:.odb=.def) ECO_FROZEN_NETLIST=$(ECO1_LAYOUT_FROZEN) \

@@ -30,6 +30,17 @@ set_propagated_clock [all_clocks]
 set slacks_before [report_timing_summary $reports/${prefix}_before.txt "before the functional ECO"]
 set sinks [clock_sinks]
 set clock_before [join [lmap scene {slow fast} { clock_spread $sinks $scene }] \n]
+# Nets that the routing holds: clock nets and those on paths with little slack
+set guarded [guarded_nets $::env(ECO_GUARD_SETUP) $::env(ECO_GUARD_HOLD)]
+set guard_counts {clock 0 setup 0 hold 0}
+dict for {name reason} $guarded { dict incr guard_counts $reason }
+set file [open $work/guarded_nets.txt w]
+dict for {name reason} $guarded { puts $file $name }
+close $file
+set guard_line [format "%d start nets held while the ECO routes: %d clock nets, %d with under %s ns of setup slack,\
+    %d more with under %s ns of hold slack" [dict size $guarded] [dict get $guard_counts clock] \
+    [dict get $guard_counts setup] $::env(ECO_GUARD_SETUP) [dict get $guard_counts hold] $::env(ECO_GUARD_HOLD)]
+puts "functional eco: $guard_line"
 set file [open $work/before.tcl w]
 puts $file [list set slacks_before $slacks_before]
 puts $file [list set clock_before $clock_before]
@@ -293,6 +304,10 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
 }
 lassign [snapshot] start_cells start_nets
+# No new cell goes under the Metal1 wiring of a held net, whose pins there would have no way in. Blocking
+# every net's Metal1 (attempt 2's run eco2i) left too few sites near the new logic, and so did blocking the held
+# nets' Metal2 too (attempt 3's third run: the counter spread until its carry chain missed by 3.6 ns).
+set guard_blockages [block_metal1_wiring $guarded]
 
 # Cells of the module
 set scan_twin {
@@ -458,6 +473,69 @@ dict for {port iterm} $drive_pins {
         if {[$other isOutputSignal]} { dict set pinned [[$other getInst] getName] [centre [$iterm getInst]] }
     }
 }
+# The gates that see only the frozen decode's nets (the read of 0x4C) stand with the override gates they drive,
+# at the mean of those gates' endpoints, so that only the counter's 32 outputs and its event run to the cluster.
+# In attempt 3's first run they sat in the cluster, 585 um away, and yellow_read ran there and back.
+set decode_ports {}
+dict for {port tap} $taps {
+    if {[lindex $tap 0] in {pin function} && ![string match vd_* $port]} { dict set decode_ports $port 1 }
+}
+set decode_side {}
+set grew 1
+while {$grew} {
+    set grew 0
+    foreach inst [array names cell_module] {
+        if {[dict exists $decode_side $inst] || [dict exists $module_registers $inst]} continue
+        set all 1
+        set any 0
+        foreach {pin net} $pins_module($inst) {
+            if {[is_output $cell_module($inst) $pin]} continue
+            if {[dict exists $decode_ports $net]} { set any 1; continue }
+            if {[info exists driver_module($net)] && [dict exists $decode_side [lindex $driver_module($net) 0]]} {
+                set any 1
+                continue
+            }
+            set all 0
+        }
+        if {$all && $any} {
+            dict set decode_side $inst 1
+            set grew 1
+        }
+    }
+}
+set pinned_sum_x 0.0
+set pinned_sum_y 0.0
+dict for {name point} $pinned {
+    set pinned_sum_x [expr {$pinned_sum_x + [lindex $point 0]}]
+    set pinned_sum_y [expr {$pinned_sum_y + [lindex $point 1]}]
+}
+set pinned_middle [list [expr {$pinned_sum_x / [dict size $pinned]}] [expr {$pinned_sum_y / [dict size $pinned]}]]
+dict for {inst ->} $decode_side { dict set pinned [[dict get $layout_inst $inst] getName] $pinned_middle }
+puts "functional eco: [dict size $decode_side] gates of the decode side placed with the override gates"
+# The cluster's anchors count the override gates too, as one anchor for each net that the cluster drives to them
+foreach inst $added {
+    set name [$inst getName]
+    if {[dict exists $pinned $name]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            set peer [[$other getInst] getName]
+            if {$peer ne $name && [dict exists $pinned $peer]} { dict lappend anchors $name [dict get $pinned $peer] }
+        }
+    }
+}
+set sum_x 0
+set sum_y 0
+set count 0
+dict for {name points} $anchors {
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+        incr count
+    }
+}
+set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 set cluster_area 0.0
 foreach inst $added {
     if {[dict exists $pinned [$inst getName]]} continue
@@ -521,14 +599,33 @@ for {set column 0} {$column < $columns} {incr column} {
         dict set free "$column,$row" [expr {max(0, $room - $taken)}]
     }
 }
+# Wiring of the held nets in each bin: new wires beside them add coupling, which in attempt 3's first runs
+# slowed a frozen path with +0.152 ns by 0.3 ns near the cluster, so each um of it counts as 0.1 um of distance
+set hot {}
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+dict for {name ->} $guarded {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} continue
+        set column [expr {(([$shape xMin] + [$shape xMax]) / 2 - [$core xMin]) / $bin}]
+        set row [expr {(([$shape yMin] + [$shape yMax]) / 2 - [$core yMin]) / $bin}]
+        dict incr hot "$column,$row" [expr {max([$shape getDX], [$shape getDY])}]
+    }
+}
 lassign $middle middle_x middle_y
 set middle_column [expr {int(($middle_x - [$core xMin]) / $bin)}]
 set middle_row [expr {int(($middle_y - [$core yMin]) / $bin)}]
-set wanted [expr {4.0 * $cluster_area}]
+# Free sites for one and a half times the cluster's area: with four times (attempt 2, and attempt 3's first
+# runs) the only such space lay 585 to 735 um from the answer registers, and the counter's 32 outputs ran there
+set wanted [expr {$::env(ECO_CLUSTER_SHARE) * $cluster_area}]
 set best ""
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows_count} {incr row} {
         set gathered 0.0
+        set heat 0.0
         for {set reach 0} {$reach <= 6 && $gathered < $wanted} {incr reach} {
             for {set other_column [expr {$column - $reach}]} {$other_column <= $column + $reach} {incr other_column} {
                 for {set other_row [expr {$row - $reach}]} {$other_row <= $row + $reach} {incr other_row} {
@@ -536,20 +633,25 @@ for {set column 0} {$column < $columns} {incr column} {
                     if {[dict exists $free "$other_column,$other_row"]} {
                         set gathered [expr {$gathered + [dict get $free "$other_column,$other_row"]}]
                     }
+                    if {[dict exists $hot "$other_column,$other_row"]} {
+                        set heat [expr {$heat + [dict get $hot "$other_column,$other_row"]}]
+                    }
                 }
             }
         }
         if {$gathered < $wanted} continue
         set here [list [expr {[$core xMin] + ($column + 0.5) * $bin}] [expr {[$core yMin] + ($row + 0.5) * $bin}]]
-        set cost [expr {[distance $here $middle] + 8.0 * $reach * $bin}]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $here $reach] }
+        set cost [expr {[distance $here $middle] + 8.0 * $reach * $bin + 0.1 * $heat}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $here $reach $heat] }
     }
 }
 if {$best eq ""} { error "no free space near the new logic's anchors" }
-lassign $best cost cluster_centre reach
-puts [format "functional eco: the new logic's cluster at (%.1f, %.1f) um, %.1f um from its anchors' mean, within %d bins" \
+lassign $best cost cluster_centre reach heat
+puts [format "functional eco: the new logic's cluster at (%.1f, %.1f) um, %.1f um from its anchors' mean at (%.1f, %.1f),\
+    within %d bins, beside %.0f um of held wiring" \
     [expr {[lindex $cluster_centre 0] / $dbu}] [expr {[lindex $cluster_centre 1] / $dbu}] \
-    [expr {[distance $cluster_centre $middle] / $dbu}] $reach]
+    [expr {[distance $cluster_centre $middle] / $dbu}] [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}] $reach \
+    [expr {$heat / $dbu}]]
 set places {}
 foreach inst $added {
     set name [$inst getName]
@@ -562,6 +664,40 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 place_new_cells $start_cells
+# Then each cell of the cluster moves to the mean of the cells it connects to, new and old, and is legalized
+# again, twice: placed at one point, the legalizer had filled the free sites around it in no order of the
+# netlist, and the counter's carry nets ran up to 230 um (attempt 3's fifth run)
+for {set round 0} {$round < $::env(ECO_REFINE_ROUNDS)} {incr round} {
+    set targets {}
+    foreach inst $added {
+        set name [$inst getName]
+        if {[dict exists $pinned $name]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} continue
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+                lassign [centre $peer] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} { dict set targets $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+    dict for {name point} $targets {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        $inst setLocation [expr {round([lindex $point 0] - [$master getWidth] / 2.0)}] \
+            [expr {round([lindex $point 1] - [$master getHeight] / 2.0)}]
+        $inst setPlacementStatus PLACED
+    }
+    place_new_cells $start_cells
+}
 set spread 0.0
 foreach inst $added {
     lassign [dict get $places [$inst getName]] x y
@@ -585,6 +721,7 @@ proc connected_inputs {inst} {
     lmap iterm [$inst getITerms] { if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue; set iterm }
 }
 set branches {}
+set copied_on {}
 proc hang {pins nets reach label branch} {
     global block db prefix fanout_limit dbu added branches
     set room {}
@@ -642,7 +779,9 @@ proc hang {pins nets reach label branch} {
             set sum_y [expr {$sum_y + $y}]
         }
         set middle [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        # the copy hangs on the input net whose driver is nearest
+        # The copy hangs on the input net whose driver is nearest, one copy a net: each copy lengthens that net
+        # and delays the leaves already on it (in attempt 3's fifth run three copies on one net took 0.05 ns of
+        # hold from the flops under its other leaves)
         set best ""
         set best_distance 1e30
         foreach net $nets {
@@ -650,6 +789,7 @@ proc hang {pins nets reach label branch} {
             if {$driver eq ""} continue
             set inputs [connected_inputs $driver]
             if {[llength $inputs] != 1 || [load_count [[lindex $inputs 0] getNet]] >= $fanout_limit} continue
+            if {[dict exists $::copied_on [[[lindex $inputs 0] getNet] getName]]} continue
             set above [driver_of [[lindex $inputs 0] getNet]]
             if {$above eq ""} continue
             set gap [distance $middle [centre $above]]
@@ -660,6 +800,7 @@ proc hang {pins nets reach label branch} {
         }
         if {$best eq ""} { error "no driver of the $label tree has room on its input net" }
         set input [lindex [connected_inputs $best] 0]
+        dict set ::copied_on [[$input getNet] getName] 1
         set output [lindex [lmap iterm [$best getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
         set name "${prefix}_${label}_branch[llength $branches]"
         set copy [odb::dbInst_create $block [$best getMaster] $name]
@@ -1057,7 +1198,9 @@ puts $file "[expr {$copied_count - [llength $new_registers]}] gates and [llength
     [file tail $::env(ECO_MODULE_NETLIST)], $swept_count start cells swept, [llength $branches] new clock leaf drivers"
 puts $file "$relinked scan links wired again, [llength $reused_links] of them onto the buffers of the link they\
     replace ([file tail $::env(STAGE_CHAINS)])"
+puts $file $guard_line
 puts $file "taps ([file tail $reports/${prefix}_taps.txt]):\n[join $tap_report \n]"
 close $file
+unblock $guard_blockages
 write_db $work/edit.odb
 write_def $work/edit.def

@@ -49,6 +49,10 @@ close $file
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
     > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/final_hold.txt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format end \
+    > $reports/final_setup_ends.txt
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format end \
+    > $reports/final_hold_ends.txt
 
 # Clock insertion after the ECO, and that of each new register
 set file [open $reports/${prefix}_clock.txt w]

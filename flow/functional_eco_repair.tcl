@@ -22,11 +22,12 @@ source $::env(FLOW_DIR)/extract_corners.tcl
 set scenes {slow fast mbist_slow mbist_fast shift_slow shift_fast}
 source $::env(FLOW_DIR)/eco_common.tcl
 
-extract_corners $reports/${prefix}_routed {mbist shift}
+extract_corners $reports/${prefix}_$::env(ECO_REPAIR_TAG) {mbist shift}
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-report_timing_summary $reports/${prefix}_routed.txt "the new logic routed, before repair"
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/${prefix}_routed_setup.txt
+set tag $::env(ECO_REPAIR_TAG)
+report_timing_summary $reports/${prefix}_${tag}.txt "the new logic routed, before repair round $tag"
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/${prefix}_${tag}_setup.txt
 lassign [snapshot] routed_cells routed_nets
 
 # Held: every start cell, and every net that the ECO left alone
@@ -43,6 +44,28 @@ foreach name [split [string trim [read_file $work/held_nets.txt]] \n] {
     $net setDoNotTouch 1
     lappend held $net
 }
+# Start nets on paths that miss the ECO's setup margin may take new buffers: the router moved some neighbours
+# with room (attempt 3's run g4: a net on a path with 0.88 ns to spare came out at 0.131 pF, and its path at
+# -0.001 ns), and only a new buffer can mend such a net with its cells held. Clock nets stay held.
+set freed {}
+if {$::env(ECO_FREE_NETS)} {
+foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 200 \
+        -endpoint_path_count 1 -sort_by_slack] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set sta_net [get_nets -of_objects $pin]
+        if {$sta_net eq ""} continue
+        set name [get_full_name $sta_net]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+        if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+        $net setDoNotTouch 0
+        dict set freed [$net getName] 1
+    }
+}
+}
+set held [lmap object $held { if {[dict exists $freed [$object getName]]} continue; set object }]
+puts "functional eco: [dict size $freed] start nets on paths under the setup margin may take new buffers"
 # Every cell that stands now stays where it is: only the repair's own cells are placed
 set locked {}
 foreach inst [$block getInsts] {
@@ -75,14 +98,15 @@ foreach name $dirty {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "functional eco: the repair changed [llength $dirty] nets"
-set file [open $work/route2.cells.txt w]
+set next $::env(ECO_NEXT_ROUTE)
+set file [open $work/$next.cells.txt w]
 foreach inst [$block getInsts] {
     if {![dict exists $routed_cells [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
         puts $file [$inst getName]
     }
 }
 close $file
-set file [open $work/route2.txt w]
+set file [open $work/$next.txt w]
 puts $file [join [lsort $dirty] \n]
 close $file
-write_def $work/repair.def
+write_def $::env(ECO_REPAIRED_DEF)

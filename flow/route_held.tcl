@@ -1,5 +1,6 @@
-# Routing of an ECO's nets with every other route held: the layout comes as a DEF in which the held nets are
-# special wiring (flow/def_hold.py), so the router can neither move nor rip them up
+# Routing of an ECO's nets with the held nets kept: the layout comes as a DEF in which the held nets (the clock
+# nets and the nets on paths with little slack) are special wiring (flow/def_hold.py), so the router can neither
+# move nor rip them up; it may move the other nets to make way
 
 source $::env(FLOW_DIR)/read_libraries.tcl
 read_def $::env(HOLD_DEF)

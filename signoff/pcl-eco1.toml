@@ -17,7 +17,7 @@ gds = "$build/final.gds"
 
 # The released layout's ports, pins, their order, the outline and every start cell's place stay. The except
 # list (signoff/pcl-eco1.except.toml, written by scripts/frozen_except.py from the ECO's change report) names the
-# start cells that the ECO removed or moved, each with its reason.
+# start cells that the ECO removed or moved; the third attempt removes and moves none, so it is empty.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -39,7 +39,7 @@ figure = "nets_rerouted"
 max = 600
 
 # Goals set before the second attempt from its plan: the module goes in beside the frozen logic, which keeps
-# every start cell and its size
+# every start cell and its size. The third attempt keeps all five goals as they were set.
 [[goal]]
 figure = "cells_removed"
 max = 0

@@ -593,3 +593,13 @@ proc guarded_nets {setup_margin hold_margin} {
     }
     return $guarded
 }
+
+# The supply connections of flow/grid.tcl. A session that starts from a DEF has none, and cells placed in it
+# (filler above all) are left off the supply nets: sign-off's grid check found 357,036 such pins on eco3g.
+proc eco_global_connections {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$} -power
+    add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$} -power
+    add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -ground
+}

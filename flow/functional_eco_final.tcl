@@ -22,6 +22,7 @@ set new_registers [split [string trim [read_file $work/new_registers.txt]] \n]
 
 # Filler and the final database
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+eco_global_connections
 global_connect
 check_placement -verbose
 write_db $::env(STAGE_ODB)

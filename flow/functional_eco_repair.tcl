@@ -89,6 +89,7 @@ unblock $blockages
 global_route -end_incremental
 unlock $locked
 foreach object $held { $object setDoNotTouch 0 }
+eco_global_connections
 global_connect
 
 # Nets that the repair changed lose their wires and go to the second routing

@@ -621,9 +621,31 @@ set middle_row [expr {int(($middle_y - [$core yMin]) / $bin)}]
 # Free sites for one and a half times the cluster's area: with four times (attempt 2, and attempt 3's first
 # runs) the only such space lay 585 to 735 um from the answer registers, and the counter's 32 outputs ran there
 set wanted [expr {$::env(ECO_CLUSTER_SHARE) * $cluster_area}]
+# Supply elements of the start within 5% of the EM limit (eco/release12_em_hot_spots.txt): no cluster centre
+# within ECO_EM_STRIP of a via array's column or of a Metal1 element, since the new flops and their clock copies
+# draw their current there. In attempt 3's run eco3g the cluster stood 54 um east of the Via4 array at
+# (2186.08, 45.98), which went from 0.997 to 1.001 of the limit.
+set hot_spots {}
+foreach line [split [read_file $::env(ECO_EM_HOT_SPOTS)] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line ratio layer net x y
+    lappend hot_spots [list $layer [expr {$x * $dbu}] [expr {$y * $dbu}]]
+}
+set strip [expr {$::env(ECO_EM_STRIP) * $dbu}]
+proc near_hot_spot {point} {
+    global hot_spots strip
+    lassign $point x y
+    foreach spot $hot_spots {
+        lassign $spot layer spot_x spot_y
+        if {[string match Via* $layer] && abs($x - $spot_x) < $strip} { return 1 }
+        if {hypot($x - $spot_x, $y - $spot_y) < $strip} { return 1 }
+    }
+    return 0
+}
 set best ""
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows_count} {incr row} {
+        if {[near_hot_spot [list [expr {[$core xMin] + ($column + 0.5) * $bin}] [expr {[$core yMin] + ($row + 0.5) * $bin}]]]} continue
         set gathered 0.0
         set heat 0.0
         for {set reach 0} {$reach <= 6 && $gathered < $wanted} {incr reach} {

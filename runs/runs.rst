@@ -322,8 +322,8 @@ ECO runs
 
 The functional ECO of YELLOW_COUNT runs on run20's routed layout (release 1.2). Setup is at the slow corner on
 extracted wires; cells and nets are counted against release 1.2's DEF, by sign-off's frozen check for eco1 and
-by ``scripts/def_changes.py`` of the branch ``eco-attempt2`` for eco2. The goals are at most 300 cells added,
-no start cell moved and at most 600 nets rerouted.
+eco3g and by ``scripts/def_changes.py`` for the others (eco2 on the branch ``eco-attempt2``). The goals are at
+most 300 cells added, no start cell removed, resized or moved and at most 600 nets rerouted.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +360,25 @@ no start cell moved and at most 600 nets rerouted.
      - 0
      - 0
      - 1,683
+   * - eco3g
+     - attempt 3: counter with carries from its registers, nets of little slack held while routing, two repair
+       rounds; fails the supply EM limit (1.001), not released
+     - 0.029
+     - 334
+     - 0
+     - 0
+     - 0
+     - 1,502
+   * - eco3h
+     - attempt 3: as eco3g with a cluster for four times its area
+     - -0.001
+     - 281
+     - 0
+     - 0
+     - 0
+     - 1,253
 
-The other eco2 runs are in runs/eco2_yellow_count.rst.
+The other eco2 runs are in runs/eco2_yellow_count.rst, and the other eco3 runs in runs/eco3_yellow_count.rst.
 
 Records
 -------
@@ -384,6 +401,8 @@ Records
 * ``eco1_yellow_count.rst``, the functional ECO of YELLOW_COUNT on run20's routed layout, signed off as pcl-eco1
 * ``eco2_yellow_count.rst``, the second attempt at that ECO, with the frozen logic kept, which missed setup and
   was not adopted
+* ``eco3_yellow_count.rst``, the third attempt, with the frozen logic kept and the nets of little slack held
+  while it routes, which meets setup but fails the supply EM limit by 0.1%, and is not released
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

@@ -526,7 +526,11 @@ Resets.
      - eco2 runs (runs/eco2_yellow_count.rst): no tapped path was among the
        worst, but the routes of neighbouring nets, moved or released to make
        room, slowed two frozen paths by 0.3 to 1 ns, and no run met setup.
-       Not closed.
+       eco3g (runs/eco3_yellow_count.rst): the tapped nets had
+       0.84 ns or more to spare in release 1.2 and none of their paths is
+       among the worst; sign-off's slack check passes at +0.029 ns (against
+       +0.120 ns in release 1.2, so the aim of 20 ps is missed). Closed for
+       the limit, not for the aim.
    * - L19
      - Attempt 1's ECO stage took the decap cells out with the fill cells
        and put back only fill cells.
@@ -536,7 +540,34 @@ Resets.
        checks are static, so no check saw it. The attempt 2 stage takes out
        fill cells only.
      - Found by counting the cells of the two DEFs (eco2 record); release
-       1.3 is not rebuilt. Open.
+       1.3 is not rebuilt. Attempt 3 (eco3g) keeps all 1,112, as its
+       change report counts. Open for release 1.3.
+   * - L20
+     - The ECO's routing moves start nets that it does not touch, and its new
+       wires add coupling to the ones it holds, so frozen paths that the flow
+       had closed can slow with no cell of theirs changed.
+     - high
+     - Clock nets and start nets on paths with under 0.5 ns of setup or
+       0.15 ns of hold slack are held as special wiring while the ECO routes
+       (4,204 nets); the cluster's place counts the held wiring beside it.
+       The router may still move the other 46,000 nets, and the repair,
+       held to new cells, cannot mend a moved start net.
+     - eco3 runs: a moved net with 0.88 ns of room cost eco3h its last
+       0.001 ns, and held nets gained up to 45% of capacitance beside new
+       wires in eco3a. eco3g passes sign-off's slack check; its worst paths
+       (+0.03 ns) are frozen ones into u_policer and u_regs.hand_wdata.
+       Open: the margin is 29 ps.
+   * - L21
+     - The ECO's new cells draw their current through supply elements that
+       release 1.2 had left near the EM limit.
+     - high
+     - None in eco3g. eco/release12_em_hot_spots.txt lists the six
+       elements at 0.95 of the limit or more, and ECO_EM_STRIP can keep the
+       cluster off them, but it is off, since setup then failed (eco3p,
+       eco3q).
+     - eco3g: the Via4 array at (2186.08, 45.98) went from 0.997 to 1.001
+       of the limit, so the own EM check fails and pcl-eco1 is not signed
+       off. Open.
 
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

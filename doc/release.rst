@@ -3,7 +3,11 @@ Cressida-PCL release 1.3
 
 Release 1.3 is the layout of the functional ECO eco1, which adds YELLOW_COUNT at
 0x4C (the Cressida-PCL interface specification, section Registers), made on the
-routed layout of release 1.2 by ``make eco1-layout`` and judged as pcl-eco1. Its
+routed layout of release 1.2 by ``make eco1-layout`` and judged as pcl-eco1.
+It is built from commit 576d150, the last commit with attempt 1's ECO stage: at
+the head, ``make eco1-layout`` builds the third attempt's layout (eco3g,
+runs/eco3_yellow_count.rst), which fails the supply EM limit by 0.1% and is not
+released, so there is no release 1.4. Its
 views are those of release 1.2 in kind, written from the ECO's layout by ``make
 eco1-views``; the activity view comes from the patched bench's workload run.
 

@@ -29,22 +29,24 @@ run19 they were up to 323 ps apart, and the flow read the worst setup path
 0.1 ns better than sign-off did.
 
 The first change after release, YELLOW_COUNT at 0x4C, is made on release
-1.2's routed layout by a scripted ECO (`make eco1-layout`) from one patch in
-`eco/` that make applies to a copy of the sources, and signed off as
-pcl-eco1: SIGNOFF OPEN, 30 checks pass and the ECO's own goals (cells added,
-cells moved, nets rerouted) are open in `signoff/pending`; every own check
-passes on it (runs/eco1_yellow_count.rst). Its layout is release 1.3.
-
-A second attempt at that ECO keeps every start cell and puts in only the new
-logic, synthesized alone, with its ports on frozen nets found by query. It
-removes, resizes and moves no start cell and matches the patched netlist, but
-none of its eleven runs met setup (best -0.137 ns), the two that stayed within
-300 added cells missed setup by 0.28 ns or more, and every run rerouted 841
-to 1,683 nets against 600
-(runs/eco2_yellow_count.rst, figures from the flow and `scripts/def_changes.py`
-on the branch `eco-attempt2`, commit 3444bac, which also holds its code). It
-was not adopted: the head keeps attempt 1's stage, release 1.3 is unchanged,
-and no release 1.4 was made.
+1.2's routed layout by a scripted functional ECO (`make eco1-layout`) from one
+patch in `eco/` that make applies to a copy of the sources, and judged as
+pcl-eco1. The stage at the head is the third attempt
+(runs/eco3_yellow_count.rst, run eco3g): it keeps every start cell where and
+as it was, inserts only the new logic, a module synthesized alone (`make
+eco-module`, 188 cells) whose ports sit on frozen nets found by query, and
+routes with the clock nets and the nets on paths with little slack held. On
+a fresh clone of commit fe97d69, `make signoff` judged eco3g: setup +0.029 ns
+and hold +0.061 ns, and every sign-off check passed but two: the ECO's goals
+cells_added (334 against 300) and nets_rerouted (1,502 against 600), open in
+`signoff/pending` after three attempts, and the grid check, which found the
+filler cells of the stage's last session off the supply nets (mended since,
+below). Of the own checks the supply EM check failed: one Via4 array at
+(2186.08, 45.98) carries 1.001 of its limit, against 0.997 on release 1.2.
+So pcl-eco1 is not signed off and no release 1.4 was made; release 1.3
+(attempt 1, runs/eco1_yellow_count.rst, built from commit 576d150) stays the
+release with YELLOW_COUNT. Attempt 2 (runs/eco2_yellow_count.rst, code on the
+branch `eco-attempt2`) met setup on none of its runs.
 
 The die is 2,992.80 x 1,870.26 um (5.597 mm2). The lane macros stand
 portrait at the die's east and west edges and the node and policer macros
@@ -67,11 +69,13 @@ drop, DRC with the kit's main rules, LVS, and the project's own scan shift,
 X-propagation, clock tree (with the trunk rule), supply electromigration,
 TopMetal2 spacing, utilization and equivalence checks.
 
-Open: for pcl (release 1.2), nothing in `signoff/pending`; for pcl-eco1, the
-ECO's goals, set before it ran and missed (704 cells added against 300, 8
-start cells moved against none, 2,734 nets rerouted against 600), and an ECO
-that keeps the frozen logic and meets setup and its goals (attempt 2 above;
-a third attempt was not made). Not met:
+Open: for pcl (release 1.2), nothing in `signoff/pending`; for pcl-eco1
+(attempt 3, eco3g), two of the ECO's goals, set before the runs and missed by
+all three attempts (cells_added 334 against 300, nets_rerouted 1,502 against
+600; `signoff/pending` gives what limits them), and the supply EM limit on one
+Via4 array (1.001), so the ECO is not signed off and release 1.4 is not made
+(issue 17 open). The ECO's setup of +0.029 ns misses the aim of +0.100 ns
+(within 20 ps of release 1.2's +0.120 ns). Not met:
 the aim of 0.9 for the EM ratio; run20 passes at 0.997, with nine elements
 between 0.9 and 1.0
 (doc/supply_em.rst, Margin). The EM check judges the SRAMs' hookup arrays at
@@ -85,18 +89,21 @@ extra DRC rules on run20 (sign-off leaves them out, as a release of over
 every deck ended with no marker in 42 minutes). On release 1.3's ECO
 layout they were run on their own (a copy of the configuration with
 `decks.extra_rules = true`, `--only drc`): 862 rules, drc passes 3 of 3
-items, in 86 minutes. The constraints set no clock slew limit, so the own
+items, in 86 minutes; on attempt 3's eco3g, as built at fe97d69, the same
+way: drc passes 3 of 3 items, in 38 minutes. The constraints set no clock slew limit, so the own
 clock check holds the tree only to Liberty's max_transition.
 
-A fresh clone of commit 8281f7c (whose later commits change documents only)
-ran `make signoff NUM_THREADS=8` over both configurations in 49 minutes:
-pcl SIGNOFF PASS, pcl-eco1 SIGNOFF OPEN (open: goals), and both sets of own
-checks pass (7 of 7 each). It rebuilt release 1.2's and release 1.3's DEFs
-byte for byte. CI (`.ci/run` on a fresh clone of be0c311, empty HOME) took
+A fresh clone of commit fe97d69 ran `make signoff NUM_THREADS=8` over both
+configurations in 50 minutes: pcl SIGNOFF PASS with its 7 own checks
+passing; pcl-eco1 (eco3g) SIGNOFF FAIL on grid (filler off the supply nets,
+mended in 0914bc7) with the goals open, and its own EM check failing
+(1.001). It rebuilt release 1.2's DEF and eco3g's byte for byte. Release
+1.3's was last rebuilt byte for byte from a fresh clone of 8281f7c. CI (`.ci/run` on a fresh clone of be0c311, empty HOME) took
 18.3 minutes for its 17 steps, against 32.7 at a4d697c.
 
-Weak spots: the EM margin is under 0.5% (0.2% on the ECO's layout); the
-ECO leaves setup at +0.026 ns; release 1.3's layout lost all 1,112 decap
+Weak spots: the EM margin is under 0.5% (0.2% on release 1.3's layout, and
+attempt 3's is 0.1% over); release 1.3 leaves setup at +0.026 ns and attempt
+3 at +0.029 ns, with clock skew 0.522 ns against 0.430 ns; release 1.3's layout lost all 1,112 decap
 cells of release 1.2 in the ECO stage, which no check counts (design review
 L19); the counter mutants at bit 24 and above survive sign-off's draws,
 since no bench run reaches 2^24 events and sign-off's mutant check cannot
@@ -198,7 +205,8 @@ checks, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 Release 1.3 is the layout of the functional ECO eco1, YELLOW_COUNT at 0x4C
 (runs/eco1_yellow_count.rst), made on release 1.2's routed layout from the
-files of commit fb89f7b. It differs from 1.2 only by that register:
+files of commit fb89f7b; commit 576d150 is the last that builds it (`make
+eco1-layout`), since the head's stage is the third attempt's. It differs from 1.2 only by that register:
 704 cells added, 350 removed, 10 resized and 8 moved, 2,734 nets with changed
 wires, setup +0.026 ns, hold +0.112 ns, EM 0.998, IR 0.40%. `make
 eco1-signoff` ended in SIGNOFF OPEN pcl-eco1: 30 checks pass, and the ECO's

@@ -312,7 +312,22 @@ rebuilt release 1.2's DEF and eco3g's DEF byte for byte, as built in the work tr
 Lock is not applicable in the clone, which has no lock folder beside it. The grid failure was the stage's:
 its last two sessions start from a DEF, which carries no global connection rules, so the filler they placed
 stayed off the supply nets. Commit 0914bc7 sets the connections there; eco3g, rebuilt with it, has the same
-cells, wires and timing. The whole sign-off of the rebuilt eco3g is below (Later checks).
+cells, wires and timing, and CI (fresh clone of ff74991) rebuilt that DEF byte for byte.
+
+The whole sign-off of the rebuilt eco3g (``make eco1-signoff NUM_THREADS=8`` in a work tree of ff74991 beside
+the lock folder, 1,294 s)::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  grid         7 of 7 items passed, 216 s
+   PASS  slack        63 of 63 items passed, 265 s
+   PASS  frozen       5 of 5 items passed, 315 s
+   PASS  lvs          11 of 11 items passed, 1102 s
+   SIGNOFF OPEN pcl-eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, record
+   Via4       file           27299    0.2003    0.2 mA/um2  1.001  2.203    717  VDD (2186.08, 45.98) 162 cuts, 1.171 mA  FAIL
+   signoff-own: failed: check-em
+
+Every own check but the EM check passed again, with the figures below. ``runs/signoff.csv`` holds this run's
+figures for pcl-eco1 (written by ``make eco1-signoff``).
 
 The own checks on eco3g (fresh clone): scan shift passes (16 chains of 655 to 656 flops, 4,096 bits), X
 propagation passes on the RTL and the netlist, the clock check passes (pkt_clk insertion 1.948 to 2.470 ns and

@@ -21,17 +21,17 @@ pcl-eco1,bench_latency_cycles,17
 pcl-eco1,bench_peak_from_ns,914400
 pcl-eco1,bench_peak_to_ns,946272
 pcl-eco1,bench_throughput_mpps,124.98
-pcl-eco1,cell_area_um2,1.02545e+06
+pcl-eco1,cell_area_um2,1.02565e+06
 pcl-eco1,core_area_um2,5.48345e+06
 pcl-eco1,die_area_um2,5.59731e+06
 pcl-eco1,excepted_endpoints,365
 pcl-eco1,exceptions,16
-pcl-eco1,hold_slack_ns,0.11165
+pcl-eco1,hold_slack_ns,0.061173
 pcl-eco1,latency_spread_cycles,0
 pcl-eco1,max_delays_ns,8
 pcl-eco1,period_ns,8
-pcl-eco1,power_mw,335.762
-pcl-eco1,setup_slack_ns,0.025976
+pcl-eco1,power_mw,336.109
+pcl-eco1,setup_slack_ns,0.029051
 pcl-eco1,synth_cells,28935
 pcl-eco1,timed_endpoints,75699
-pcl-eco1,wire_length_um,7.69101e+06
+pcl-eco1,wire_length_um,7.7322e+06

@@ -40,9 +40,11 @@ a fresh clone of commit fe97d69, `make signoff` judged eco3g: setup +0.029 ns
 and hold +0.061 ns, and every sign-off check passed but two: the ECO's goals
 cells_added (334 against 300) and nets_rerouted (1,502 against 600), open in
 `signoff/pending` after three attempts, and the grid check, which found the
-filler cells of the stage's last session off the supply nets (mended since,
-below). Of the own checks the supply EM check failed: one Via4 array at
-(2186.08, 45.98) carries 1.001 of its limit, against 0.997 on release 1.2.
+filler of the stage's last session off the supply nets. Rebuilt with that
+mended (commit 0914bc7), eco3g is SIGNOFF OPEN: 30 checks pass, lock
+included, and only the goals are open. Of the own checks the supply EM check
+fails: one Via4 array at (2186.08, 45.98) carries 1.001 of its limit,
+against 0.997 on release 1.2.
 So pcl-eco1 is not signed off and no release 1.4 was made; release 1.3
 (attempt 1, runs/eco1_yellow_count.rst, built from commit 576d150) stays the
 release with YELLOW_COUNT. Attempt 2 (runs/eco2_yellow_count.rst, code on the
@@ -98,8 +100,12 @@ configurations in 50 minutes: pcl SIGNOFF PASS with its 7 own checks
 passing; pcl-eco1 (eco3g) SIGNOFF FAIL on grid (filler off the supply nets,
 mended in 0914bc7) with the goals open, and its own EM check failing
 (1.001). It rebuilt release 1.2's DEF and eco3g's byte for byte. Release
-1.3's was last rebuilt byte for byte from a fresh clone of 8281f7c. CI (`.ci/run` on a fresh clone of be0c311, empty HOME) took
-18.3 minutes for its 17 steps, against 32.7 at a4d697c.
+1.3's was last rebuilt byte for byte from a fresh clone of 8281f7c. CI
+(`.ci/run` on a fresh clone of ff74991, empty HOME) passed its 17 steps in
+20.4 minutes, against 32.7 at a4d697c, with attempt 3's ECO stage (5.5
+minutes) and its checks; it rebuilt eco3g's DEF byte for byte. CI on 68ebc09
+had failed: two makes side by side rewrote one synthesis stamp (mended in
+576d150).
 
 Weak spots: the EM margin is under 0.5% (0.2% on release 1.3's layout, and
 attempt 3's is 0.1% over); release 1.3 leaves setup at +0.026 ns and attempt

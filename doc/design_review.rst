@@ -567,7 +567,8 @@ Resets.
        eco3q).
      - eco3g: the Via4 array at (2186.08, 45.98) went from 0.997 to 1.001
        of the limit, so the own EM check fails and pcl-eco1 is not signed
-       off. Open.
+       off; eco3q, with the cluster 134 um farther off, reads 1.000, still
+       over. Open.
 
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

@@ -398,10 +398,15 @@ What limits it
 
 * EM. Release 1.2 leaves the Via4 array at (2186.08, 45.98) at 0.997 of its limit. eco3g's cluster stands
   54 um east of it, and its 33 flops and 5 clock copies draw 0.25 mW; the peak power rose by 0.84 mW in
-  all (0.55 mW in the new cells), and the array went to 1.001. Keeping the cluster 100 or 150 um off such
-  elements (eco3p, eco3q) moved it to places where setup failed by 0.13 to 0.25 ns. A fourth attempt would
-  need room for the counter away from that array with timing kept, or a stronger tap there (a change to the
-  supply grid, which no attempt made).
+  all (0.25%: 0.55 mW in the new cells, the rest in start cells, whose nets the ECO loaded or moved), and the
+  array went to 1.001, as every other element on the list rose by 0.1 to 0.3%. On eco3q, whose cluster
+  stands 134 um east of the array and 380 um lower, sign-off's power and IR with the own EM check read the
+  array at 1.000 (1.170 mA, still over): the rise follows the ECO's whole power more than the cluster's
+  place, and keeping the cluster off the array (eco3p, eco3q) cost setup 0.13 to 0.25 ns. A fourth attempt
+  would need less new power: for one, the repair's 35 slew buffers, up to 21 uW each, include chains on
+  scan links that move chain ends to flops far from their scan_out ports, and these toggle with those flops'
+  data (behind ``u_fd_pipe.fd_out[263]`` and ``g_slice[0].u_slice.s2_key[243]``, for example); or a stronger
+  tap at that array (a change to the supply grid, which no attempt made).
 * Setup margin. The worst paths after the ECO are frozen ones that had +0.12 to +0.15 ns in release 1.2:
   ``u_regs.hand_wdata[19]`` (+0.12 to +0.03 ns) and ``u_policer.g_bucket[0].s13_room[23]`` (+0.15 to
   +0.03 ns). Their nets are held, but new wires beside held nets added up to 45% of capacitance (eco3a),

@@ -203,7 +203,7 @@ checks, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `constraints/` | one SDC per mode (func, mbist, shift) |
 | `flow/`, `Makefile` | one Tcl script per stage of the layout flow |
 | `tools/` | everything that names a particular tool |
-| `eco/` | the functional ECO's patch and its make rules |
+| `eco/` | the functional ECO's patch (the change's specification), its new logic as one module with its constraints and taps, the list of release 1.2's supply elements near the EM limit, and the make rules |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | the runs table, a record of each run that decided something, and the sign-off figures (`signoff.csv`, written by `make signoff`) |
 

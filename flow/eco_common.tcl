@@ -603,3 +603,89 @@ proc eco_global_connections {} {
     add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$} -power
     add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -ground
 }
+
+# Supply via repair: a macro hookup (a Via4 array on one of a macro's supply pin bars) that the hot spot list puts
+# at or over the threshold of the EM limit gets more Via4 arrays on the rest of that bar, joined to it by a Metal5
+# strip as high as its own; other layers in the list are left as they are. The analysis passes current through a
+# macro's pins, so the hookup nearest a tap carries a share of the current of the cells along the macro, and the
+# new cuts take part of it. Each new array copies the old one's cut, spacing and enclosures, keeps its Metal4
+# inside the bar and stands 0.3 um off the old one.
+proc supply_via_repair {hot_spots threshold} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set repaired {}
+    foreach line [split [read_file $hot_spots] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line ratio layer net_name x y
+        if {$ratio < $threshold || $layer ne "Via4"} continue
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        set net [$block findNet $net_name]
+
+        # The array at the spot and the macro pin bar under it
+        set array ""
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+                if {[[[$box getBlockVia] getBottomLayer] getName] ne "Metal4"} continue
+                if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} { set array $box }
+            }
+        }
+        if {$array eq ""} { error "supply repair: no Via4 array of $net_name at the hot spot ($x, $y)" }
+        set bar ""
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry shape_layer rect
+                if {[$shape_layer getName] ne "Metal4"} continue
+                if {[$rect xMin] <= $x && $x <= [$rect xMax] && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                    set bar [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+        if {$bar eq ""} { error "supply repair: the array at ($x, $y) is on no macro pin" }
+        lassign $bar bar_x0 bar_y0 bar_x1 bar_y1
+        if {$bar_x1 - $bar_x0 < $bar_y1 - $bar_y0} { error "supply repair: an upright pin bar at ($x, $y) has no rule" }
+
+        set via [$array getBlockVia]
+        set params [$via getViaParams]
+        set cut [$params getXCutSize]
+        set spacing [$params getXCutSpacing]
+        set enclosure [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+        set gap [expr {round(0.3 * $dbu)}]
+        lassign [$array getViaXY] via_x via_y
+        set strip_y0 ""
+        foreach shape [$via getBoxes] {
+            if {[[$shape getTechLayer] getName] ne "Metal5"} continue
+            set strip_y0 [expr {[$shape yMin] + $via_y}]
+            set strip_y1 [expr {[$shape yMax] + $via_y}]
+        }
+        if {$strip_y0 eq ""} { error "supply repair: the array at ($x, $y) has no Metal5" }
+        set wire [odb::dbSWire_create $net ROUTED]
+        set left [$array xMax]
+        set right [$array xMin]
+        set added 0
+        foreach {from to} [list $bar_x0 [expr {[$array xMin] - $gap}] [expr {[$array xMax] + $gap}] $bar_x1] {
+            set columns [expr {int(floor(double($to - $from - 2 * $enclosure + $spacing) / ($cut + $spacing)))}]
+            if {$columns < 2} continue
+            set new_params [$via getViaParams]
+            $new_params setNumCutCols $columns
+            set name [format "eco_%s_%d_%d" [$via getName] $columns [incr ::supply_repair_count]]
+            set new_via [odb::dbVia_create $block $name]
+            $new_via setViaGenerateRule [$via getViaGenerateRule]
+            $new_via setViaParams $new_params
+            set centre_x [expr {($from + $to) / 2}]
+            odb::dbSBox_create $wire $new_via $centre_x $via_y STRIPE
+            set box [$new_via getBBox]
+            set left [expr {min($left, $centre_x + [$box xMin])}]
+            set right [expr {max($right, $centre_x + [$box xMax])}]
+            incr added [expr {$columns * [$params getNumCutRows]}]
+        }
+        odb::dbSBox_create $wire [$tech findLayer Metal5] $left $strip_y0 $right $strip_y1 STRIPE
+        lappend repaired [format "%s %s (%.2f, %.2f): %d Via4 cuts added on the pin bar %.2f to %.2f um, Metal5 %.2f to %.2f um" \
+            $net_name $layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $added [expr {$bar_x0 / double($dbu)}] \
+            [expr {$bar_x1 / double($dbu)}] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+    }
+    return $repaired
+}

@@ -8,7 +8,7 @@ ECO1_LAYOUT ?= $(patsubst %/,%,$(dir $(BUILD)))/eco1/layout
 ECO1_LAYOUT_STAMPS := $(ECO1_LAYOUT)/stamps
 
 ECO1_INPUTS = $(ECO1_LAYOUT_START) $(ECO1_LAYOUT_FROZEN) $(ECO1_LAYOUT_NETLIST) $(ECO1_MODULE_NETLIST) \
-	eco/$(ECO1_MODULE)_taps.tcl eco/cluster_em_probe.txt $(FLOW_DIR)/functional_eco.sh $(FLOW_DIR)/functional_eco.tcl $(FLOW_DIR)/eco_common.tcl \
+	eco/$(ECO1_MODULE)_taps.tcl eco/release12_em_hot_spots.txt $(FLOW_DIR)/functional_eco.sh $(FLOW_DIR)/functional_eco.tcl $(FLOW_DIR)/eco_common.tcl \
 	$(FLOW_DIR)/functional_eco_repair.tcl $(FLOW_DIR)/functional_eco_final.tcl $(FLOW_DIR)/route_held.tcl \
 	$(FLOW_DIR)/def_hold.py scripts/def_changes.py $(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/extract.tcl \
 	$(FLOW_DIR)/repair_hold.tcl $(FLOW_DIR)/modes.tcl $(STAGE_COMMON)
@@ -23,7 +23,7 @@ $(ECO1_LAYOUT_STAMPS)/layout: $(ECO1_LAYOUT_START) $(ECO1_LAYOUT_NETLIST) $(ECO1
 
 $(ECO1_LAYOUT)/final.odb: $(ECO1_LAYOUT_STAMPS)/layout
 	@PREVIOUS_ODB=$(ECO1_LAYOUT_START) ECO_START_DEF=$(ECO1_LAYOUT_START:.odb=.def) ECO_FROZEN_NETLIST=$(ECO1_LAYOUT_FROZEN) \
-		ECO_NETLIST=$(ECO1_LAYOUT_NETLIST) ECO_MODULE_NETLIST=$(ECO1_MODULE_NETLIST) ECO_TAPS=eco/$(ECO1_MODULE)_taps.tcl ECO_EM_PROBE=eco/cluster_em_probe.txt \
+		ECO_NETLIST=$(ECO1_LAYOUT_NETLIST) ECO_MODULE_NETLIST=$(ECO1_MODULE_NETLIST) ECO_TAPS=eco/$(ECO1_MODULE)_taps.tcl ECO_EM_HOT_SPOTS=eco/release12_em_hot_spots.txt \
 		ECO_NAME=eco1 ECO_LAYOUT=$(ECO1_LAYOUT) STAGE_ODB=$@ STAGE_DEF=$(ECO1_LAYOUT)/final.def \
 		STAGE_NETLIST=$(ECO1_LAYOUT)/final.v STAGE_CHAINS=$(ECO1_LAYOUT)/reports/scan_chains.txt PNR_RUN="$(PNR_RUN)" \
 		bash $(FLOW_DIR)/functional_eco.sh

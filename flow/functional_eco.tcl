@@ -621,36 +621,9 @@ set middle_row [expr {int(($middle_y - [$core yMin]) / $bin)}]
 # Free sites for one and a half times the cluster's area: with four times (attempt 2, and attempt 3's first
 # runs) the only such space lay 585 to 735 um from the answer registers, and the counter's 32 outputs ran there
 set wanted [expr {$::env(ECO_CLUSTER_SHARE) * $cluster_area}]
-# Release 1.2's worst supply element, the Via4 array at (2186.08, 45.98) on a lane macro's pin, stood at 0.997 of
-# the EM limit, and eco3g's cluster in the channel beside that macro took it to 1.001: the grid analysis joins a
-# macro's pin shapes with no resistance, so the cells along the macro drew part of their current down that
-# array. eco/cluster_em_probe.txt (make em-probe) gives the array's rise for a load at each free spot near the
-# anchors; no cluster centre goes where its power (ECO_CLUSTER_MW) would raise it by more than ECO_EM_RISE_PCT,
-# or where no probe lies within 60 um.
-set probes {}
-foreach line [split [read_file $::env(ECO_EM_PROBE)] \n] {
-    if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign $line x y rise
-    lappend probes [list [expr {$x * $dbu}] [expr {$y * $dbu}] $rise]
-}
-if {![llength $probes]} { error "no probe in $::env(ECO_EM_PROBE)" }
-proc em_rise {point} {
-    global probes dbu
-    lassign $point x y
-    set nearest ""
-    foreach probe $probes {
-        lassign $probe probe_x probe_y rise
-        set gap [expr {hypot($x - $probe_x, $y - $probe_y)}]
-        if {$gap <= 60 * $dbu && ($nearest eq "" || $gap < [lindex $nearest 0])} { set nearest [list $gap $rise] }
-    }
-    if {$nearest eq ""} { return "" }
-    return [expr {[lindex $nearest 1] * $::env(ECO_CLUSTER_MW)}]
-}
 set best ""
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows_count} {incr row} {
-        set rise [em_rise [list [expr {[$core xMin] + ($column + 0.5) * $bin}] [expr {[$core yMin] + ($row + 0.5) * $bin}]]]
-        if {$rise eq "" || $rise > $::env(ECO_EM_RISE_PCT)} continue
         set gathered 0.0
         set heat 0.0
         for {set reach 0} {$reach <= 6 && $gathered < $wanted} {incr reach} {
@@ -669,16 +642,16 @@ for {set column 0} {$column < $columns} {incr column} {
         if {$gathered < $wanted} continue
         set here [list [expr {[$core xMin] + ($column + 0.5) * $bin}] [expr {[$core yMin] + ($row + 0.5) * $bin}]]
         set cost [expr {[distance $here $middle] + 8.0 * $reach * $bin + 0.1 * $heat}]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $here $reach $heat $rise] }
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $here $reach $heat] }
     }
 }
 if {$best eq ""} { error "no free space near the new logic's anchors" }
-lassign $best cost cluster_centre reach heat rise
+lassign $best cost cluster_centre reach heat
 puts [format "functional eco: the new logic's cluster at (%.1f, %.1f) um, %.1f um from its anchors' mean at (%.1f, %.1f),\
-    within %d bins, beside %.0f um of held wiring, raising the EM hot spot by %.3f%%" \
+    within %d bins, beside %.0f um of held wiring" \
     [expr {[lindex $cluster_centre 0] / $dbu}] [expr {[lindex $cluster_centre 1] / $dbu}] \
     [expr {[distance $cluster_centre $middle] / $dbu}] [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}] $reach \
-    [expr {$heat / $dbu}] $rise]
+    [expr {$heat / $dbu}]]
 set places {}
 foreach inst $added {
     set name [$inst getName]

@@ -675,7 +675,11 @@ proc supply_via_repair {hot_spots threshold} {
             set new_via [odb::dbVia_create $block $name]
             $new_via setViaGenerateRule [$via getViaGenerateRule]
             $new_via setViaParams $new_params
-            set centre_x [expr {($from + $to) / 2}]
+            # Centres on a 10 dbu grid put every cut edge on the 5 dbu manufacturing grid
+            set half [expr {($columns * $cut + ($columns - 1) * $spacing) / 2 + [$params getXBottomEnclosure]}]
+            set centre_x [expr {(($from + $to) / 2 / 10) * 10}]
+            if {$centre_x - $half < $from} { incr centre_x 10 }
+            if {$centre_x + $half > $to} { error "supply repair: no room for $columns columns from $from to $to" }
             odb::dbSBox_create $wire $new_via $centre_x $via_y STRIPE
             set box [$new_via getBBox]
             set left [expr {min($left, $centre_x + [$box xMin])}]

@@ -1203,12 +1203,5 @@ puts $file "taps ([file tail $reports/${prefix}_taps.txt]):\n[join $tap_report \
 close $file
 unblock $guard_blockages
 
-# Supply vias at the macro hookups near the EM limit, before any routing, so that the router keeps clear of them
-set supply_repairs [supply_via_repair $::env(ECO_EM_HOT_SPOTS) $::env(ECO_SUPPLY_REPAIR_RATIO)]
-set file [open $reports/${prefix}_supply.txt w]
-puts $file "supply via repair at hot spots of $::env(ECO_SUPPLY_REPAIR_RATIO) of the EM limit or more: [llength $supply_repairs]"
-foreach line $supply_repairs { puts $file "  $line" }
-close $file
-puts [read_file $reports/${prefix}_supply.txt]
 write_db $work/edit.odb
 write_def $work/edit.def

@@ -20,6 +20,14 @@ source $::env(FLOW_DIR)/eco_common.tcl
 source $work/before.tcl
 set new_registers [split [string trim [read_file $work/new_registers.txt]] \n]
 
+# Supply vias at the macro hookups near the EM limit, on Metal5 that the routing left free
+set supply_repairs [supply_via_repair $::env(ECO_EM_HOT_SPOTS) $::env(ECO_SUPPLY_REPAIR_RATIO)]
+set file [open $reports/${prefix}_supply.txt w]
+puts $file "supply via repair at hot spots of $::env(ECO_SUPPLY_REPAIR_RATIO) of the EM limit or more: [llength $supply_repairs]"
+foreach line $supply_repairs { puts $file "  $line" }
+close $file
+puts [read_file $reports/${prefix}_supply.txt]
+
 # Filler and the final database
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 eco_global_connections

@@ -561,14 +561,20 @@ Resets.
      - The ECO's new cells draw their current through supply elements that
        release 1.2 had left near the EM limit.
      - high
-     - None in eco3g. eco/release12_em_hot_spots.txt lists the six
-       elements at 0.95 of the limit or more, and ECO_EM_STRIP can keep the
-       cluster off them, but it is off, since setup then failed (eco3p,
-       eco3q).
+     - The last ECO session adds Via4 arrays on the rest of the macro pin
+       bar under every macro hookup at 0.99 of the limit or more in
+       eco/release12_em_hot_spots.txt, on Metal5 that the routing left
+       free, so no cell or signal wire moves (ECO_SUPPLY_REPAIR_RATIO).
+       Keeping the cluster away does not serve: the EM probe
+       (eco/cluster_em_probe.txt) found no free spot near the anchors that
+       raises that array by less than 0.22% a mW, and the run that kept
+       the cluster to the best spots (eco3r) missed setup by 0.25 ns.
      - eco3g: the Via4 array at (2186.08, 45.98) went from 0.997 to 1.001
-       of the limit, so the own EM check fails and pcl-eco1 is not signed
-       off; eco3q, with the cluster 134 um farther off, reads 1.000, still
-       over. Open.
+       of the limit. eco3u (eco3g with the repair, 132 cuts on the west
+       side of the pin bar): that array at 0.937, and the own EM check
+       passes at 0.997 at worst, a Metal1 rail segment that was 0.995 in
+       release 1.2. Closed for the limit; the margin at the worst element
+       stays 0.3%.
 
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

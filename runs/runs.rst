@@ -369,6 +369,23 @@ most 300 cells added, no start cell removed, resized or moved and at most 600 ne
      - 0
      - 0
      - 1,502
+   * - eco3r
+     - attempt 3: as eco3g, cluster kept to spots where the EM probe allows it
+     - -0.254
+     - 288
+     - 0
+     - 0
+     - 0
+     - 1,457
+   * - eco3u
+     - attempt 3: eco3g with Via4 arrays added at the macro hookup near the EM limit after the routing (release
+       1.4)
+     - 0.029
+     - 334
+     - 0
+     - 0
+     - 0
+     - 1,503
    * - eco3h
      - attempt 3: as eco3g with a cluster for four times its area
      - -0.001
@@ -402,7 +419,8 @@ Records
 * ``eco2_yellow_count.rst``, the second attempt at that ECO, with the frozen logic kept, which missed setup and
   was not adopted
 * ``eco3_yellow_count.rst``, the third attempt, with the frozen logic kept and the nets of little slack held
-  while it routes, which meets setup but fails the supply EM limit by 0.1%, and is not released
+  while it routes; eco3g met setup but failed the supply EM limit by 0.1%, and eco3u, with a supply via repair,
+  is release 1.4
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

@@ -282,7 +282,7 @@ and hold endpoints of each mode at the slow and fast corners; on run19, before
 both changes, the flow read the worst setup path 0.1 ns better than sign-off
 and port paths up to 0.32 ns apart (runs/run20_correlation.rst). Sign-off's
 setup slack is +0.120 ns on run20, +0.026 ns after the first YELLOW_COUNT ECO
-(release 1.3) and +0.029 ns after the third (eco3g, not released), which agrees
+(release 1.3) and +0.029 ns after the third (eco3u, release 1.4), which agrees
 with the flow's +0.029 ns on the same layout.
 
 Memories

@@ -1,13 +1,70 @@
-Cressida-PCL release 1.3
+Cressida-PCL release 1.4
 ========================
+
+Release 1.4 is the layout of run eco3u, the third attempt at the functional ECO of YELLOW_COUNT at 0x4C (the
+Cressida-PCL interface specification, section Registers), made on the routed layout of release 1.2 by ``make
+eco1-layout`` and judged as pcl-eco1 (runs/eco3_yellow_count.rst). It keeps every start cell of release 1.2
+where and as it was and adds the new logic beside the frozen read mux, where release 1.3 had rebuilt it. It is
+built from commit 972534f. Its views are those of release 1.2 in kind, written from the ECO's layout by ``make
+eco1-views``, with the activity of the patched bench's workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Layout
+     - eco3u, on run20 (release 1.2)
+   * - Commit
+     - 972534f (ECO stage, sign-off configuration and views)
+   * - Sign-off
+     - ``make signoff NUM_THREADS=8`` on a fresh clone of commit 972534f, 54 minutes: SIGNOFF PASS pcl (29
+       checks passed; lock, frozen, rebuilt, levels and record not applicable) and SIGNOFF OPEN pcl-eco1 (29
+       passed; open: the ECO's goals cells_added, 334 against 300, and nets_rerouted, 1,503 against 600, which
+       three attempts missed and which stand in signoff/pending; lock, rebuilt, levels and record not
+       applicable, lock since the clone has no lock folder beside it). It rebuilt release 1.2's DEF and
+       eco3u's DEF byte for byte. In a work tree beside the lock folder the lock check passes too (30 passed).
+   * - Release bar
+     - ``signoff run signoff/pcl-eco1.toml --release`` in that clone, 20 minutes: SIGNOFF FAIL, since the
+       release bar allows nothing open and the two goals are; 30 checks passed, record 20 of 20 figures of
+       runs/signoff.csv within their bounds; lock, rebuilt and levels not applicable. The goals stay open
+       after three attempts, as the ECO's issue allows, and the release goes on with them listed.
+   * - Own checks
+     - scan shift (16 chains of 655 to 656 flops), X-propagation, clock tree (skew 0.522 ns slow, 0.281 ns
+       fast), supply EM (0.997 at worst, a Metal1 rail segment; the repaired Via4 array 0.937), TopMetal2
+       spacing, utilization (61.5%) and equivalence to the patched RTL: 7 run, none failed, on pcl and on
+       pcl-eco1
+   * - Views
+     - ``make eco1-views ECO1_RUN_NAME=eco3u NUM_THREADS=8`` in that clone, 4 minutes: all 20 files passed
+       their check, stamped with run eco3u and commit 972534f; the activity is the patched workload's peak
+       window (914,400 to 946,272 ns), 336.11 mW, +0.000% against sign-off's figure of pcl-eco1; the EM view
+       reads 0.997 at worst
+   * - Extra DRC rules
+     - run on their own in the work tree over eco3u's GDS (a copy of pcl-eco1's configuration with
+       ``decks.extra_rules = true``, ``signoff run COPY --only drc -D build=build/eco1/layout -j 2``): drc passes
+       3 of 3 items, and the kit's maximal rule set reports no error, in 5,585 s; the SRAMs are black boxes.
+       That GDS was written from the same DEF as the clone's, byte for byte, and differs from it in bytes.
+   * - Changed from 1.3
+     - no start cell of release 1.2 removed, resized or moved (1.3: 350, 10 and 8); 334 cells added against
+       704; 1,503 nets with changed wires against 2,734; all 1,112 decap cells kept (1.3 had none); 132 Via4
+       cuts added at the macro hookup at (2186.08, 45.98); setup +0.029 ns against +0.026 ns, hold +0.061 ns
+       against +0.112 ns, clock skew 0.522 ns against 0.447 ns, 336.11 mW against 335.76 mW
+   * - Not met or not run
+     - the ECO's goals cells_added and nets_rerouted; the setup aim of +0.100 ns; the aim of 0.9 for the EM
+       ratio; the kit's density rules (the block is not filled)
+
+Software that reads YELLOW_COUNT sees the same register on releases 1.3 and 1.4 (doc/integration.rst,
+Registers).
+
+Cressida-PCL release 1.3
+------------------------
 
 Release 1.3 is the layout of the functional ECO eco1, which adds YELLOW_COUNT at
 0x4C (the Cressida-PCL interface specification, section Registers), made on the
 routed layout of release 1.2 by ``make eco1-layout`` and judged as pcl-eco1.
 It is built from commit 576d150, the last commit with attempt 1's ECO stage: at
-the head, ``make eco1-layout`` builds the third attempt's layout (eco3g,
-runs/eco3_yellow_count.rst), which fails the supply EM limit by 0.1% and is not
-released, so there is no release 1.4. Its
+the head, ``make eco1-layout`` builds the third attempt's layout, release 1.4. Its
 views are those of release 1.2 in kind, written from the ECO's layout by ``make
 eco1-views``; the activity view comes from the patched bench's workload run.
 

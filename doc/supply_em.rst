@@ -417,6 +417,19 @@ Measured against the LEF figure itself instead of half of it, the worst
 element is at 0.50 of it at 1.25 times peak.
 
 
+After the functional ECO
+------------------------
+
+The ECO of YELLOW_COUNT (release 1.4, run eco3u, runs/eco3_yellow_count.rst) adds 0.84 mW at peak. Without a
+change to the grid it took the worst element above, the Via4 array at (2186.08, 45.98) under the lane macro
+``g_slice[1].u_slice.g_lane[3].u_rule_hi``, from 0.997 to 1.001 of the limit (run eco3g): the grid analysis
+joins the macro's pin shapes with no resistance, so the new cells in the channel beside the macro drew part of
+their current down the hookup nearest the south tap at x 1,995.20 um. The ECO's last session therefore adds a
+second Via4 array of 132 cuts on the west part of the same pin bar, joined to the old array by Metal5, where the
+routing left the Metal5 tracks free. On eco3u the old array carries 1.097 mA, 0.937 of the limit, and the worst
+element is the Metal1 rail segment at (1250.38, 1746.36) at 0.997 (0.995 on run20), so the margin of release
+1.4 is the same 0.3% as that of release 1.2. The tables above stay those of run20.
+
 Running the check
 -----------------
 

@@ -415,6 +415,21 @@ own checks::
    em_check: pass, worst ratio 0.997
    signoff-own: 7 checks run, none failed
 
+A fresh clone of commit 972534f then ran ``make signoff NUM_THREADS=8`` over both configurations (3,221 s),
+``signoff run signoff/pcl-eco1.toml --release`` (1,203 s) and ``make eco1-views ECO1_RUN_NAME=eco3u``; it
+rebuilt release 1.2's DEF and eco3u's byte for byte (``5541ed3e...``), as did CI::
+
+   SIGNOFF PASS pcl: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   SIGNOFF OPEN pcl-eco1 (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, record
+   signoff-own: 7 checks run, none failed            (on each)
+   FAIL  goals        7 of 9 items passed, 0 s       (the release bar: nothing may be open)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL pcl-eco1 (not signed off): 30 passed; failed: goals; not applicable: lock, rebuilt, levels
+   views: all 20 files pass
+
+The change picture of eco3u, drawn by ``make eco1-picture``, is eco3g's above byte for byte (the supply vias are
+not drawn).
+
 Sign-off's figures are eco3g's but for nets_rerouted, which counts the supply net VDD too (1,503). The own
 checks: scan shift (16 chains of 655 to 656 flops), X propagation on the RTL and the netlist, the clock check
 (pkt_clk 1.948 to 2.470 ns and skew 0.522 ns slow, 0.281 ns fast), supply EM (0.997 at worst, the Metal1
@@ -556,7 +571,7 @@ What limits it
 Not run
 -------
 
-The kit's density rules. The kit's extra DRC rules and ``signoff run --release`` on eco3u are in the release
-note of release 1.4 (doc/release.rst). Earlier: the kit's extra DRC rules ran on eco3g as built at fe97d69
+The kit's density rules. The release bar, the views and the kit's extra DRC rules on eco3u (drc 3 of 3 items,
+no error from the maximal rule set, 5,585 s) are in the release note of release 1.4 (doc/release.rst). Earlier: the kit's extra DRC rules ran on eco3g as built at fe97d69
 (fillers off the supply nets in the DEF, the same cells and wires), on their own (a copy of pcl-eco1's
 configuration with ``decks.extra_rules = true``, ``--only drc``): drc passes 3 of 3 items, in 2,248 s.

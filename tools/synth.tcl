@@ -33,7 +33,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Defines of a derivative (RTL_DEFINES, NAME=VALUE words), none for the block itself
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

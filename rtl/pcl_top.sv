@@ -2,9 +2,14 @@
 // Both resets also reach synchronous logic on purpose: fab_rst_n is
 // synchronized into the packet domain to clear the staged pieces, and rst_n
 // disables the assertions.
+// The number of search slices, 1 or 2, comes from the define PCL_NUM_SLICES, which the design description
+// of a derivative sets for the RTL and the bench alike (the bench overrides no parameter); 2 without it.
+`ifndef PCL_NUM_SLICES
+`define PCL_NUM_SLICES 2
+`endif
 // verilator lint_off SYNCASYNCNET
 module pcl_top #(
-  parameter int NUM_SLICES = 2
+  parameter int NUM_SLICES = `PCL_NUM_SLICES
 ) (
   // clocks and resets
   input  logic         pkt_clk,

@@ -2,7 +2,18 @@
 
 NUM_THREADS ?= 8
 DESIGN_TOP := pcl_top
+
+# The block: pcl (release 1.2), or a derivative whose settings file flow/BLOCK.mk sets its build folder, design
+# description, RTL defines and floorplan before the defaults below (make BLOCK=pcl-s1 ...)
+BLOCK ?= pcl
+DESIGN_JSON ?= design.json
+RTL_DEFINES ?=
+ifneq ($(BLOCK),pcl)
+include flow/$(BLOCK).mk
+endif
 BUILD ?= build/pcl
+SRAM_COUNT ?= 23
+SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
@@ -12,7 +23,7 @@ include tools/tools.mk
 include flow/settings.mk
 
 # RTL in the order that design.json gives, or packages first
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 ifeq ($(RTL_FILES),)
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv)))
 endif
@@ -22,7 +33,7 @@ CONSTRAINTS := constraints/pcl_common.sdc constraints/pcl_func.sdc constraints/p
 FLOW_SDC := constraints/pcl_func.sdc
 NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
 
-export NUM_THREADS DESIGN_TOP PLATFORM_DIR FLOW_SDC
+export NUM_THREADS DESIGN_TOP PLATFORM_DIR FLOW_SDC RTL_DEFINES
 export FLOW_DIR := flow
 export REPORTS_DIR := $(REPORTS)
 
@@ -52,7 +63,7 @@ endef
 
 # Synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_THREADS) $(MACROS))
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_THREADS) $(MACROS)$(if $(RTL_DEFINES), $(RTL_DEFINES)))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(BUILD)/synth $(LOGS)
@@ -172,16 +183,17 @@ congestion-map: $(BUILD)/pcl_congestion.png
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/detail_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/detail_place.def --taps $(BUILD)/supply_taps.txt --config signoff/pcl.toml
+	python3 scripts/check_floorplan.py --def $(BUILD)/detail_place.def --taps $(BUILD)/supply_taps.txt --config $(SIGNOFF_CONFIG) \
+		--macros $(SRAM_COUNT)
 
 # Constraints and taps before routing
 early: $(BUILD)/detail_place.odb
-	signoff run signoff/pcl.toml --early $(BUILD)/detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place.def
 
-# Sign-off checks of the layout that need no simulation; the whole run is `signoff run signoff/pcl.toml`
+# Sign-off checks of the layout that need no simulation; the whole run is `signoff run $(SIGNOFF_CONFIG)`
 signoff-partial: $(BUILD)/final.gds
-	signoff run signoff/pcl.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
-		-D build=$(BUILD) -j $(NUM_THREADS) --out build/signoff-partial
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
+		-D build=$(BUILD) -j $(NUM_THREADS) --out build/signoff-partial-$(BLOCK)
 
 # Grid trial: the grid of flow/grid.tcl, with the settings given, rebuilt on a routed layout and judged by the EM
 # check with the instance powers of a sign-off run (scripts/grid_trial). For comparing grids only.
@@ -210,8 +222,8 @@ timing-correlation:
 # Layout gate for CI: the flow through GDS, then unrouted nets, router markers, antennas, slack and electrical
 # limits. Sign-off applies signoff/pending itself, so only an open item that is listed there passes.
 ci-layout: $(BUILD)/final.gds
-	signoff run signoff/pcl.toml --only routing,antenna,slack,electrical -D build=$(BUILD) -j $(NUM_THREADS) \
-		--out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,slack,electrical -D build=$(BUILD) -j $(NUM_THREADS) \
+		--out build/signoff/ci-$(BLOCK)
 
 clean:
 	rm -rf $(BUILD)

@@ -20,8 +20,8 @@ UTILIZATION_FLOOR = 0.59  # the target less the same spread
 PLACED_ALLOWANCE = 0.03  # cell area that the tree and the repairs add after placement
 PENDING = "signoff/pending"
 HALO = 8.0
-LEAST_CHANNEL = 60.0  # the profile table faces a 69 um south band, the middle stack's pin channels are 79 um and the lane channels 92 um
-DIE_AREA_LIMIT = 5.6e6
+LEAST_CHANNEL = 60.0  # pcl: the profile table faces a 69 um south band, the stack's pin channels are 79 um, lane channels 92 um
+OUTLINE_CEILING = 7.0e6  # the outline may never exceed 7 mm2; a locked die_area_um2 goal is tighter
 LEAST_ROW_GAP = 46.0
 CHAINS = 16
 CHAIN_SPREAD = 0.05
@@ -153,9 +153,18 @@ def main():
     parser.add_argument("--taps", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--macros", type=int, required=True, help="SRAM macros the block holds")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
+    config = tomllib.load(open(args.config, "rb"))
+    limits = dict(config)
+    for include in [config["include"]] if isinstance(config.get("include"), str) else config.get("include", []):
+        included = tomllib.load(open(include, "rb"))
+        limits.setdefault("goal", [])
+        limits["goal"] = limits["goal"] + included.get("goal", [])
+    die_goals = [g["max"] for g in limits.get("goal", []) if g.get("figure") == "die_area_um2" and "max" in g]
+    die_area_limit = min(die_goals + [OUTLINE_CEILING])
     cells = lef_sizes(CELL_LEF)
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
@@ -163,8 +172,8 @@ def main():
     # Macros: inside the die, on the grid, apart, with pins towards a channel
     macro_failures = len(failures)
     macros = sram_boxes(design)
-    if len(macros) != 23:
-        fail(f"{len(macros)} SRAM macros, not 23")
+    if len(macros) != args.macros:
+        fail(f"{len(macros)} SRAM macros, not {args.macros}")
     for name, (master, x0, y0, x1, y1, orient) in macros.items():
         if x0 < die_x0 or y0 < die_y0 or x1 > die_x1 or y1 > die_y1:
             fail(f"{name} lies outside the die")
@@ -215,8 +224,9 @@ def main():
         if gap < LEAST_ROW_GAP - 1e-3:
             fail(f"{south} and {north} leave a row gap of {gap:.1f} um, under {LEAST_ROW_GAP} um")
     if len(failures) == macro_failures:
+        row_gap = f"row gap {min(row_gaps)[0]:.1f} um" if row_gaps else "one portrait row"
         passed(f"macros: {len(macros)} inside the die, on the grid, apart by the halo; {facing_ok} face a channel "
-               f"of {LEAST_CHANNEL:.0f} um or more; row gap {min(row_gaps)[0]:.1f} um")
+               f"of {LEAST_CHANNEL:.0f} um or more; {row_gap}")
 
     # Keep-outs: no cell within the halo of a macro
     intruders = 0
@@ -242,7 +252,7 @@ def main():
                f"{die_width * die_height / 1e6:.3f} mm2")
     # The band's floor is judged on the routed layout (check-utilization): the clock tree, hold buffers and
     # repairs after placement add 5 to 6% of cell area (run10: 57.8% placed, 61.0% routed).
-    if die_width * die_height > DIE_AREA_LIMIT or utilization > UTILIZATION_LIMIT:
+    if die_width * die_height > die_area_limit or utilization > UTILIZATION_LIMIT:
         fail(message)
     elif utilization < UTILIZATION_FLOOR - PLACED_ALLOWANCE:
         if listed_as_open("check-utilization"):
@@ -305,7 +315,6 @@ def main():
                     and x0 <= s[1] <= x1 and y0 <= s[2] <= y1]
             if not vias:
                 fail(f"{name} has no via from its Metal4 {net} rails to the grid")
-    config = tomllib.load(open(args.config, "rb"))
     sources = config.get("power", {}).get("sources", {})
     taps = [line.split() for line in open(args.taps) if line.strip()]
     for net, edge, x, y in taps:

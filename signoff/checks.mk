@@ -11,7 +11,7 @@ CLOCK_SDC ?= constraints/pcl_func.sdc
 CLOCK_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 
 # Parasitics and supply currents of the last sign-off run, when it has them
-SIGNOFF_OUT ?= build/signoff/pcl
+SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 CLOCK_SPEF ?= $(if $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef),$(SIGNOFF_OUT)/parasitics/{corner}.spef)
 IR_FOLDER ?= $(SIGNOFF_OUT)/ir
 

@@ -25,9 +25,11 @@ for macro in $macros; do
     libraries+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-$root/design.json}")
+defines=()
+for define in ${RTL_DEFINES:-}; do defines+=(-D "$define"); done
 
 # Reference without the scan outputs, which the RTL ties low
-(cd "$root" && gatesyn ref --top pcl_top $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \
+(cd "$root" && gatesyn ref --top pcl_top "${defines[@]}" $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" $rtl) > "$work/reference.log" 2>&1 \
     || { tail -20 "$work/reference.log"; exit 2; }
 

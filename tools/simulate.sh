@@ -4,4 +4,7 @@
 set -uo pipefail
 top=$1 list=$2 log=$3
 shift 3
-poppy sim -D FUNCTIONAL -nospecify --threads "${SIM_THREADS:-1}" --seed 1 -f "$list" --top "$top" "$@" > "$log" 2>&1
+# RTL_DEFINES (NAME=VALUE words) reach the RTL of a derivative; a netlist reads none
+defines=()
+for define in ${RTL_DEFINES:-}; do defines+=(-D "$define"); done
+poppy sim -D FUNCTIONAL "${defines[@]}" -nospecify --threads "${SIM_THREADS:-1}" --seed 1 -f "$list" --top "$top" "$@" > "$log" 2>&1

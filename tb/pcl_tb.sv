@@ -366,7 +366,8 @@ module pcl_tb;
     meter_t metered;
     key = make_key(data, port, length);
     found[0] = slice_lookup(0, key, number[0], profile_index[0]);
-    found[1] = slice_lookup(1, key, number[1], profile_index[1]);
+    found[1] = 1'b0;
+    if (NUM_SLICES == 2) found[1] = slice_lookup(1, key, number[1], profile_index[1]);
     if (!m_enable || !(found[0] || found[1]))
       return pack_verdict(1'b0, 12'd0, m_default[7:0], m_default[9:8], 2'd3);
     rule = found[0] ? {1'b0, number[0]} : 12'({1'b0, number[1]} + m_split_live);
@@ -982,6 +983,18 @@ module pcl_tb;
     return REG_BASE + 17'(offset);
   endfunction
 
+  // With one slice, slice 1's table addresses and registers answer ERROR.
+  function automatic logic slice1_table(logic [16:0] address);
+    if (NUM_SLICES == 2) return 1'b0;
+    if (address < NODE_BASE) return address[15];
+    return address < PROFILE_BASE && address[13];
+  endfunction
+
+  function automatic logic slice1_register(int offset);
+    return NUM_SLICES == 1 && (offset == REG_ROOT1 || offset == REG_SPLIT || offset == REG_ROOT1_LIVE ||
+                               offset == REG_SPLIT_LIVE);
+  endfunction
+
   // response and side effects of a write, as software sees them
   function automatic int predict_write(logic [16:0] address, logic [31:0] data, logic [2:0] size,
                                        output commit_t commit, output logic is_commit);
@@ -993,6 +1006,7 @@ module pcl_tb;
     if (size != 3'd2 || address[1:0] != 2'd0) return RESP_ERROR;
     domain = packet_domain();
     if (address < 17'h16000) begin
+      if (slice1_table(address)) return RESP_ERROR;
       if (domain == DOMAIN_RESET) return RESP_ERROR;
       if (bist_mode()) return RESP_ERROR;
       if (address < NODE_BASE) begin
@@ -1043,6 +1057,7 @@ module pcl_tb;
     end
     if (address < REG_BASE || address >= REG_BASE + 17'h50) return RESP_ERROR;
     offset = int'(address - REG_BASE);
+    if (slice1_register(offset)) return domain == DOMAIN_UNSURE ? RESP_ANY : RESP_ERROR;
     case (offset)
       REG_CTRL, REG_DEFAULT, REG_ROOT0, REG_ROOT1, REG_SPLIT: begin
         if (domain == DOMAIN_RESET) return RESP_ERROR;
@@ -1079,9 +1094,10 @@ module pcl_tb;
     domain = packet_domain();
     offset = int'(address - REG_BASE);
     check = domain == DOMAIN_NORMAL;
+    if (slice1_register(offset)) return domain == DOMAIN_UNSURE ? RESP_ANY : RESP_ERROR;
     case (offset)
       REG_ID: data = ID_VALUE;
-      REG_CONFIG: data = 32'd2;
+      REG_CONFIG: data = 32'(NUM_SLICES);
       REG_CTRL: data = {31'd0, reg_ctrl};
       REG_DEFAULT: data = {22'd0, reg_default};
       REG_ROOT0: data = {9'd0, reg_root[0]};
@@ -1295,8 +1311,10 @@ module pcl_tb;
   task automatic switch_roots(logic [22:0] root0, logic [22:0] root1, logic [11:0] split);
     int id;
     issue_write(id, register_address(REG_ROOT0), {9'd0, root0}, "ROOT0");
-    issue_write(id, register_address(REG_ROOT1), {9'd0, root1}, "ROOT1");
-    issue_write(id, register_address(REG_SPLIT), {20'd0, split}, "SPLIT");
+    if (NUM_SLICES == 2) begin
+      issue_write(id, register_address(REG_ROOT1), {9'd0, root1}, "ROOT1");
+      issue_write(id, register_address(REG_SPLIT), {20'd0, split}, "SPLIT");
+    end
     issue_write(id, register_address(REG_SWITCH), 32'd1, "SWITCH");
     ahb.wait_done(id);
   endtask
@@ -1349,7 +1367,8 @@ module pcl_tb;
   //
   // Slice 0 cuts the IPv4 flag at the root, then the VLAN flag (L2 frames) or the ingress port
   // (IPv4 frames) at level 1, with leaves at level 2. Slice 1 has a leaf root on row 7. The split
-  // point is 64, so slice 1's rules are 64 and 65.
+  // point is 64, so slice 1's rules are 64 and 65. With one slice the tables hold slice 0 alone,
+  // and the frames aimed at slice 1 miss.
 
   localparam logic [47:0] MAC_BLOCK   = 48'h02AA_BBCC_DD00;
   localparam logic [47:0] MAC_SOURCE  = 48'h0612_3456_789A;
@@ -1440,10 +1459,12 @@ module pcl_tb;
     end
 
     // slice 1: half the source MACs and UDP
-    issue_rule(id, 1, 7, 0, l2_rule(1, 0, 48'h0000_0000_0000, 1'b1, 1));
-    issue_rule(id, 1, 7, 1, ipv4_rule(1, 0, 3, 32'h0, 0, 32'h0, 0, 8'd17, 16'd0, 16'hFFFF));
-    issue_rule(id, 1, 7, 2, '0);
-    issue_rule(id, 1, 7, 3, '0);
+    if (NUM_SLICES == 2) begin
+      issue_rule(id, 1, 7, 0, l2_rule(1, 0, 48'h0000_0000_0000, 1'b1, 1));
+      issue_rule(id, 1, 7, 1, ipv4_rule(1, 0, 3, 32'h0, 0, 32'h0, 0, 8'd17, 16'd0, 16'hFFFF));
+      issue_rule(id, 1, 7, 2, '0);
+      issue_rule(id, 1, 7, 3, '0);
+    end
     ahb.wait_done(id);
 
     base_root[0] = node_word(1, 243, 1, 10);
@@ -1545,6 +1566,7 @@ module pcl_tb;
 
   localparam int MAX_HEADERS = 16384;
   localparam int MAX_WRITES = 32768;
+  localparam string CASES = NUM_SLICES == 2 ? "tests/cases/" : "tests/cases/one_slice/";
 
   logic [575:0] case_headers [0:MAX_HEADERS-1];
   logic [31:0]  case_expected [0:MAX_HEADERS-1];
@@ -1586,7 +1608,7 @@ module pcl_tb;
 
   task automatic load_case(string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {CASES, name, "/"};
     for (int i = 0; i < MAX_HEADERS; i++) begin
       case_headers[i] = '0;
       case_expected[i] = '0;
@@ -1641,7 +1663,7 @@ module pcl_tb;
 
   task automatic run_case(string name);
     load_case(name);
-    run_case_writes({"tests/cases/", name, "/ahb.hex"});
+    run_case_writes({CASES, name, "/ahb.hex"});
     if (case_header_count == 0) return;
     wait_case_start();
     steady_window = 1'b1;
@@ -1652,9 +1674,9 @@ module pcl_tb;
   // runs
 
   // Peak load for the power window. Minimum frames come back to back, and each walks both node
-  // levels of both slices to a rule row and is metered, so all 21 single-port tables read and the
-  // bucket loop runs in every cycle. Its headers are case headers that the model's walk picks.
-  // The phase stays below 4,095 headers, so no forced refresh slot breaks it.
+  // levels of every slice to a rule row and is metered, so all single-port tables read (21, or 11
+  // with one slice) and the bucket loop runs in every cycle. Its headers are case headers that the
+  // model's walk picks. The phase stays below 4,095 headers, so no forced refresh slot breaks it.
   localparam int PEAK_HEADERS = 4000;
 
   function automatic logic deep_walk(int slice, logic [255:0] key);
@@ -1687,11 +1709,11 @@ module pcl_tb;
       length = case_headers[i][530:517];
       verdict = model_verdict(data, port, length, tick_of(edge_now), 1'b0);
       if (length == 14'd64 && verdict[12] && deep_walk(0, make_key(data, port, length))
-          && deep_walk(1, make_key(data, port, length)))
+          && (NUM_SLICES == 1 || deep_walk(1, make_key(data, port, length))))
         picked.push_back(i);
     end
     if (picked.size() < 64) begin
-      fail($sformatf("only %0d case headers walk both node levels of both slices", picked.size()));
+      fail($sformatf("only %0d case headers walk both node levels of every slice", picked.size()));
       return;
     end
 
@@ -1748,7 +1770,7 @@ module pcl_tb;
   task automatic test_wrap();
     longint planned;
     load_case("wrap");
-    run_case_writes("tests/cases/wrap/ahb.hex");
+    run_case_writes({CASES, "wrap/ahb.hex"});
     if (case_header_count == 0) return;
     planned = ready_edge - 1;
     for (int i = 0; i < case_header_count; i++) planned += longint'(case_headers[i][546:531]) + 1;
@@ -1776,7 +1798,7 @@ module pcl_tb;
     start = case_header_count / 8;
     while (accepted_since_reset < start && (source.size() > 0 || current_valid)) @(negedge pkt_clk);
     table_phase = 1;
-    run_case_writes("tests/cases/tables/ahb2.hex");
+    run_case_writes({CASES, "tables/ahb2.hex"});
     table_phase = 2;
     note($sformatf("rule replaced after %0d headers", accepted_since_reset));
     table_replay = 1'b1;
@@ -1786,13 +1808,14 @@ module pcl_tb;
         @(negedge pkt_clk);
       end
     join_none
-    run_case_writes("tests/cases/tables/ahb3.hex");
+    run_case_writes({CASES, "tables/ahb3.hex"});
     table_replay = 1'b0;
     note($sformatf("tree switched after %0d headers", accepted_since_reset));
     if (source.size() == 0) fail("the switch ended after the traffic of case tables");
     send_case_headers(1'b1);
     drain(8 * MAX_HEADERS);
-    read_expect(register_address(REG_SPLIT_LIVE), {20'd0, m_split_live}, "SPLIT_LIVE");
+    if (NUM_SLICES == 2) read_expect(register_address(REG_SPLIT_LIVE), {20'd0, m_split_live}, "SPLIT_LIVE");
+    else read_expect(register_address(REG_ROOT0_LIVE), {9'd0, m_root_live[0]}, "ROOT0_LIVE");
     check_counters();
   endtask
 
@@ -1807,6 +1830,7 @@ module pcl_tb;
     int id;
     int offsets [$];
     logic [31:0] value;
+    logic [127:0] rule;
 
     // reset values, then software clears the sticky status
     read(register_address(REG_ID), "ID");
@@ -1925,6 +1949,20 @@ module pcl_tb;
       send(l2_frame(MAC_PROBE | 48'(serial), 48'h0200_0000_0009, 16'h1234, -1), 5'd4, 14'd64, 0);
     wait_pkt(200);
 
+    // Without slice 1, its words are refused. Each one names a slice 0 entry in its other address
+    // bits, so a write that landed there would show in the probe or the background traffic.
+    if (NUM_SLICES == 1) begin
+      rule = probe_rule(5);
+      for (int piece = 0; piece < 4; piece++)
+        write(rule_address(1, PROBE_ROW, PROBE_LANE, piece), rule[32*piece +: 32], "slice 1 rule piece");
+      for (int piece = 0; piece < 2; piece++) begin
+        write(node_address(1, 0, 10, piece), 32'h0, "slice 1 level-1 piece");
+        write(node_address(1, 1, 100, piece), 32'h0, "slice 1 level-2 piece");
+      end
+      send(l2_frame(MAC_PROBE | 48'd5, 48'h0200_0000_0009, 16'h1234, -1), 5'd4, 14'd64, 0);
+      wait_pkt(200);
+    end
+
     // a tree switch under traffic, read back, and back again
     switch_roots(node_word(2, 0, 0, PROBE_ROW), node_word(2, 0, 0, 7), 12'd100);
     read(register_address(REG_ROOT0_LIVE), "ROOT0_LIVE");
@@ -1998,9 +2036,12 @@ module pcl_tb;
   endtask
 
   // Probes for an entry that holds either the known or the uncertain word. The model takes the
-  // uncertain word once a probe shows it, so that later traffic is checked exactly.
+  // uncertain word once a probe shows it, so that later traffic is checked exactly. A profile
+  // probe must reach policer 0, which slice 1's rule 65 meters. With one slice only the probe rule
+  // in PROBE_LANE does, so that probe carries the probe rule's MAC.
   task automatic send_variant_probes(commit_t known, commit_t uncertain, int resp);
     logic [127:0] rule_known, rule_new;
+    logic [47:0] profile_mac;
     logic hold;
     alternative_seen = 1'b0;
     if (resp == RESP_OKAY) apply_commit(uncertain, tick_of(edge_now));
@@ -2012,8 +2053,8 @@ module pcl_tb;
       send(l2_frame(rule_new[69:22], 48'h0200_0000_0009, 16'h1234, -1), 5'd6, 14'd64, 0, resp != RESP_OKAY,
            uncertain);
     end else begin
-      send(l2_frame(48'h0200_0000_0008, 48'h0200_0000_0009, 16'h1234, -1), 5'd6, 14'd64, 0, resp != RESP_OKAY,
-           uncertain);
+      profile_mac = NUM_SLICES == 2 ? 48'h0200_0000_0008 : m_rule[0][PROBE_ROW][PROBE_LANE][69:22];
+      send(l2_frame(profile_mac, 48'h0200_0000_0009, 16'h1234, -1), 5'd6, 14'd64, 0, resp != RESP_OKAY, uncertain);
     end
     hold = traffic_hold;
     traffic_hold = 1'b1;
@@ -2247,6 +2288,7 @@ module pcl_tb;
 
   task automatic test_bist();
     longint start;
+    int id;
 
     load_base_tables();
     background_start(1);
@@ -2280,7 +2322,16 @@ module pcl_tb;
       fail($sformatf("BIST took %0d cycles, expected about 5,200", bist_cycles));
     wait_pkt(10);
     read(register_address(REG_BIST_STATUS), "BIST_STATUS when done");
-    read(register_address(REG_BIST_FAIL), "BIST_FAIL when done");
+    if (NUM_SLICES == 2) begin
+      read(register_address(REG_BIST_FAIL), "BIST_FAIL when done");
+    end else begin
+      // slice 1's memories, bits 10 to 19, do not exist
+      issue_read(id, register_address(REG_BIST_FAIL), "BIST_FAIL when done");
+      ahb.wait_done(id);
+      note($sformatf("BIST_FAIL reads 0x%08h", ahb.result_rdata[id]));
+      if (ahb.result_rdata[id] & 32'hFF8F_FC00)
+        fail($sformatf("BIST_FAIL 0x%08h sets a bit outside the memories of one slice", ahb.result_rdata[id]));
+    end
     read(register_address(REG_CTRL), "CTRL after BIST");
     wait_pkt(200);
 
@@ -2312,6 +2363,17 @@ module pcl_tb;
   // ------------------------------------------------------------------
   // profile fill and state writes
 
+  // The state-write probes use lane 2 of slice 1's row 7. With one slice they take the free lane 3
+  // of row 21 instead, which only tagged frames reach, so their frames carry VLAN 0x077.
+  localparam int STATE_SLICE = NUM_SLICES == 2 ? 1 : 0;
+  localparam int STATE_ROW   = NUM_SLICES == 2 ? 7 : 21;
+  localparam int STATE_LANE  = NUM_SLICES == 2 ? 2 : 3;
+  localparam int STATE_VLAN  = NUM_SLICES == 2 ? -1 : 'h077;
+
+  function automatic logic [511:0] state_frame(logic [47:0] mac);
+    return l2_frame(mac, 48'h8200_0000_0009, 16'h1234, STATE_VLAN);
+  endfunction
+
   task automatic wait_tick_offset(int offset);
     @(negedge pkt_clk);
     while ((edge_now - ready_edge) % TICK_CYCLES != offset) @(negedge pkt_clk);
@@ -2334,8 +2396,8 @@ module pcl_tb;
                      cbs_units(profile));
     bytes = int'(level >> 8);
     note($sformatf("policer %0d %s bucket expected at %0d bytes", policer, peak_side ? "peak" : "committed", bytes));
-    send(l2_frame(mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'(bytes + 1), 0);
-    send(l2_frame(mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'(bytes), 0);
+    send(state_frame(mac), 5'd7, 14'(bytes + 1), 0);
+    send(state_frame(mac), 5'd7, 14'(bytes), 0);
     drain();
     if (m_stamp[policer] != tick)
       fail($sformatf("bench: bucket probes of policer %0d taken at tick %0d, not %0d", policer,
@@ -2362,7 +2424,7 @@ module pcl_tb;
   // Without a committed burst every header is yellow or red, so only the peak bucket decides.
   task automatic peak_refill(logic [47:0] mac, int headers, int idle, int groups);
     write_profile(301, profile_word(0, 0, 56, 0, 0, 0, 255, 0, 8'h3F, 2'd0, 2'd2, 2'd1));
-    send(l2_frame(mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd255, 0);
+    send(state_frame(mac), 5'd7, 14'd255, 0);
     drain();
     paced_headers(headers, idle, groups);
     bucket_probes(301, mac, 1'b1);
@@ -2393,9 +2455,9 @@ module pcl_tb;
     // a state write of one bucket leaves the other bucket's refill correct
     state_mac = MAC_PROBE | 48'h200;
     rule = l2_rule(2, 301, state_mac, 1'b0, 48);
-    write_rule(1, 7, 2, rule);
+    write_rule(STATE_SLICE, STATE_ROW, STATE_LANE, rule);
     write_profile(301, profile_word(1, 8, 1, 9, 250, 3, 250, 4, 8'h3D, 2'd1, 2'd3, 2'd2));
-    for (int i = 0; i < 3; i++) send(l2_frame(state_mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd1000, 0);
+    for (int i = 0; i < 3; i++) send(state_frame(state_mac), 5'd7, 14'd1000, 0);
     drain();
     wait_pkt(5 * TICK_CYCLES + 17);
     write(state_address(0, 301), 32'hFF01_2C00, "committed bucket of policer 301");
@@ -2406,7 +2468,7 @@ module pcl_tb;
     // one-byte headers back to back over a tick boundary
     // With the committed bucket just emptied, only the first header of each tick is green, so the
     // colors show the exact edge at which the tick advances.
-    for (int i = 0; i < 100; i++) send(l2_frame(state_mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd1, 0);
+    for (int i = 0; i < 100; i++) send(state_frame(state_mac), 5'd7, 14'd1, 0);
     drain();
 
     wait_pkt(3 * TICK_CYCLES + 5);
@@ -2419,10 +2481,10 @@ module pcl_tb;
     // The odd mantissa sets the low bits of every refill product, which the burst then depends on.
     write_profile(301, profile_word(129, 0, 129, 0, 2, 0, 2, 0, 8'h3E, 2'd0, 2'd2, 2'd1));
     wait_pkt(3 * TICK_CYCLES + 9);
-    for (int i = 0; i < 400; i++) send(l2_frame(state_mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd1, 0);
+    for (int i = 0; i < 400; i++) send(state_frame(state_mac), 5'd7, 14'd1, 0);
     drain();
     for (int i = 0; i < 40; i++)
-      send(l2_frame(state_mac, 48'h8200_0000_0009, 16'h1234, -1), 5'd7, 14'd1, test_range(40, 200));
+      send(state_frame(state_mac), 5'd7, 14'd1, test_range(40, 200));
     drain(20000);
 
     // peak refill over 12 and over 24 ticks
@@ -2459,6 +2521,7 @@ module pcl_tb;
       default: watchdog_ns = 2_000_000;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    if (NUM_SLICES == 1) note("one search slice");
     initial_reset();
     case (test_name)
       "workload": test_workload();

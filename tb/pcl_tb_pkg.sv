@@ -1,7 +1,15 @@
 // Reference functions of the Cressida-PCL testbench: key, rule match and metering
 `timescale 1ns/1ps
 
+// The slice count reaches the design and the bench through the same define, because the bench
+// overrides no parameter.
+`ifndef PCL_NUM_SLICES
+`define PCL_NUM_SLICES 2
+`endif
+
 package pcl_tb_pkg;
+
+  localparam int NUM_SLICES = `PCL_NUM_SLICES;
 
   // address map
   localparam logic [16:0] RULE_BASE    = 17'h00000;

@@ -3,10 +3,23 @@
 # sign-off runs and then root9, wrap and carries, which sign-off leaves out (wrap alone takes about 30 s).
 # carries runs on its own bench top, pcl_tb_counters, which deposits into the counters by hierarchical
 # name and so runs on the RTL only. Run from the project root. The builds go to build/tb unless BUILD is
-# set, and VERILATOR_FLAGS adds options to them.
+# set, and VERILATOR_FLAGS adds options to them. SLICES=1 builds design and benches with one search slice
+# (PCL_NUM_SLICES=1), by default in build/tb-s1, and the bench then reads tests/cases/one_slice.
 set -euo pipefail
 
-build=${BUILD:-build/tb}
+slices=${SLICES:-2}
+defines=()
+case $slices in
+  2) build=${BUILD:-build/tb} ;;
+  1)
+    build=${BUILD:-build/tb-s1}
+    defines=(-DPCL_NUM_SLICES=1)
+    ;;
+  *)
+    echo "SLICES must be 1 or 2, not $slices" >&2
+    exit 1
+    ;;
+esac
 kit=${PDK_ROOT:?PDK_ROOT must point at the process kits}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 models=(
@@ -23,7 +36,7 @@ compile() {
   local top=$1 obj=$2 log=$3
   shift 3
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$top" ${VERILATOR_FLAGS:-} \
-    -j 3 --Mdir "$obj" -o "$top" "${models[@]}" -f tb/files.f "$@" > "$log" 2>&1 || {
+    "${defines[@]}" -j 3 --Mdir "$obj" -o "$top" "${models[@]}" -f tb/files.f "$@" > "$log" 2>&1 || {
     tail -40 "$log"
     exit 1
   }

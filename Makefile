@@ -33,7 +33,7 @@ CONSTRAINTS := constraints/pcl_common.sdc constraints/pcl_func.sdc constraints/p
 FLOW_SDC := constraints/pcl_func.sdc
 NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
 
-export NUM_THREADS DESIGN_TOP PLATFORM_DIR FLOW_SDC RTL_DEFINES
+export NUM_THREADS DESIGN_TOP PLATFORM_DIR FLOW_SDC RTL_DEFINES DESIGN_JSON
 export FLOW_DIR := flow
 export REPORTS_DIR := $(REPORTS)
 
@@ -137,7 +137,7 @@ $(BUILD)/detail_route.odb: $(STAMPS)/detail_route
 	$(call stage,detail_route,$(BUILD)/global_route.odb,PREVIOUS_GUIDES=$(BUILD)/global_route.guide)
 
 $(STAMPS)/eco: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$(BUILD)/detail_route.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/repair_hold.tcl \
+	$(call stamp,$(BUILD)/detail_route.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_ties.tcl $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/extract_corners.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/repair_hold.tcl \
 		$(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/modes.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(ECO_SETTINGS))
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(call stage,eco,$(BUILD)/detail_route.odb)

@@ -43,6 +43,8 @@ foreach inst [$block getInsts] {
 # Extraction sees the detours round the row stacks, which the global routes don't, so the last slew,
 # capacitance and setup misses show only here. The mode straps are freed for repair_design as at placement.
 global_route -start_incremental
+source $::env(FLOW_DIR)/macro_ties.tcl
+set tie_left [tie_macro_inputs]
 unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(FLOW_SDC)
@@ -65,6 +67,7 @@ foreach inst [$block getInsts] {
 dict for {name record} $before {
     if {[$block findInst $name] eq "NULL"} { lappend dirty {*}[lindex $record 2] }
 }
+lappend dirty {*}$tie_left
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $touched $inst] >= 0} continue

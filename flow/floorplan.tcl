@@ -113,7 +113,8 @@ if {$slices == 2} {
     # header band. The rows' ends are left open as channels from the header band down to the lane row.
     set row_channel $::env(ROW_CHANNEL)
     set east_x [expr {floor(($die_width - $west_x - $sp_short) / 0.48 + 1e-9) * 0.48}]
-    set lanes_width [expr {4 * $sp_short + 2 * $lane_channel + $halo}]
+    set outer_channel $::env(OUTER_LANE_CHANNEL)
+    set lanes_width [expr {4 * $sp_short + $outer_channel + $lane_channel + $halo}]
     set profile_x [expr {round(($die_width - $sp_short) / 2 / 0.48) * 0.48}]
     set vertical_channel [expr {$profile_x - ($west_x + $lanes_width)}]
     set state_x $west_x
@@ -121,9 +122,9 @@ if {$slices == 2} {
     set state_y [expr {ceil(($south_band + $sp_long + $row_channel) / 0.42 - 1e-9) * 0.42}]
     set node_y [expr {ceil(($state_y + $tp_short + 2 * $halo) / 0.42 - 1e-9) * 0.42}]
     set header_band [expr {$die_height - $node_y - $sp_short}]
-    puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, die %.2f x %.2f um (%.3f mm2), lane channels %.1f um, vertical channels %.1f um, row channel %.1f um, header band %.1f um, open row ends %.1f and %.1f um" \
-        $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height / 1e6}] $lane_channel \
-        $vertical_channel $row_channel $header_band [expr {$state_x - $core_left}] [expr {$node_x - $core_left}]]
+    puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, die %.2f x %.2f um (%.3f mm2), lane channels %.1f and %.1f um, vertical channels %.1f um, row channel %.1f um, header band %.1f um" \
+        $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height / 1e6}] $outer_channel $lane_channel \
+        $vertical_channel $row_channel $header_band]
     if {$vertical_channel < 2 * $halo + 40} { error "vertical channels of $vertical_channel um are too narrow" }
     if {$row_channel < 2 * $halo + 30} { error "a row channel of $row_channel um is too narrow" }
     if {$header_band < $north_band} { error "a header band of $header_band um is below $north_band um" }
@@ -215,15 +216,15 @@ if {$slices == 2} {
     set rows_bottom [expr {$south_y + 20}]
     set rows_top [expr {$north_y + $sp_long - 20}]
 } else {
-    # Lane row, each lane's banks facing its lane channel
+    # Lane row, each lane's banks facing its lane channel; the outer channels also hold the frame-data stages
     set south_y $south_band
     set x $west_x
-    foreach column {W1 W2 W3 W4} channel [list $lane_channel $halo $lane_channel 0] {
+    foreach column {W1 W2 W3 W4} channel [list $outer_channel $halo $lane_channel 0] {
         set column_x($column) $x
         set x [expr {ceil(($x + $sp_short + $channel) / 0.48 - 1e-9) * 0.48}]
     }
     set x $east_x
-    foreach column {E1 E2 E3 E4} channel [list $lane_channel $halo $lane_channel 0] {
+    foreach column {E1 E2 E3 E4} channel [list $outer_channel $halo $lane_channel 0] {
         set column_x($column) [expr {floor($x / 0.48 + 1e-9) * 0.48}]
         set x [expr {$column_x($column) - $channel - $sp_short}]
     }

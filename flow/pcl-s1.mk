@@ -8,11 +8,14 @@ RTL_DEFINES := PCL_NUM_SLICES=1
 SRAM_COUNT := 13
 
 # Floorplan
-# The outline at 62% utilization (doc/plan.rst, One-slice derivative); no outline goal is locked yet, so the
-# floorplan holds it to the specification's ceiling of 7 mm2.
-DIE_AREA_UM2 ?= 3300000
+# The outline at 62% utilization of the routed cells (doc/plan.rst, One-slice derivative). No outline goal is
+# locked yet, so the floorplan holds it to the specification's ceiling of 7 mm2. The row channel carries the
+# key out to the outer lanes, whose channels also hold the frame-data stages (first pass: 64.9% routed on
+# 3.301 mm2, and design review D1, D3, D4).
+DIE_AREA_UM2 ?= 3354000
 DIE_AREA_LIMIT_UM2 ?= 7000000
 LANE_CHANNEL ?= 92
+OUTER_LANE_CHANNEL ?= 101
 NORTH_BAND ?= 80
 SOUTH_BAND ?= 40
-ROW_CHANNEL ?= 104
+ROW_CHANNEL ?= 115

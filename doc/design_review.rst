@@ -7,7 +7,10 @@ through the plan, or a budget recomputed from it, that shows a fault. Cases R1
 to R9 are the serious findings of the first review and M1 to M22 its minor
 ones. Cases S1 to S5 come from a second review of the plan and are settled in
 the interface specification, sections Rules, AHB-Lite slave, Policer and
-Resets.
+Resets. Cases D1 to D11 come from a review of the one-slice derivative's plan
+(design plan, One-slice derivative) by a reviewer who had only the
+requirements and that section, and who recomputed its figures from the kit's
+SRAM and technology views.
 
 .. list-table::
    :header-rows: 1
@@ -575,6 +578,93 @@ Resets.
        passes at 0.997 at worst, a Metal1 rail segment that was 0.995 in
        release 1.2. Closed for the limit; the margin at the worst element
        stays 0.3%.
+   * - D1
+     - The outline rule asks for 0.692 mm2 of routed cells over 1.116 mm2 of
+       rows, but the 3.301 mm2 die that the arrangement's height sets leaves
+       only 1.064 mm2 of rows: 65.0% by the plan's own factor, at the top of
+       the band, not 62%.
+     - medium
+     - Die of 3.354 mm2 (2,316.96 x 1,447.74 um) for 1.116 mm2 of rows; the
+       extra height goes to the row channel and the extra width to chA and
+       chA'.
+     - pcl-s1 first pass: 64.9% routed on 3.301 mm2; second pass: 61.7%
+       (runs/s1_02_first_pass.rst)
+   * - D2
+     - The header band's 60 um of rows (about 136,000 um2) cannot hold the
+       533 header flops, the key, the node-word capture registers and three
+       256-to-1 cut muxes (at least 172,000 um2 routed) at 62%.
+     - medium
+     - The plan gives the node stages the band and the upper central
+       channel, and keeps the policer's room between the state tables.
+     - second pass placement: the slice's registers between x = 863 and
+       1,412 um, y = 854 and 1,289 um; sign-off slack
+   * - D3
+     - chA and chA' hold a lane and the 288 frame-data flops of a stage
+       (18,300 um2, 31% of the channel), and a 92 um channel's 382 vertical
+       tracks carry about 350 lane wires (90 to 93%).
+     - medium
+     - chA and chA' widened to 101 um; the placer puts the frame-data
+       stages in the western lane channels.
+     - second pass: global route after the tree within the free tracks
+       everywhere, no router violation
+   * - D4
+     - Under the commit table the row channel carries lane 0's key and the
+       table's own traffic, 370 to 400 wires, over about 500 tracks less
+       the Metal5 straps; wires over the state tables cannot turn down into
+       a lane channel, and the plan's two keys each way already exceeded
+       its 420 tracks.
+     - medium
+     - Row channel widened from 104 to 115 um, and the plan's track count
+       corrected.
+     - second pass: 1,103 tracks of overflow at placement (2,536 before);
+       global route after the tree within the free tracks
+   * - D5
+     - The macro hookups reached 0.997 of the EM limit next to pcl's south
+       taps, each macro draws what it draws in pcl, and four lane banks
+       stand within 75 um of the south taps here, so the aim of 0.9 is at
+       risk with no measure for it.
+     - medium
+     - Judged on the routed layout by sign-off's grid analysis and the own
+       EM check before any grid change.
+     - pcl-s1 sign-off and own EM check (runs/s1_02_first_pass.rst)
+   * - D6
+     - The level-1 to level-2 cut path was not budgeted on the placement
+       that D2 gives: up to 1.8 mm of wire plus the cut's mux levels.
+     - medium
+     - The plan states the path, about 4 ns of the 7.75 ns.
+     - pcl-s1 sign-off slack in every mode and corner
+   * - D7
+     - Lanes 0 and 3 are 483 um beyond lanes 1 and 2, not 850 um.
+     - low
+     - Text corrected.
+     - none needed
+   * - D8
+     - 287 x 2.6 um runs the frame-data pins to 806 um, and 2.6 um and
+       4.2 um are not multiples of the Metal3 and Metal2 pitches.
+     - low
+     - Text corrected: the pitches are nominal and each pin is snapped to
+       its layer's grid.
+     - floorplan check: pins on their edges
+   * - D9
+     - The plan gave pcl about 10,600 clock sinks for 10,456 registers but
+       pcl-s1 6,846 for 6,925, so the two were not counted alike.
+     - low
+     - Text corrected to the flow's count for both (10,397 and 6,846
+       pkt_clk sinks: packet-clock flops and SRAM clock pins, without the
+       fabric-clock flops).
+     - none needed
+   * - D10
+     - The south tap's row-free box covers part of the verdict pins' span
+       (x = 672 to 758 um of 498 to 758 um on the second pass's die), where
+       the text said every pin reaches rows in the south band.
+     - low
+     - Text corrected; the verdict registers sit on rows either side.
+     - pcl-s1 sign-off slack on vd_* outputs
+   * - D11
+     - The 1,860 tracks over the lane row are a gross count.
+     - low
+     - Text gives the gross 1,868 and the supply's share of up to a quarter.
+     - none needed
 
 Findings from later runs are added to this table as they are found, with the
 run that shows them and the run that covers the fix.

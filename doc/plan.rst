@@ -6,9 +6,11 @@ meters them. It takes one header per cycle of the 125 MHz packet clock, walks
 two cut-tree search slices to find the highest-priority matching rule, meters
 the packet against that rule's two-rate three-color policer and drives the
 verdict 17 cycles after the header was accepted. The block is hardened flat in
-IHP SG13G2 with about 95,000 cells and 23 SRAM macros. It is built with
-``NUM_SLICES`` = 2, and 1 is accepted, which halves the rule capacity but not
-the throughput.
+IHP SG13G2 with 23 SRAM macros. The first estimate of about 95,000 cells was
+corrected by the trial synthesis to 28,851 (28,874 since RTL freeze). It is
+built with ``NUM_SLICES`` = 2, and 1 is accepted, which halves the rule
+capacity but not the throughput; the derivative pcl-s1 is that build (see
+One-slice derivative).
 
 The ports, the key and rule formats, the policer arithmetic and the register
 map are defined in the Cressida-PCL interface specification and are not
@@ -821,6 +823,253 @@ the second flop and resolves as fast as it can. Clock gates take ``scan_en``
 on their test enable, and ``test_mode`` bypasses the reset synchronizers. The
 macros are not in the chains, since the BIST covers them.
 
+
+One-slice derivative
+--------------------
+
+The derivative pcl-s1 is the same RTL with one search slice, for a switch
+that needs at most 2,048 rules. The design description
+``designs/pcl-s1.json`` sets the define ``PCL_NUM_SLICES=1`` for the RTL and
+the testbench alike, since the testbench overrides no parameter; without the
+define both build two slices, so pcl is unchanged. Throughput, latency, the
+clocks, the port budgets and every other target of the specification are
+those of pcl. The flow is the same, driven by ``BLOCK=pcl-s1``
+(``flow/pcl-s1.mk``), and its floorplan script counts the slices and finds
+every macro by name.
+
+.. list-table:: What differs from pcl
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - pcl
+     - pcl-s1
+   * - search slices, rule capacity
+     - 2, 4,096 rules
+     - 1, 2,048 rules
+   * - SRAM macros
+     - 23 (21 single-port, 2 two-port)
+     - 13 (11 single-port, 2 two-port)
+   * - synthesized cells (registers)
+     - 28,874 (10,456)
+     - 20,519 (6,925)
+   * - cell area at the floorplan
+     - 693,558 um2
+     - 470,781 um2
+   * - die
+     - 2,992.80 x 1,870.26 um (5.597 mm2)
+     - 2,316.96 x 1,447.74 um (3.354 mm2)
+
+The trial synthesis gave 20,519 cells, 2.6% over the estimate of about
+20,000 that set the cell ceiling of 40,000.
+
+Outline
+~~~~~~~
+
+The outline follows the same rule as pcl's, 62% utilization outside the
+macros and their 8 um halos. pcl's cells grew from 693,558 um2 in the
+synthesized netlist to 1,017,891 um2 in the routed layout (scan flops, the
+tree, repairs, hold cells and decap), a factor of 1.47, and we take the same
+factor here::
+
+   routed cells                      470,781 x 1.47          = 0.692 mm2
+   rows outside macros and halos     0.692 / 0.62            = 1.116 mm2
+   macros with halos                 11 x 800.48 x 207.34
+                                     + 2 x 701.49 x 235.77   = 2.156 mm2
+   core margins and tap boxes                                  about 0.08 mm2
+   die, at 1.6:1                                               3.354 mm2
+
+The die is 2,316.96 x 1,447.74 um. The first full pass was built on
+3.301 mm2, the least die that holds the arrangement's height, which leaves
+only 1.064 mm2 of rows, and its routed cells (690,559 um2) filled them to
+64.9%, at the top of the band (design review D1). On 3.354 mm2 the routed
+layout fills 61.7%. The extra 11 um of height went to the row channel and
+the extra 19 um of width to the two outer lane channels.
+
+Floorplan
+~~~~~~~~~
+
+The die is too low for pcl's two portrait rows (2 x 784.48 um) and too
+narrow for lane columns on both sides of a landscape stack. The eight rule
+banks therefore stand portrait in one row on the south band, and the four
+other macros lie landscape in two rows above them. The rows of landscape
+macros are split in the middle, which leaves one central channel from the
+header band down to the lanes.
+
+.. list-table:: Lane row, from the west (40 to 825 um from the south edge)
+   :header-rows: 1
+
+   * - x (um)
+     - Column or channel
+     - Contents
+   * - 18 to 210
+     - W1
+     - lane 0 low bank, facing east
+   * - 210 to 311
+     - chA, 101 um
+     - lane 0, frame-data stages
+   * - 311 to 502
+     - W2
+     - lane 0 high bank, facing west
+   * - 511 to 702
+     - W3
+     - lane 1 low bank
+   * - 702 to 794
+     - chB, 92 um
+     - lane 1
+   * - 794 to 986
+     - W4
+     - lane 1 high bank
+   * - 986 to 1,063
+     - V1, 77 um
+     - profile table pins, verdict and test paths to the south band
+   * - 1,063 to 1,254
+     - profile table, facing west
+     -
+   * - 1,254 to 2,299
+     - V2 (77 um), E4 to E1
+     - mirror image of V1 to W1 for lanes 2 and 3
+
+.. list-table:: Rows above the lanes
+   :header-rows: 1
+
+   * - y (um)
+     - Row or channel
+     - Contents
+   * - 825 to 940
+     - row channel, 115 um
+     - policer logic, lane results, the key's run to the lane channels
+   * - 940 to 1,159
+     - state row
+     - commit state table at the west edge and peak state table at the
+       east edge, facing south, 910 um apart
+   * - 1,159 to 1,176
+     - two halos
+     - back to back
+   * - 1,176 to 1,367
+     - node row
+     - level-1 table at the west edge and level-2 table at the east edge,
+       facing north, 712 um apart
+   * - 1,367 to 1,448
+     - header band, 81 um
+     - header register, extractor, head of the node stages
+
+The header band holds the header register and the extractor, and the node
+tables face it. It has about 60 um of rows, some 136,000 um2, which the
+node stages cannot share with the rest at 62% (design review D2), so the
+root cut and both node stages spread from the band into the upper part of
+the central channel, between the node tables; in the layouts the slice's
+registers lie between x = 863 and 1,412 um and y = 854 and 1,289 um. The key
+leaves the band through the central channel, 712 um wide between the node
+tables and 910 um between the state tables, and runs east and west in the
+row channel to the tops of the four lane channels. The state tables face
+the row channel, where the lanes' results arrive, and the profile table's
+pins face V1 next to it.
+
+Four arrangements were judged at placement (runs/s1_01_arrangements.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Overflow at placement (tracks)
+   * - A, both landscape rows centred and side by side, states facing north
+       and node tables facing south across an 80 um pin channel, 50 um row
+       channel
+     - 26,227
+   * - B, as A with the states facing south and the node tables facing north,
+       back to back, 80 um row channel
+     - 40,706
+   * - C, both rows split, each macro at its edge of the die, 80 um row
+       channel
+     - 8,866
+   * - D, as C with a 104 um row channel and an 80 um header band
+     - 2,536
+
+In A and B every path between the header band and the lane row had to go
+round the rows' ends, 450 um from the middle, and the router took the
+vertical demand straight across the macros. C opens the middle and D gives
+the key more room on its way to lanes 0 and 3. D is the floorplan, on the
+larger die of the second pass (1,103 tracks at placement).
+
+Pins
+~~~~
+
+The pins keep pcl's sides and order. The 533 header pins spread over
+2,237 um of the north edge, about 4.2 um apart, each snapped to the 0.48 um
+grid of Metal2. The 288 ``fd_in`` pins on the west edge and the 288 ``fd_out``
+pins on the east edge stand within the lane row's height, from 60 to 805 um,
+about 2.6 um apart, each snapped to the 0.42 um grid of Metal3. The bus
+crosses the die on Metal5 over the lane row, whose 1,868 east-west tracks
+the supply takes up to a quarter of, and the placer puts its two stages in
+the western lane channels. The verdict, test, clock and AHB pins sit on the
+south edge at pcl's distances from the middle, so the verdict pins lie under
+W3 and W4, the test pins under V1 and ``pkt_clk`` under the profile table.
+The verdict pins between x = 672 and 758 um stand under the west south
+tap's row-free box, so their wires run to rows beside it (design review
+D10).
+
+Key wiring
+~~~~~~~~~~
+
+Each lane channel serves one lane and carries one key, which pcl's channels
+held at 96% of their tracks. A 92 um channel has 191 tracks on each of
+Metal2 and Metal4. The key (256 wires), the write data that both banks
+share (64), the addresses and the lane result come to about 350 of them,
+90 to 93%, before the supply stacks (design review D3). chA and chA' also
+hold the frame-data stages, so they are 101 um wide.
+
+Lanes 1 and 2 take the key from the foot of the central channel, lanes 0
+and 3 about 480 um further out along the row channel. Under the commit table
+that channel also carries the table's own read data, write-back and
+addresses, about 370 to 400 wires in all. A wire over a state table cannot
+turn down into a lane channel, so that traffic stays in the row channel,
+whose 99 um of rows give about 270 tracks on each of Metal3 and Metal5
+(design review D4). The row channel was widened from 104 to 115 um for the
+second pass, and the global route after the tree ends with every gcell edge
+within its free tracks.
+
+Grid and taps
+~~~~~~~~~~~~~
+
+The grid is pcl's: the same layers, widths and pitches, the same tap straps
+and the same rules near the taps, all placed by ``flow/grid.tcl`` from the
+die's size. The taps are at W/6, W/2 and 5W/6 (386, 1,158 and 1,931 um) on the
+north edge and at W/3 and 2W/3 (772 and 1,545 um) on the south edge, which
+puts the south taps' 200 x 80 um row-free boxes at the feet of chB and chB'.
+
+Peak power is expected at about 0.20 W: pcl's run20 gave 335 mW, of which
+201 mW in 23 macros, 88 mW in 10,456 registers, 23 mW of clock and 23 mW of
+logic; with 13 macros, 6,925 registers and 71% of the cells that is
+114 + 58 + 15 + 16 = 203 mW. At 1.25 times that, each rail carries 212 mA,
+42 mA a tap against 70 mA in pcl, so the tap straps and the TopMetal2 and
+TopMetal1 straps carry less than pcl's, where they stayed under 0.41 of the
+limit. The power density is about 61 mW/mm2 against 60 in pcl and the taps
+are nearer each point, so the static drop should stay near pcl's 0.40%,
+against 1.6% at peak power. Each macro draws what it draws in pcl, so the
+macro hookups, which reached 0.997 of the EM limit next to pcl's south taps,
+do not gain from the lower total, and four lane banks stand within 75 um of
+the south taps here (design review D5). The aim is 0.9 at every supply
+element; the sign-off analysis of the routed layout decides whether the
+hookups near the south taps need more Via4 cuts.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree has 6,846 ``pkt_clk`` sinks against 10,397 in pcl (the flow's count,
+flops and SRAM clock pins), on a die 0.77 times as wide, so its insertion
+delay should be lower. The RTL, its pipeline and the fixed latency of 17
+cycles are pcl's, and no stage is added. The level-1 and level-2 tables lie
+712 um apart at opposite ends of the node row, so the cut from a level-1
+word to the level-2 address crosses the central channel in its cycle, up to
+about 1.8 mm of wire and the cut's mux levels, about 4 ns of the 7.75 ns
+(design review D6). The two state tables stand 910 um apart, and the policer
+loop couples the buckets in one cycle (the commit bucket spends only if the
+peak bucket does), so the loop logic of both buckets must sit together
+between them. The state tables' read data is registered at the macros and
+the loop inputs come one stage later, so the distance falls on
+register-to-register paths; the write-back at edge 16 runs from the loop to
+both tables.
 
 Verification
 ------------

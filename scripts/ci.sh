@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # The checks run at every landing, at full size; the last line counts them. Groups that share no build files
 # run side by side: the RTL group (model, units, sign-off's function checks, bench runs, the ECO's bench and
-# syntheses) on up to 6 threads beside the layout flow on 8, then the views and equivalence on 4 beside the
-# ECO's layout and its checks on 8. Each step's output goes to build/ci/NAME.log and is printed when it ends.
+# syntheses, the derivative's function checks) on up to 6 threads beside the layout flow on 8, then the views
+# and equivalence on 4 beside the derivative's flow on 8, then the ECO's layout and its checks on 8. Each
+# step's output goes to build/ci/NAME.log and is printed when it ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,6 +40,12 @@ rtl_group() {
   # no control output unknown after reset
   step xprop make check-xprop-rtl NUM_THREADS=6
 
+  # the one-slice derivative: its function checks, directed runs and reset check at one slice
+  step function-s1 signoff run signoff/pcl-s1.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/ci-function-s1
+  step directed-s1 env SLICES=1 BUILD=build/tb-s1 bash tb/run.sh root9 wrap carries
+  step xprop-s1 make check-xprop-rtl BLOCK=pcl-s1 NUM_THREADS=6
+
   # the YELLOW_COUNT ECO: the patched copy's bench, and its synthesis equal to its RTL
   step eco-bench make eco-bench NUM_THREADS=6
   step eco-synth make eco-synth NUM_THREADS=6
@@ -53,6 +60,14 @@ layout_group() {
 
   # the flow through detailed routing and GDS, then routing, antennas, slack and electrical limits
   step layout make ci-layout NUM_THREADS=8
+}
+
+# The derivative's flow through detailed routing and GDS, with its early sign-off and floorplan check
+derivative_group() {
+  step place-s1 make place picture BLOCK=pcl-s1 NUM_THREADS=8
+  step early-s1 make early BLOCK=pcl-s1 NUM_THREADS=8
+  step floorplan-s1 make check-floorplan BLOCK=pcl-s1 NUM_THREADS=8
+  step layout-s1 make ci-layout BLOCK=pcl-s1 NUM_THREADS=8
 }
 
 views_group() {
@@ -75,6 +90,7 @@ rtl=$!
 layout_group
 views_group > "$logs/views_group.txt" 2>&1 &
 views=$!
+derivative_group
 wait $rtl
 cat "$logs/rtl_group.txt"
 eco_group

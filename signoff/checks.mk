@@ -17,7 +17,7 @@ IR_FOLDER ?= $(SIGNOFF_OUT)/ir
 
 OWN_CHECKS := check-scan check-xprop check-clock check-em check-tm2 check-utilization equiv
 
-.PHONY: signoff signoff-own check-xprop-rtl $(OWN_CHECKS)
+.PHONY: signoff signoff-block signoff-own check-xprop-rtl $(OWN_CHECKS)
 
 # Netlist of the final layout, scan chains and clock tree included
 $(FINAL_NETLIST): $(FINAL_DEF)
@@ -53,14 +53,23 @@ check-utilization:
 equiv: $(FINAL_NETLIST)
 	$(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_STAGES) $(CHECKS)/equiv
 
-# The whole sign-off, then the own checks on its parasitics and currents; then the same for the functional ECO's
-# layout on this one (eco/eco.mk)
-signoff: $(FINAL_GDS)
+# The whole sign-off of one block, then the own checks on its parasitics and currents
+signoff-block: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/pcl.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-signoff || status=1; \
 	exit $$status
+
+# Every level: pcl, the functional ECO's layout on it (eco/eco.mk) and the one-slice derivative, one at a time
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-block BLOCK=pcl || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-signoff BLOCK=pcl || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-block BLOCK=pcl-s1 || status=1; \
+	exit $$status
+
+# A derivative's own checks stand in signoff/pending under its name first (pcl-s1-check-em)
+OWN_KEY_PREFIX := $(if $(filter pcl,$(BLOCK)),,$(BLOCK)-)
 
 # Every check runs. One that fails is open if signoff/pending has a row under its name, and a row whose
 # check passes must go.
@@ -68,7 +77,7 @@ signoff-own:
 	@failed=""; open=""; stale=""; \
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
-		listed=no; grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null && listed=yes; \
+		listed=no; grep -q "^$(OWN_KEY_PREFIX)$$check[[:space:]]" signoff/pending 2>/dev/null && listed=yes; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
 			[ $$listed = yes ] && stale="$$stale $$check"; \
 		elif [ $$listed = yes ]; then open="$$open $$check"; \

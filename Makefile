@@ -88,7 +88,7 @@ $(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap
 	$(call stage,scan_swap,$(BUILD)/floorplan.odb)
 
 $(STAMPS)/pdn: $(BUILD)/scan_swap.odb FORCE
-	$(call stamp,$(BUILD)/scan_swap.def $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/grid.tcl $(FLOW_DIR)/row_stacks.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(PDN_SETTINGS))
+	$(call stamp,$(BUILD)/scan_swap.def $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/grid.tcl $(FLOW_DIR)/tap_places.tcl $(FLOW_DIR)/row_stacks.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) $(PDN_SETTINGS))
 $(BUILD)/pdn.odb: $(STAMPS)/pdn
 	$(call stage,pdn,$(BUILD)/scan_swap.odb,STAGE_TAPS=$(BUILD)/supply_taps.txt)
 

@@ -203,26 +203,23 @@ puts "strap ends: $closed gaps closed"
 
 
 # Supply taps
-# Five a rail on TopMetal2, three on the north edge at W/6, W/2, 5W/6 and two on the south edge at W/3, 2W/3,
-# VDD and VSS side by side on the outermost strap pair.
+# Five a rail on TopMetal2 (flow/tap_places.tcl), VDD and VSS side by side on the outermost strap pair.
+source $::env(FLOW_DIR)/tap_places.tcl
 set pad 10.0
 set taps {}
-foreach {edge fractions} {north {1 3 5} south {2 4}} {
-    foreach sixth $fractions {
-        set x [expr {$die_width * $sixth / 6.0}]
-        foreach net {VDD VSS} {
-            set best {}
-            foreach swire [[$block findNet $net] getSWires] {
-                foreach box [$swire getWires] {
-                    if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
-                    if {[$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu} continue
-                    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-                    if {$best eq "" || ($edge eq "north" ? $y > $best : $y < $best)} { set best $y }
-                }
+foreach {edge x} [tap_places $block $die_width] {
+    foreach net {VDD VSS} {
+        set best {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+                if {[$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu} continue
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                if {$best eq "" || ($edge eq "north" ? $y > $best : $y < $best)} { set best $y }
             }
-            if {$best eq ""} { error "no TopMetal2 strap of $net under the $edge tap at $x um" }
-            lappend taps [list $net $edge [format %.2f $x] [format %.2f $best]]
         }
+        if {$best eq ""} { error "no TopMetal2 strap of $net under the $edge tap at $x um" }
+        lappend taps [list $net $edge [format %.2f $x] [format %.2f $best]]
     }
 }
 set file [open $::env(STAGE_TAPS) w]

@@ -19,3 +19,12 @@ OUTER_LANE_CHANNEL ?= 101
 NORTH_BAND ?= 80
 SOUTH_BAND ?= 40
 ROW_CHANNEL ?= 115
+
+# Power grid
+# The node tables lie under the north taps and a lane bank's pin edge stood 22 um from a south tap at W/3 or 2W/3
+# (second pass: Via4 hookups at 1.42 and 1.23 of the EM limit). Grid trials on the routed layout: joining every
+# macro rail near the taps took the node tables' hookups under 0.9 (zone 200 200 pushed the tap's current into
+# the arrays just outside the box), and the south taps at the back-to-back seams of the lane row took the bank's
+# hookup from 1.20 to under 0.9.
+PDN_MACRO_TAP_ZONE ?= 0 0
+PDN_SOUTH_TAP_SEAMS ?= 1

@@ -18,16 +18,14 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # the top rails carried part of the strap's east-west current through the stacks beside it (run08, run09).
 set keepout_width $::env(TAP_KEEPOUT_WIDTH)
 set keepout_depth $::env(TAP_KEEPOUT_DEPTH)
+source $::env(FLOW_DIR)/tap_places.tcl
 set keepouts {}
 if {$keepout_width > 0 && $keepout_depth > 0} {
-    foreach {edge fractions} {north {1 3 5} south {2 4}} {
+    foreach {edge x} [tap_places $block $die_width] {
         if {$edge ni $::env(TAP_KEEPOUT_EDGES)} continue
-        foreach sixth $fractions {
-            set x [expr {$die_width * $sixth / 6.0}]
-            set y0 [expr {$edge eq "north" ? $core_top - $keepout_depth : $core_bottom}]
-            lappend keepouts [list [expr {$x - $keepout_width / 2}] $y0 [expr {$x + $keepout_width / 2}] \
-                [expr {$y0 + $keepout_depth}]]
-        }
+        set y0 [expr {$edge eq "north" ? $core_top - $keepout_depth : $core_bottom}]
+        lappend keepouts [list [expr {$x - $keepout_width / 2}] $y0 [expr {$x + $keepout_width / 2}] \
+            [expr {$y0 + $keepout_depth}]]
     }
 }
 set cut 0

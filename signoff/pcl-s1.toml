@@ -30,12 +30,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Supply taps on the outermost TopMetal2 strap pairs: north at W/6, W/2, 5W/6 and south at W/3, 2W/3 of the
-# 2,316.96 um die (the pdn stage writes them to supply_taps.txt)
+# Supply taps on the outermost TopMetal2 strap pairs: north at W/6, W/2 and 5W/6 of the 2,316.96 um die, south at
+# the lane row's two back-to-back seams nearest W/3 and 2W/3 (the pdn stage writes them to supply_taps.txt)
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 386.16, 1406.29], ["TopMetal2", 1158.48, 1406.29], ["TopMetal2", 1930.80, 1406.29], ["TopMetal2", 772.32, 11.34], ["TopMetal2", 1544.64, 11.34]]
-sources.VSS = [["TopMetal2", 386.16, 1426.29], ["TopMetal2", 1158.48, 1426.29], ["TopMetal2", 1930.80, 1426.29], ["TopMetal2", 772.32, 31.34], ["TopMetal2", 1544.64, 31.34]]
+sources.VDD = [["TopMetal2", 386.16, 1406.29], ["TopMetal2", 1158.48, 1406.29], ["TopMetal2", 1930.80, 1406.29], ["TopMetal2", 506.55, 11.34], ["TopMetal2", 1810.23, 11.34]]
+sources.VSS = [["TopMetal2", 386.16, 1426.29], ["TopMetal2", 1158.48, 1426.29], ["TopMetal2", 1930.80, 1426.29], ["TopMetal2", 506.55, 31.34], ["TopMetal2", 1810.23, 31.34]]
 
 # Peak power: the one-slice workload's back-to-back phase, while every pipeline stage holds a header, taken at
 # the typical corner. The IR and EM limits apply at 1.25 times it, which covers the top of the supply range.

@@ -542,7 +542,10 @@ are served; any other size or alignment gets an ERROR response. The slave
 inserts wait states (``ahb_hreadyout`` low) while the packet domain carries out
 the access, and answers OKAY once the register or table word has been written
 or the read data is ready. ERROR takes the usual two cycles (``ahb_hresp`` high
-with ``ahb_hreadyout`` low, then both high). ``ahb_hrdata`` carries read data in
+with ``ahb_hreadyout`` low, then both high). An access that the slave refuses
+by itself, a wrong size or alignment or a packet-domain address while the
+packet domain is in reset, gets its ERROR at once, with no wait state before
+it. ``ahb_hrdata`` carries read data in
 the last cycle of an OKAY read and is zero at every other time.
 
 Address map

@@ -1083,7 +1083,11 @@ ahb, reset_pkt, reset_fab, reset_both, bist, l4 and fill. Two directed runs
 stand beside them in ``tb/run.sh`` and CI, since sign-off takes twelve runs
 at most and the second alone needs 25 s: root9, a 9-bit root cut that reaches
 level-1 words 256 to 511, and wrap, policer traffic across the 16-bit
-timestamp's wrap at 2^22 cycles. Every run prints its latency in cycles, and
+timestamp's wrap at 2^22 cycles. The l4 run also loads the root9 case after
+its own, so that sign-off's runs reach the 9-bit cut too (runs/mutant_draws.rst).
+``SLICES=1 bash tb/run.sh`` builds both testbenches with one search slice and
+runs the same fifteen runs on the cases in ``tests/cases/one_slice``, which
+``tests/gen_cases.py --slices 1`` writes. Every run prints its latency in cycles, and
 the workload run also prints the throughput and gives the activity for power. Mutants are run from the first landing whose testbench
 passes, and coverage from RTL freeze on.
 

@@ -53,10 +53,10 @@ index f2d9be3..e7788c4 100644
    property command_held;
      @(posedge clk) disable iff (rst_n !== 1'b1) (state == WAIT_SLOT) && !cmd_done |=> $stable(cmd_data) && $stable(cmd_kind) && $stable(cmd_addr);
 diff --git a/rtl/pcl_top.sv b/rtl/pcl_top.sv
-index e8a170d..9c1f43c 100644
+index 004bc2a..853a292 100644
 --- a/rtl/pcl_top.sv
 +++ b/rtl/pcl_top.sv
-@@ -364,7 +364,8 @@ module pcl_top #(
+@@ -369,7 +369,8 @@ module pcl_top #(
      .bist_fail_map  (bist_fail_map),
      .hdr_event      (s0_slot == SLOT_HDR),
      .hit_event      (vd_hit),
@@ -67,7 +67,7 @@ index e8a170d..9c1f43c 100644
  
    // Scan is stitched later in the flow, so the chains are open here, and the
 diff --git a/tb/pcl_tb.sv b/tb/pcl_tb.sv
-index 61e9b92..1c68f87 100644
+index 684e2a2..128138d 100644
 --- a/tb/pcl_tb.sv
 +++ b/tb/pcl_tb.sv
 @@ -197,6 +197,7 @@ module pcl_tb;
@@ -78,7 +78,7 @@ index 61e9b92..1c68f87 100644
    longint  verdicts_total;
    int      latency_min;
    int      latency_max;
-@@ -452,6 +453,7 @@ module pcl_tb;
+@@ -453,6 +454,7 @@ module pcl_tb;
      verdicts_total++;
      if (vd_hit) hits_since_reset++;
      if (vd_color == 2'd2) reds_since_reset++;
@@ -86,7 +86,7 @@ index 61e9b92..1c68f87 100644
      if (entry.lenient) return;
      if (seen === entry.expected[24:0]) return;
      if (entry.has_alternative && seen === entry.alternative[24:0]) begin
-@@ -598,6 +600,7 @@ module pcl_tb;
+@@ -599,6 +601,7 @@ module pcl_tb;
      accepted_since_reset = 0;
      hits_since_reset = 0;
      reds_since_reset = 0;
@@ -94,7 +94,7 @@ index 61e9b92..1c68f87 100644
      verdicts_total = 0;
      latency_min = 1000;
      latency_max = -1;
-@@ -783,6 +786,7 @@ module pcl_tb;
+@@ -784,6 +787,7 @@ module pcl_tb;
          accepted_since_reset = 0;
          hits_since_reset = 0;
          reds_since_reset = 0;
@@ -102,7 +102,7 @@ index 61e9b92..1c68f87 100644
          nonrefresh = 0;
        end
      end
-@@ -1111,7 +1115,7 @@ module pcl_tb;
+@@ -1127,7 +1131,7 @@ module pcl_tb;
                            edge_now < pkt_rise_edge + 4000);
        end
        REG_BIST_FAIL: data = '0;
@@ -111,7 +111,7 @@ index 61e9b92..1c68f87 100644
        default: return domain == DOMAIN_UNSURE ? RESP_ANY : RESP_ERROR;
      endcase
      if (domain == DOMAIN_RESET && offset != REG_ID && offset != REG_CONFIG) return RESP_ERROR;
-@@ -1341,6 +1345,7 @@ module pcl_tb;
+@@ -1367,6 +1371,7 @@ module pcl_tb;
      read_expect(register_address(REG_HDR_COUNT), 32'(accepted_since_reset), "HDR_COUNT");
      read_expect(register_address(REG_HIT_COUNT), 32'(hits_since_reset), "HIT_COUNT");
      read_expect(register_address(REG_RED_COUNT), 32'(reds_since_reset), "RED_COUNT");
@@ -119,7 +119,7 @@ index 61e9b92..1c68f87 100644
      traffic_hold = hold;
    endtask
  
-@@ -1845,14 +1850,14 @@ module pcl_tb;
+@@ -2005,14 +2010,14 @@ module pcl_tb;
  
      // read-only registers refuse writes and keep their value
      offsets = '{REG_ID, REG_CONFIG, REG_ROOT0_LIVE, REG_ROOT1_LIVE, REG_SPLIT_LIVE, REG_BIST_STATUS,
@@ -136,7 +136,7 @@ index 61e9b92..1c68f87 100644
      foreach (offsets[i]) begin
        write(17'(offsets[i]), 32'h1, "unmapped");
        read(17'(offsets[i]), "unmapped");
-@@ -2116,6 +2121,105 @@ module pcl_tb;
+@@ -2324,6 +2329,105 @@ module pcl_tb;
  
      probe_base_rules();
      check_counters();
@@ -242,7 +242,7 @@ index 61e9b92..1c68f87 100644
    endtask
  
    task automatic test_reset_fab();
-@@ -2211,7 +2315,7 @@ module pcl_tb;
+@@ -2419,7 +2523,7 @@ module pcl_tb;
      background_start(1);
      repeat (test_range(100, 900)) begin
        @(negedge fab_clk);
@@ -251,19 +251,19 @@ index 61e9b92..1c68f87 100644
      end
      both_reset_pulse();
      recover_after_reset();
-@@ -2371,7 +2475,7 @@ module pcl_tb;
-   task automatic test_fill();
-     logic [47:0] fill_mac, state_mac;
+@@ -2602,7 +2706,7 @@ module pcl_tb;
      logic [127:0] rule;
+     logic [15:0] stamp;
+     longint first;
 -    int red_headers;
 +    int red_headers, yellow_headers;
  
      load_base_tables();
      background_start(2);
-@@ -2449,6 +2553,17 @@ module pcl_tb;
-     if (reds_since_reset != 65536)
-       fail($sformatf("%0d red verdicts since the reset, expected 65,536", reds_since_reset));
-     check_counters();
+@@ -2718,6 +2822,16 @@ module pcl_tb;
+     drain();
+     if (reds_since_reset != 524288)
+       fail($sformatf("%0d red verdicts since the reset, expected 524,288", reds_since_reset));
 +
 +    // YELLOW_COUNT past 16 bits
 +    // With a peak burst and rate but no committed burst, every header of policer 300 is yellow.
@@ -274,10 +274,9 @@ index 61e9b92..1c68f87 100644
 +    drain();
 +    if (yellows_since_reset != 65536)
 +      fail($sformatf("%0d yellow verdicts since the reset, expected 65,536", yellows_since_reset));
-+    check_counters();
+     check_counters();
    endtask
  
-   initial begin
 diff --git a/tb/pcl_tb_counters.sv b/tb/pcl_tb_counters.sv
 index 94024de..41aee8e 100644
 --- a/tb/pcl_tb_counters.sv
@@ -325,10 +324,10 @@ index 94024de..41aee8e 100644
      endcase
      expected[counter] = value;
 diff --git a/tb/pcl_tb_pkg.sv b/tb/pcl_tb_pkg.sv
-index 0449fbd..0dc767d 100644
+index bb2d6f5..fb0cb9e 100644
 --- a/tb/pcl_tb_pkg.sv
 +++ b/tb/pcl_tb_pkg.sv
-@@ -28,6 +28,7 @@ package pcl_tb_pkg;
+@@ -36,6 +36,7 @@ package pcl_tb_pkg;
    localparam int REG_HDR_COUNT   = 'h40;
    localparam int REG_HIT_COUNT   = 'h44;
    localparam int REG_RED_COUNT   = 'h48;

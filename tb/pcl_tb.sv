@@ -1248,6 +1248,14 @@ module pcl_tb;
     ahb.wait_done(id);
   endtask
 
+  // An ERROR that the fabric side gives by itself comes right after the address phase, so its first
+  // cycle is the only one with hreadyout low.
+  function automatic void check_prompt_error(int id, string name);
+    if (ahb.result_resp[id] != RESP_ERROR || ahb.result_waits[id] != 1)
+      fail($sformatf("%s: %s after %0d wait cycles, expected ERROR after 1", name,
+                     ahb.result_resp[id] == RESP_OKAY ? "OKAY" : "ERROR", ahb.result_waits[id]));
+  endfunction
+
   task automatic read_expect(logic [16:0] address, logic [31:0] value, string name);
     int id;
     id = issue('{1'b0, address, value, name, RESP_OKAY, 3'd2, HTRANS_NONSEQ, 1'b0, 1'b1, 1'b1});
@@ -1764,6 +1772,134 @@ module pcl_tb;
     check_counters();
   endtask
 
+  // Case root9 needs no clean tables, since it writes every level-1 word and every row that its
+  // cuts reach, so the l4 run takes its 9-bit root cuts too.
+  task automatic test_l4();
+    test_case_run("l4");
+    test_case_run("root9");
+  endtask
+
+  // ------------------------------------------------------------------
+  // root cuts and prefix lengths
+  //
+  // For the prefixes both roots become leaves on SWEEP_ROW, and each lane of that row holds one
+  // rule at a time. The lanes are told apart by the protocol (IPv4) or the EtherType (L2) that
+  // their rule asks for, so each frame can match in one lane only. The prefixes are all zeros, and
+  // the frames differ from them either in one prefix bit (a miss) or in every bit below the prefix
+  // (a hit), so that each bit of the prefix logic is tried on both sides of its boundary.
+
+  localparam int          SWEEP_ROW      = 50;
+  localparam int          SWEEP_POLICER  = 320;
+  localparam int          SWEEP_PROTOCOL = 'h90;
+  localparam int          SWEEP_TYPE     = 'h9100;
+  localparam logic [47:0] SWEEP_MAC      = 48'h0000_0000_0000;
+
+  function automatic int sweep_number(int slice, int lane);
+    return 200 + 4 * slice + lane;
+  endfunction
+
+  function automatic logic [511:0] sweep_ipv4_frame(int slice, int lane, logic [31:0] source,
+                                                    logic [31:0] destination);
+    return ipv4_frame(48'h0200_0000_0003, source, destination, 8'(SWEEP_PROTOCOL + 4 * slice + lane), 16'd0,
+                      16'd0);
+  endfunction
+
+  function automatic logic [511:0] sweep_l2_frame(int slice, int lane, logic [47:0] destination);
+    return l2_frame(destination, 48'h0200_0000_0009, 16'(SWEEP_TYPE + 4 * slice + lane), -1);
+  endfunction
+
+  task automatic prefix_sweep();
+    int id, bits;
+    int lengths [$];
+    int offsets [2] = '{0, 20};
+    logic [8:0] cuts [2];
+    logic [127:0] rule;
+    logic [31:0] address_free;
+    logic [47:0] mac_free;
+
+    write_profile(SWEEP_POLICER, base_profile(0));
+
+    // 9-bit root cuts of the destination MAC at offsets 0 and 20
+    // Level-1 words 0x1AA and 0x055 lead to a rule that takes every L2 frame, and their neighbours
+    // one bit away are empty, so a cut that is wrong in any bit turns a hit into a miss.
+    write_rule(0, SWEEP_ROW, 0, l2_rule(sweep_number(0, 0), SWEEP_POLICER, 48'h0, 1'b0, 0));
+    for (int lane = 1; lane < 4; lane++) write_rule(0, SWEEP_ROW, lane, '0);
+    cuts = '{9'h1AA, 9'h055};
+    foreach (cuts[i]) begin
+      issue_node(id, 0, 0, int'(cuts[i]), node_word(2, 0, 0, SWEEP_ROW));
+      for (int position = 0; position < 9; position++)
+        issue_node(id, 0, 0, int'(cuts[i] ^ (9'd1 << position)), 64'd0);
+    end
+    ahb.wait_done(id);
+    foreach (offsets[o]) begin
+      switch_roots(node_word(1, offsets[o], 9, 0), 23'd0, 12'(BASE_SPLIT));
+      foreach (cuts[i]) begin
+        send(l2_frame(48'(cuts[i]) << offsets[o], 48'h0200_0000_0009, 16'h1234, -1), 5'd2, 14'd64, 0);
+        for (int position = 0; position < 9; position++)
+          send(l2_frame(48'(cuts[i] ^ (9'd1 << position)) << offsets[o], 48'h0200_0000_0009, 16'h1234, -1), 5'd2,
+               14'd64, 0);
+      end
+      drain();
+    end
+
+    switch_roots(node_word(2, 0, 0, SWEEP_ROW), node_word(2, 0, 0, SWEEP_ROW), 12'(BASE_SPLIT));
+
+    // IPv4 source and destination prefixes of 0 to 32 bits
+    for (int length = 0; length <= 32; length++) begin
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        for (int lane = 0; lane < 4; lane++)
+          issue_rule(id, slice, SWEEP_ROW, lane,
+                     ipv4_rule(1, sweep_number(slice, lane), SWEEP_POLICER, 32'h0, length, 32'h0, length,
+                               8'(SWEEP_PROTOCOL + 4 * slice + lane), 16'h0000, 16'hFFFF));
+      ahb.wait_done(id);
+      address_free = length == 32 ? 32'h0 : 32'hFFFF_FFFF >> length;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          send(sweep_ipv4_frame(slice, lane, 32'h0, 32'h0), 5'd2, 14'd64, 0);
+          send(sweep_ipv4_frame(slice, lane, address_free, address_free), 5'd2, 14'd64, 0);
+          for (int position = 32 - length; position < 32; position++) begin
+            send(sweep_ipv4_frame(slice, lane, 32'd1 << position, 32'h0), 5'd2, 14'd64, 0);
+            send(sweep_ipv4_frame(slice, lane, 32'h0, 32'd1 << position), 5'd2, 14'd64, 0);
+          end
+        end
+      end
+      drain();
+    end
+
+    // destination MAC prefixes of 0 to 48 bits, and two lengths that read as 48
+    for (int length = 0; length <= 48; length++) lengths.push_back(length);
+    lengths.push_back(49);
+    lengths.push_back(63);
+    foreach (lengths[i]) begin
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          rule = l2_rule(sweep_number(slice, lane), SWEEP_POLICER, SWEEP_MAC, 1'b0, lengths[i]);
+          rule[109:94] = 16'(SWEEP_TYPE + 4 * slice + lane);
+          rule[110] = 1'b0;
+          issue_rule(id, slice, SWEEP_ROW, lane, rule);
+        end
+      end
+      ahb.wait_done(id);
+      bits = lengths[i] > 48 ? 48 : lengths[i];
+      mac_free = bits == 48 ? 48'h0 : 48'hFFFF_FFFF_FFFF >> bits;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          send(sweep_l2_frame(slice, lane, SWEEP_MAC), 5'd2, 14'd64, 0);
+          send(sweep_l2_frame(slice, lane, SWEEP_MAC ^ mac_free), 5'd2, 14'd64, 0);
+          for (int position = 48 - bits; position < 48; position++)
+            send(sweep_l2_frame(slice, lane, SWEEP_MAC ^ (48'd1 << position)), 5'd2, 14'd64, 0);
+        end
+      end
+      drain();
+    end
+  endtask
+
+  task automatic test_overlap();
+    test_case_run("overlap");
+    prefix_sweep();
+    check_counters();
+  endtask
+
   // Timestamp wrap. Case wrap counts its gaps from the ready edge (n = 0), so its ticks are the
   // block's own and its traffic meets the wrap of the 16-bit tick at n = 2^22. Nearly all of the
   // run is idle, and every idle cycle is a refresh slot.
@@ -1888,8 +2024,10 @@ module pcl_tb;
       if (size == 2) continue;
       issue_write(id, register_address(REG_DEFAULT), 32'h1, "wrong size", -1, 3'(size));
       ahb.wait_done(id);
+      check_prompt_error(id, "write of the wrong size");
       issue_read(id, register_address(REG_DEFAULT), "wrong size", -1, 3'(size));
       ahb.wait_done(id);
+      check_prompt_error(id, "read of the wrong size");
     end
     for (int offset = 1; offset < 4; offset++) begin
       write(register_address(REG_DEFAULT) + 17'(offset), 32'h1, "misaligned");
@@ -1949,6 +2087,16 @@ module pcl_tb;
       send(l2_frame(MAC_PROBE | 48'(serial), 48'h0200_0000_0009, 16'h1234, -1), 5'd4, 14'd64, 0);
     wait_pkt(200);
 
+    // A register write between the pieces leaves them staged. ROOT0 gets the value it holds, and
+    // its address and data would land in piece 0 if they were taken for a piece.
+    rule = probe_rule(6);
+    for (int piece = 0; piece < 3; piece++)
+      write(rule_address(0, PROBE_ROW, PROBE_LANE, piece), rule[32*piece +: 32], "piece");
+    write_reg(REG_ROOT0, {9'd0, reg_root[0]});
+    write(rule_address(0, PROBE_ROW, PROBE_LANE, 3), rule[127:96], "commit after a register write");
+    send(l2_frame(MAC_PROBE | 48'd6, 48'h0200_0000_0009, 16'h1234, -1), 5'd4, 14'd64, 0);
+    wait_pkt(200);
+
     // Without slice 1, its words are refused. Each one names a slice 0 entry in its other address
     // bits, so a write that landed there would show in the probe or the background traffic.
     if (NUM_SLICES == 1) begin
@@ -1968,6 +2116,16 @@ module pcl_tb;
     read(register_address(REG_ROOT0_LIVE), "ROOT0_LIVE");
     read(register_address(REG_ROOT1_LIVE), "ROOT1_LIVE");
     read(register_address(REG_SPLIT_LIVE), "SPLIT_LIVE");
+    wait_pkt(300);
+    switch_roots(base_root[0], base_root[1], 12'(BASE_SPLIT));
+    wait_pkt(300);
+
+    // A root on level-1 word 11 sends L2 frames down the IPv4 branch to leaves at level 2, and
+    // IPv4 frames to the empty word 12, where their walk must end even though the level-2 read
+    // register still holds the last frame's leaf.
+    issue_node(id, 0, 0, 12, 64'd0);
+    ahb.wait_done(id);
+    switch_roots(node_word(1, 243, 1, 11), base_root[1], 12'(BASE_SPLIT));
     wait_pkt(300);
     switch_roots(base_root[0], base_root[1], 12'(BASE_SPLIT));
     wait_pkt(300);
@@ -2094,6 +2252,15 @@ module pcl_tb;
     read(register_address(REG_CTRL), "CTRL in reset");
     write(rule_address(0, 5, 0, 0), 32'h0, "table piece in reset");
     read(register_address(REG_STATUS), "STATUS in reset");
+
+    // once the reset has settled, the fabric side refuses by itself
+    while (packet_domain() != DOMAIN_RESET) @(negedge fab_clk);
+    issue_read(id, register_address(REG_CTRL), "CTRL in a settled reset");
+    ahb.wait_done(id);
+    check_prompt_error(id, "CTRL read in a settled reset");
+    issue_write(id, rule_address(0, 5, 0, 0), 32'h0, "table piece in a settled reset");
+    ahb.wait_done(id);
+    check_prompt_error(id, "table piece in a settled reset");
     pkt_reset_release();
 
     // a header and a transfer in the first cycle after the reset
@@ -2422,8 +2589,8 @@ module pcl_tb;
 
   // peak bucket of policer 301 emptied, refilled by refresh slots alone, then probed
   // Without a committed burst every header is yellow or red, so only the peak bucket decides.
-  task automatic peak_refill(logic [47:0] mac, int headers, int idle, int groups);
-    write_profile(301, profile_word(0, 0, 56, 0, 0, 0, 255, 0, 8'h3F, 2'd0, 2'd2, 2'd1));
+  task automatic peak_refill(logic [47:0] mac, int mantissa, int headers, int idle, int groups);
+    write_profile(301, profile_word(0, 0, mantissa, 0, 0, 0, 255, 0, 8'h3F, 2'd0, 2'd2, 2'd1));
     send(state_frame(mac), 5'd7, 14'd255, 0);
     drain();
     paced_headers(headers, idle, groups);
@@ -2433,6 +2600,8 @@ module pcl_tb;
   task automatic test_fill();
     logic [47:0] fill_mac, state_mac;
     logic [127:0] rule;
+    logic [15:0] stamp;
+    longint first;
     int red_headers;
 
     load_base_tables();
@@ -2491,13 +2660,43 @@ module pcl_tb;
     // A peak mantissa of 56 (bits 3 to 5) times 12 or 24 ticks has partial products that overlap,
     // which the other profiles of the bench never reach. One header and two idle cycles per group
     // give a refresh every 768 cycles (12 ticks), two headers and one idle cycle every 1,536.
-    peak_refill(state_mac, 1, 2, 1024);
-    peak_refill(state_mac, 2, 1, 1536);
+    peak_refill(state_mac, 56, 1, 2, 1024);
+    peak_refill(state_mac, 56, 2, 1, 1536);
+
+    // Mantissa 192 (bits 6 and 7) over 48 ticks (bits 4 and 5), from five headers and one idle
+    // cycle per group, adds rows 6 and 7 of the product in the same column.
+    peak_refill(state_mac, 192, 5, 1, 1536);
+
+    // A committed count with bit 2 set (below a byte), refilled at 252 units a tick for exactly
+    // three ticks, is a whole number of bytes when the passing probe takes it.
+    write_profile(301, profile_word(252, 0, 255, 4, 250, 3, 250, 8, 8'h3A, 2'd0, 2'd2, 2'd1));
+    write(state_address(0, 301), 32'h0000_640C, "committed bucket of policer 301, 12 units over 100 bytes");
+    stamp = m_stamp[301];
+    while (tick_of(edge_now) < stamp + 16'd3) @(negedge pkt_clk);
+    bucket_probes(301, state_mac, 1'b0);
+    if (m_stamp[301] != stamp + 16'd3)
+      fail($sformatf("bench: committed probes of policer 301 at tick %0d, not %0d", m_stamp[301],
+                     stamp + 16'd3));
 
     background_start(1);
     wait_pkt(600);
     background_stop();
     check_counters();
+
+    // Four headers of 16,383 bytes leave both buckets of a 65,535-byte policer nearly empty, and the
+    // fifth, one tick later, follows the fourth at once. Its committed raise (255 x 2^15 units, over
+    // 2^22) comes from the bucket loop and covers the header.
+    write_profile(300, profile_word(255, 15, 255, 15, 255, 15, 255, 15, 8'h39, 2'd0, 2'd2, 2'd1));
+    drain();
+    first = edge_now + 20;
+    while ((first - ready_edge) % TICK_CYCLES != TICK_CYCLES - 4) first++;
+    for (int i = 0; i < 5; i++)
+      send(l2_frame(fill_mac, 48'h0200_0000_0009, 16'h1234, -1), 5'd7, 14'd16383,
+           i == 0 ? int'(first - last_accept_edge - 1) : 0);
+    drain();
+    if (last_accept_edge != first + 4)
+      fail($sformatf("bench: the burst of 16,383-byte headers ended at edge %0d, not %0d", last_accept_edge,
+                     first + 4));
 
     // RED_COUNT past 16 bits
     // Policer 300 gets neither rate nor burst, so each of its headers is red. The count since the
@@ -2511,6 +2710,15 @@ module pcl_tb;
     if (reds_since_reset != 65536)
       fail($sformatf("%0d red verdicts since the reset, expected 65,536", reds_since_reset));
     check_counters();
+
+    // every counter past 19 bits, RED_COUNT at exactly 2^19
+    red_headers = 524288 - int'(reds_since_reset);
+    for (int i = 0; i < red_headers; i++)
+      queue_header(l2_frame(fill_mac, 48'h0200_0000_0009, 16'h1234, -1), 14'd64, 0);
+    drain();
+    if (reds_since_reset != 524288)
+      fail($sformatf("%0d red verdicts since the reset, expected 524,288", reds_since_reset));
+    check_counters();
   endtask
 
   initial begin
@@ -2518,6 +2726,7 @@ module pcl_tb;
     case (test_name)
       "workload", "random", "overlap", "policer", "tables", "l4", "root9": watchdog_ns = 4_000_000;
       "wrap": watchdog_ns = 40_000_000;
+      "fill": watchdog_ns = 8_000_000;
       default: watchdog_ns = 2_000_000;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -2525,7 +2734,9 @@ module pcl_tb;
     initial_reset();
     case (test_name)
       "workload": test_workload();
-      "random", "overlap", "policer", "l4", "root9": test_case_run(test_name);
+      "random", "policer", "root9": test_case_run(test_name);
+      "overlap": test_overlap();
+      "l4": test_l4();
       "wrap": test_wrap();
       "tables": test_tables();
       "ahb": test_ahb();

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Build the testbenches with Verilator and run the given tests. By default it runs the twelve that
-# sign-off runs and then root9, wrap and carries, which sign-off leaves out (wrap alone takes about 30 s).
+# sign-off runs and then root9, wrap and carries, which sign-off leaves out as runs of their own (l4 loads the
+# root9 case too; wrap alone takes about 30 s).
 # carries runs on its own bench top, pcl_tb_counters, which deposits into the counters by hierarchical
 # name and so runs on the RTL only. Run from the project root. The builds go to build/tb unless BUILD is
 # set, and VERILATOR_FLAGS adds options to them. SLICES=1 builds design and benches with one search slice

@@ -25,6 +25,10 @@ ROW_CHANNEL ?= 115
 # (second pass: Via4 hookups at 1.42 and 1.23 of the EM limit). Grid trials on the routed layout: joining every
 # macro rail near the taps took the node tables' hookups under 0.9 (zone 200 200 pushed the tap's current into
 # the arrays just outside the box), and the south taps at the back-to-back seams of the lane row took the bank's
-# hookup from 1.20 to under 0.9.
+# hookup from 1.20 to 0.95 in the trial and 0.917 on the third pass.
 PDN_MACRO_TAP_ZONE ?= 0 0
 PDN_SOUTH_TAP_SEAMS ?= 1
+# TopMetal1 straps of 13.5 um (67.5% of the layer, against 13 um and 65% in pcl) took the last lane-bank
+# hookup next to a south tap from 0.917 to 0.898 of the EM limit in a grid trial on the third pass, within
+# the aim of 0.9 (runs/s1_02_first_pass.rst)
+PDN_TM1_WIDTH ?= 13.5

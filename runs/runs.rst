@@ -397,6 +397,55 @@ most 300 cells added, no start cell removed, resized or moved and at most 600 ne
 
 The other eco2 runs are in runs/eco2_yellow_count.rst, and the other eco3 runs in runs/eco3_yellow_count.rst.
 
+The one-slice derivative pcl-s1 (``make gds BLOCK=pcl-s1``, 20,519 synthesized cells) is built on arrangement D
+of runs/s1_01_arrangements.rst. Setup and hold are sign-off's where it ran, else the flow's (marked). Overflow
+is the global router's total at placement and after the tree; every post-tree route left free tracks on every
+gcell edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ns)
+     - Hold (ns)
+     - Overflow, placement / after the tree
+     - DRC
+     - Utilization (routed)
+   * - s1a
+     - first pass, 3.301 mm2
+     - GDS, partial sign-off
+     - +0.10 (flow)
+     - +0.09 (flow)
+     - 2,536 / 3,450
+     - 0
+     - 64.9%
+   * - s1b
+     - 3.354 mm2, wider outer lane channels and row channel, macro ties
+     - GDS, sign-off
+     - +0.123
+     - +0.109
+     - 1,103 / 7,775
+     - 0
+     - 61.7%
+   * - s1c
+     - south taps at the lane row's seams, every macro rail joined near the taps
+     - GDS, sign-off
+     - +0.212
+     - +0.107
+     - 2,163 / 8,021
+     - 0
+     - 62.1%
+   * - s1d
+     - TopMetal1 straps 13.5 um (SIGNOFF PASS)
+     - GDS, sign-off
+     - +0.043
+     - +0.105
+     - 2,945 / 4,529
+     - 0
+     - 61.5%
+
 Records
 -------
 
@@ -421,6 +470,11 @@ Records
 * ``eco3_yellow_count.rst``, the third attempt, with the frozen logic kept and the nets of little slack held
   while it routes; eco3g met setup but failed the supply EM limit by 0.1%, and eco3u, with a supply via repair,
   is release 1.4
+* ``s1_01_arrangements.rst``, pcl-s1's trial synthesis and four arrangements judged at placement
+* ``s1_02_first_pass.rst``, pcl-s1's runs s1a to s1d: the first full pass, the review's fixes, the grid trials
+  for supply EM and the signed-off layout
+* ``mutant_draws.rst``, sign-off's mutant draws with seeds 2 and 3 on pcl and pcl-s1, their survivors and the
+  tests that now catch them
 
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro

@@ -587,7 +587,7 @@ SRAM and technology views.
      - Die of 3.354 mm2 (2,316.96 x 1,447.74 um) for 1.116 mm2 of rows; the
        extra height goes to the row channel and the extra width to chA and
        chA'.
-     - pcl-s1 first pass: 64.9% routed on 3.301 mm2; second pass: 61.7%
+     - s1a: 64.9% routed on 3.301 mm2; s1b to s1d: 61.5 to 62.1%
        (runs/s1_02_first_pass.rst)
    * - D2
      - The header band's 60 um of rows (about 136,000 um2) cannot hold the
@@ -596,8 +596,8 @@ SRAM and technology views.
      - medium
      - The plan gives the node stages the band and the upper central
        channel, and keeps the policer's room between the state tables.
-     - second pass placement: the slice's registers between x = 863 and
-       1,412 um, y = 854 and 1,289 um; sign-off slack
+     - s1b placement: the slice's registers between x = 863 and 1,412 um,
+       y = 854 and 1,289 um; s1d sign-off slack +0.043 ns
    * - D3
      - chA and chA' hold a lane and the 288 frame-data flops of a stage
        (18,300 um2, 31% of the channel), and a 92 um channel's 382 vertical
@@ -605,7 +605,7 @@ SRAM and technology views.
      - medium
      - chA and chA' widened to 101 um; the placer puts the frame-data
        stages in the western lane channels.
-     - second pass: global route after the tree within the free tracks
+     - s1b to s1d: global route after the tree within the free tracks
        everywhere, no router violation
    * - D4
      - Under the commit table the row channel carries lane 0's key and the
@@ -616,23 +616,25 @@ SRAM and technology views.
      - medium
      - Row channel widened from 104 to 115 um, and the plan's track count
        corrected.
-     - second pass: 1,103 tracks of overflow at placement (2,536 before);
-       global route after the tree within the free tracks
+     - s1b: 1,103 tracks of overflow at placement (2,536 before); global
+       route after the tree within the free tracks
    * - D5
      - The macro hookups reached 0.997 of the EM limit next to pcl's south
        taps, each macro draws what it draws in pcl, and four lane banks
        stand within 75 um of the south taps here, so the aim of 0.9 is at
        risk with no measure for it.
      - medium
-     - Judged on the routed layout by sign-off's grid analysis and the own
-       EM check before any grid change.
-     - pcl-s1 sign-off and own EM check (runs/s1_02_first_pass.rst)
+     - Judged on the routed layout: every macro rail joined near the taps,
+       the south taps at the lane row's back-to-back seams, TopMetal1
+       straps of 13.5 um.
+     - own EM check: s1b 1.419, s1c 0.917, s1d 0.885
+       (runs/s1_02_first_pass.rst)
    * - D6
      - The level-1 to level-2 cut path was not budgeted on the placement
        that D2 gives: up to 1.8 mm of wire plus the cut's mux levels.
      - medium
      - The plan states the path, about 4 ns of the 7.75 ns.
-     - pcl-s1 sign-off slack in every mode and corner
+     - s1d sign-off: 63 of 63 slack items
    * - D7
      - Lanes 0 and 3 are 483 um beyond lanes 1 and 2, not 850 um.
      - low
@@ -659,7 +661,7 @@ SRAM and technology views.
        the text said every pin reaches rows in the south band.
      - low
      - Text corrected; the verdict registers sit on rows either side.
-     - pcl-s1 sign-off slack on vd_* outputs
+     - s1d sign-off: output budgets met
    * - D11
      - The 1,860 tracks over the lane row are a gross count.
      - low

@@ -1032,11 +1032,20 @@ within its free tracks.
 Grid and taps
 ~~~~~~~~~~~~~
 
-The grid is pcl's: the same layers, widths and pitches, the same tap straps
-and the same rules near the taps, all placed by ``flow/grid.tcl`` from the
-die's size. The taps are at W/6, W/2 and 5W/6 (386, 1,158 and 1,931 um) on the
-north edge and at W/3 and 2W/3 (772 and 1,545 um) on the south edge, which
-puts the south taps' 200 x 80 um row-free boxes at the feet of chB and chB'.
+The grid is pcl's, placed by ``flow/grid.tcl`` from the die's size, with
+three differences that the EM analysis of the routed layouts asked for
+(runs/s1_02_first_pass.rst). The north taps are at W/6, W/2 and 5W/6 (386,
+1,158 and 1,931 um), where two of them stand 46 um above the node tables'
+pin edges. pcl's rule that leaves a macro's rails unjoined within 200 x 200 um
+of a tap pushed each of these taps' current into the node table's arrays just
+outside the box (1.42 of the limit), so pcl-s1 joins every rail. At W/3 and
+2W/3 a south tap stood 22 um from a lane bank's pin edge, whose short supply
+pins took its current (1.23), so the south taps stand at the lane row's two
+back-to-back seams nearest those points, at 506.55 and 1,810.23 um, where
+only the banks' backs face them (``flow/tap_places.tcl``); their row-free
+boxes lie at the feet of W2, W3, E2 and E3. The TopMetal1 straps are 13.5 um
+wide, 67.5% of the layer against 65% in pcl and the kit's 70%, which took the
+last lane-bank hookup from 0.917 to 0.885 of the limit.
 
 Peak power is expected at about 0.20 W: pcl's run20 gave 335 mW, of which
 201 mW in 23 macros, 88 mW in 10,456 registers, 23 mW of clock and 23 mW of
@@ -1048,17 +1057,20 @@ limit. The power density is about 61 mW/mm2 against 60 in pcl and the taps
 are nearer each point, so the static drop should stay near pcl's 0.40%,
 against 1.6% at peak power. Each macro draws what it draws in pcl, so the
 macro hookups, which reached 0.997 of the EM limit next to pcl's south taps,
-do not gain from the lower total, and four lane banks stand within 75 um of
-the south taps here (design review D5). The aim is 0.9 at every supply
-element; the sign-off analysis of the routed layout decides whether the
-hookups near the south taps need more Via4 cuts.
+do not gain from the lower total (design review D5). The aim is 0.9 at
+every supply element. On the signed-off layout (run s1d) sign-off measured
+202.0 mW, a static drop of 0.31% on VDD and 0.20% on VSS, and the own EM check
+0.885 at worst, a lane bank's hookup 80 um from the west south tap.
 
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The tree has 6,846 ``pkt_clk`` sinks against 10,397 in pcl (the flow's count,
 flops and SRAM clock pins), on a die 0.77 times as wide, so its insertion
-delay should be lower. The RTL, its pipeline and the fixed latency of 17
+delay is lower: 1.28 to 1.72 ns at the slow corner on run s1d, with 0.439 ns
+of skew (pcl: 1.95 to 2.38 ns, 0.430 ns). It leaves 898 leaf nets, 770 of
+them at the fanout limit of 8, so a later change finds 239 free places on
+existing leaves. The RTL, its pipeline and the fixed latency of 17
 cycles are pcl's, and no stage is added. The level-1 and level-2 tables lie
 712 um apart at opposite ends of the node row, so the cut from a level-1
 word to the level-2 address crosses the central channel in its cycle, up to

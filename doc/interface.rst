@@ -373,8 +373,8 @@ has no tag or is not IPv4, so a rule can ask for them to be zero.
 Cut trees
 ---------
 
-Rules are spread over ``NUM_SLICES`` search slices (2 in this build). A split
-point B (register SPLIT) divides the list: slice 0 holds rules 0 to B-1 as
+Rules are spread over ``NUM_SLICES`` search slices (2 in pcl, 1 in the
+derivative pcl-s1). A split point B (register SPLIT) divides the list: slice 0 holds rules 0 to B-1 as
 local numbers 0 to B-1, slice 1 holds rules B and up as local numbers from 0.
 With one slice, slice 0 holds the whole list and B is not used.
 
@@ -798,9 +798,9 @@ least 5 ``pkt_clk`` cycles after the fall and 3 before the rise. The memories
 allow no access within a cycle of a change of their BIST enable, and the last
 functional access can come up to 4 edges after the pin falls (two synchronizer
 edges, then the enables' synchronous clear). When the packet
-domain leaves reset with ``mbist_en`` high, a March C- test runs on all 23
-memories in parallel (about 5,200 cycles) with solid data backgrounds; the
-two-port state tables are written through port A and read through port B.
+domain leaves reset with ``mbist_en`` high, a March C- test runs on all
+memories in parallel (23, or 13 with one slice; about 5,200 cycles) with
+solid data backgrounds; the two-port state tables are written through port A and read through port B.
 Then ``mbist_done`` rises and stays high, and ``mbist_fail`` is high if any
 memory failed, until the next packet-domain reset; BIST_STATUS and BIST_FAIL
 hold the same result. ``hdr_ready`` stays low while ``mbist_en`` is high. BIST

@@ -1,8 +1,9 @@
 # The one-slice derivative pcl-s1: the same RTL at NUM_SLICES 1 (13 SRAMs) and the same flow, with its own
 # build folder, design description and floorplan. Read by the Makefile for BLOCK=pcl-s1, before flow/settings.mk,
-# whose defaults it overrides.
+# whose defaults it overrides. Its settings are plain assignments, since a make that runs it from pcl's (make
+# signoff) passes pcl's exported settings in the environment; the command line still overrides them.
 
-BUILD ?= build/pcl-s1
+BUILD := build/pcl-s1
 DESIGN_JSON := designs/pcl-s1.json
 RTL_DEFINES := PCL_NUM_SLICES=1
 SRAM_COUNT := 13
@@ -12,13 +13,13 @@ SRAM_COUNT := 13
 # locked yet, so the floorplan holds it to the specification's ceiling of 7 mm2. The row channel carries the
 # key out to the outer lanes, whose channels also hold the frame-data stages (first pass: 64.9% routed on
 # 3.301 mm2, and design review D1, D3, D4).
-DIE_AREA_UM2 ?= 3354000
-DIE_AREA_LIMIT_UM2 ?= 7000000
-LANE_CHANNEL ?= 92
-OUTER_LANE_CHANNEL ?= 101
-NORTH_BAND ?= 80
-SOUTH_BAND ?= 40
-ROW_CHANNEL ?= 115
+DIE_AREA_UM2 := 3354000
+DIE_AREA_LIMIT_UM2 := 7000000
+LANE_CHANNEL := 92
+OUTER_LANE_CHANNEL := 101
+NORTH_BAND := 80
+SOUTH_BAND := 40
+ROW_CHANNEL := 115
 
 # Power grid
 # The node tables lie under the north taps and a lane bank's pin edge stood 22 um from a south tap at W/3 or 2W/3
@@ -26,9 +27,9 @@ ROW_CHANNEL ?= 115
 # macro rail near the taps took the node tables' hookups under 0.9 (zone 200 200 pushed the tap's current into
 # the arrays just outside the box), and the south taps at the back-to-back seams of the lane row took the bank's
 # hookup from 1.20 to 0.95 in the trial and 0.917 on the third pass.
-PDN_MACRO_TAP_ZONE ?= 0 0
-PDN_SOUTH_TAP_SEAMS ?= 1
+PDN_MACRO_TAP_ZONE := 0 0
+PDN_SOUTH_TAP_SEAMS := 1
 # TopMetal1 straps of 13.5 um (67.5% of the layer, against 13 um and 65% in pcl) took the last lane-bank
 # hookup next to a south tap from 0.917 to 0.898 of the EM limit in a grid trial on the third pass, within
 # the aim of 0.9 (runs/s1_02_first_pass.rst)
-PDN_TM1_WIDTH ?= 13.5
+PDN_TM1_WIDTH := 13.5

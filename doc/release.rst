@@ -1,5 +1,47 @@
-Cressida-PCL release 1.4
-========================
+Cressida-PCL releases
+=====================
+
+Each release hands the routed ``pcl_top`` block to the gateway's top level
+with its views. The table gives the history; the sections below give each
+release from 1.2 on, with its views and what was run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 15 55
+
+   * - Release
+     - Layout
+     - Commit
+     - State
+   * - 1.0
+     - run14
+     - f817cf5
+     - SIGNOFF PASS on a fresh clone, with supply EM open at 2.39 times the
+       limit in the own check
+   * - 1.1
+     - run19
+     - 5faa48b
+     - SIGNOFF PASS, every own check passing (runs/run15_grid.rst)
+   * - 1.2
+     - run20
+     - a8ea177
+     - SIGNOFF PASS with ``--release``, the flow's timing correlated with
+       sign-off's (runs/run20_correlation.rst)
+   * - 1.3
+     - eco1, the YELLOW_COUNT ECO on run20
+     - 576d150
+     - pcl-eco1 SIGNOFF OPEN on three ECO goals; lost release 1.2's decap
+       cells
+   * - 1.4
+     - eco3u, the ECO's third attempt on run20
+     - 972534f
+     - pcl-eco1 SIGNOFF OPEN on two ECO goals (cells_added, nets_rerouted)
+
+The one-slice derivative pcl-s1 (doc/plan.rst, One-slice derivative) has no
+release yet; its views and release follow once its outline goal is locked.
+
+Release 1.4
+-----------
 
 Release 1.4 is the layout of run eco3u, the third attempt at the functional ECO of YELLOW_COUNT at 0x4C (the
 Cressida-PCL interface specification, section Registers), made on the routed layout of release 1.2 by ``make
@@ -57,8 +99,8 @@ eco1-views``, with the activity of the patched bench's workload run.
 Software that reads YELLOW_COUNT sees the same register on releases 1.3 and 1.4 (doc/integration.rst,
 Registers).
 
-Cressida-PCL release 1.3
-------------------------
+Release 1.3
+-----------
 
 Release 1.3 is the layout of the functional ECO eco1, which adds YELLOW_COUNT at
 0x4C (the Cressida-PCL interface specification, section Registers), made on the
@@ -100,8 +142,8 @@ eco1-views``; the activity view comes from the patched bench's workload run.
      - a fresh-clone rebuild and sign-off of the ECO; the kit's extra DRC and
        density rules
 
-Cressida-PCL release 1.2
-------------------------
+Release 1.2
+-----------
 
 Release 1.2 hands the routed Cressida-PCL block, ``pcl_top``, to the
 gateway's top level. It is made from run20, the layout rebuilt with a flow
@@ -214,3 +256,49 @@ the window takes about two minutes.
 The integration notes give the pins, budgets, clocks, resets, supply taps,
 test procedures and the constraints that the top must add for the timing
 models, and their last section lists what is open or was not run.
+
+Weak spots
+----------
+
+These hold for the releases above and for pcl-s1 unless a line names one of
+them. Each is also in the runs record named.
+
+- The EM margin is 0.3% on releases 1.2 and 1.4 (0.997 of the limit) and
+  0.2% on release 1.3's layout. The EM check judges the SRAMs' hookup arrays
+  at the grid analysis' current, which joins a macro's pin shapes with no
+  resistance (an upper bound), and bounds a cell pin finger's current by its
+  cell's own (design review L14).
+- Release 1.4's Via4 cuts at the hookup at (2186.08, 45.98) change release
+  1.2's supply grid, which the ECO's issue did not list among what it may
+  touch (runs/eco3_yellow_count.rst).
+- Setup is +0.026 ns on release 1.3 and +0.029 ns on release 1.4, under the
+  ECO's aim of +0.100 ns, with clock skew 0.522 ns against release 1.2's
+  0.430 ns.
+- Release 1.3's layout lost all 1,112 decap cells of release 1.2 in the ECO
+  stage, which no check counts (design review L19).
+- The counter bits at 24 and above are reached by no bench run within its
+  time (2^27 headers take 1.07 s of simulated time), and sign-off's mutant
+  check cannot build a bench that deposits into the design; the carries run
+  of ``tb/pcl_tb_counters.sv`` does, in ``tb/run.sh`` and CI only. The mutant
+  draws with seeds 2 and 3 score 93.3% and 86.7% on pcl and 96.7% and 90.0%
+  on pcl-s1 after the bench's extension (runs/mutant_draws.rst); pcl's seed
+  3 stands one survivor above the bar, and every survivor left is equivalent
+  to the design, shows only with a faulty memory or needs 2^27 events, by
+  reading, not by a proof.
+- The lane channels carry one key each with little room to spare (plan, Lane
+  channels), and the per-lane last-key register of design review L1 is not
+  built.
+- The flow reads two output ports' budgets up to 143 ps worse than sign-off
+  (it times both corners in one session, runs/run20_correlation.rst).
+- The directed runs wrap and carries run in CI and ``tb/run.sh`` but not in
+  sign-off's gate-level simulation, coverage or mutants; root9 runs there
+  inside l4.
+- The constraints set no clock slew limit, so the own clock check holds the
+  tree only to Liberty's max_transition.
+- Not run on any release: the kit's density rules (the block is not filled).
+  The kit's extra DRC rules were run on their own over run19, release 1.3's
+  and release 1.4's layouts, and not on run20 or on pcl-s1.
+- pcl-s1: the state tables stand 910 um apart, so its policer loop spans the
+  die's width between them; its TopMetal1 straps fill 67.5% of the layer,
+  against 65% in pcl and the kit's 70%; its clock skew reads within 0.15 ns
+  of the limit in the own check.

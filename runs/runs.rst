@@ -479,4 +479,6 @@ Records
 The pictures are made by ``make picture`` (cells over the layout, drawn by the open tool from a stage's DEF)
 and ``make congestion-map`` or ``scripts/congestion_map.py`` (congestion or cell density over the macro
 outlines). The pictures of run01 were drawn before the picture resolution was lowered and were shrunk with
-ImageMagick (``convert -resize 900x -colors 64``).
+ImageMagick (``convert -resize 900x -colors 64``), as was s1d's (``make picture-final BLOCK=pcl-s1``);
+``run20_final_layout_small.png``, the README's, is run20's picture shrunk with ``convert -resize 640x -colors
+64``.

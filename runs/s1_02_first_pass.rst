@@ -174,6 +174,11 @@ clock pins), 770 of them at the fanout limit of 8, 90 at 7 and 20 at 6, so a
 later change finds 239 free places on existing leaves (s1c: 882 nets, 830 at
 8, 111 places). The count is taken from the routed DEF.
 
+The floorplan check (``make check-floorplan BLOCK=pcl-s1``) now takes the
+macro count and the outline goal from the configuration; given 23 macros for
+s1d's placed DEF it reported ``FAIL 13 SRAM macros, not 23``, and with 13 it
+passes.
+
 Not run on s1a to s1d: the kit's extra DRC rules and its density rules, as
 for pcl. The setup margin of s1d (43 ps) is under pcl's aim of +0.100 ns for
 the ECO, and no ECO stage was run to widen it.

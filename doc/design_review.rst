@@ -10,7 +10,9 @@ the interface specification, sections Rules, AHB-Lite slave, Policer and
 Resets. Cases D1 to D11 come from a review of the one-slice derivative's plan
 (design plan, One-slice derivative) by a reviewer who had only the
 requirements and that section, and who recomputed its figures from the kit's
-SRAM and technology views.
+SRAM and technology views. The review ran while the first full pass (run
+s1a) was being built on the arrangement it reviews; its fixes went into the
+second pass.
 
 .. list-table::
    :header-rows: 1

@@ -71,7 +71,7 @@ eco1-views``, with the activity of the patched bench's workload run.
      - ``signoff run signoff/pcl-eco1.toml --release`` in that clone, 20 minutes: SIGNOFF FAIL, since the
        release bar allows nothing open and the two goals are; 30 checks passed, record 20 of 20 figures of
        runs/signoff.csv within their bounds; lock, rebuilt and levels not applicable. The goals stay open
-       after three attempts, as the ECO's issue allows, and the release goes on with them listed.
+       after three attempts, as the ECO's scope allows, and the release goes on with them listed.
    * - Own checks
      - scan shift (16 chains of 655 to 656 flops), X-propagation, clock tree (skew 0.522 ns slow, 0.281 ns
        fast), supply EM (0.997 at worst, a Metal1 rail segment; the repaired Via4 array 0.937), TopMetal2
@@ -269,7 +269,7 @@ them. Each is also in the runs record named.
   resistance (an upper bound), and bounds a cell pin finger's current by its
   cell's own (design review L14).
 - Release 1.4's Via4 cuts at the hookup at (2186.08, 45.98) change release
-  1.2's supply grid, which the ECO's issue did not list among what it may
+  1.2's supply grid, which the ECO's scope did not list among what it may
   touch (runs/eco3_yellow_count.rst).
 - Setup is +0.026 ns on release 1.3 and +0.029 ns on release 1.4, under the
   ECO's aim of +0.100 ns, with clock skew 0.522 ns against release 1.2's

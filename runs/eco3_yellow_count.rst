@@ -389,7 +389,7 @@ room for a cluster of 0.29 mW with any margin.
   On eco3g's layout with this repair and eco3g's power table, the grid analysis puts 10.7% less current on the
   old array (24% with both sides).
 
-The repair is a change to the supply grid of the start, which the issue's list of what the ECO may touch does
+The repair is a change to the supply grid of the start, which the ECO's list of what it may touch does
 not name. It adds metal to one net that needs no routing, moves no cell or signal wire, and keeps the
 margin that the array had in release 1.2; the run records it here and in the change report.
 

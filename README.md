@@ -70,9 +70,11 @@ Closed:
   and carries pass at two slices and at one; sign-off's mutant draws with
   seeds 2 and 3 pass the bar of 85% on pcl and pcl-s1 after the bench's
   extension (runs/mutant_draws.rst, commit 8c7cb23).
-- CI (`.ci/run` on a fresh clone of f9226da with an empty HOME): 24 of 24
-  steps passed in 30.8 minutes, with a `make signoff` running beside it; it
-  rebuilt the DEFs of pcl, pcl-eco1 and pcl-s1 byte for byte.
+- CI (`.ci/run` on a fresh clone with an empty HOME): on a5ff97c, whose
+  code is the head's, 24 of 24 steps passed in 32.0 minutes, over the aim of
+  30 minutes, and rebuilt the DEFs of pcl, pcl-eco1 and pcl-s1 byte for
+  byte; on f9226da the same 24 passed in 30.8 minutes beside a `make
+  signoff`.
 
 Open:
 

@@ -252,7 +252,9 @@ def main():
                f"{die_width * die_height / 1e6:.3f} mm2")
     # The band's floor is judged on the routed layout (check-utilization): the clock tree, hold buffers and
     # repairs after placement add 5 to 6% of cell area (run10: 57.8% placed, 61.0% routed).
-    if die_width * die_height > die_area_limit or utilization > UTILIZATION_LIMIT:
+    if die_width * die_height > die_area_limit:
+        fail(f"{message}, over the outline goal of {die_area_limit / 1e6:.3f} mm2")
+    elif utilization > UTILIZATION_LIMIT:
         fail(message)
     elif utilization < UTILIZATION_FLOOR - PLACED_ALLOWANCE:
         if listed_as_open("check-utilization"):

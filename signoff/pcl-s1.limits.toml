@@ -101,6 +101,13 @@ load_ff = 20.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
+# The outline at 62% utilization: 0.69 mm2 of routed cells over 62% is
+# 1.12 mm2 of core outside the 13 SRAMs and their 8 um halos (2.16 mm2), with
+# the core margins a die of about 2,317 x 1,448 um at 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 3360000
+
 # One header per cycle at 125 MHz, as with two slices; the switch needs
 # 83 Mpps
 [[goal]]

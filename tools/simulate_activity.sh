@@ -15,7 +15,10 @@ to=$(awk -v ns="$to_ns" 'BEGIN { printf "%.0f", ns * 1000 }')
 status=$log.status
 rm -f "$saif" "$status"
 threads=${SIM_THREADS:-1}
-poppy sim -D FUNCTIONAL -nospecify --threads "$threads" --build-threads "$threads" --seed 1 -f "$list" --top "$top" \
+# RTL_DEFINES (NAME=VALUE words) reach the bench of a derivative, as in simulate.sh
+defines=()
+for define in ${RTL_DEFINES:-}; do defines+=(-D "$define"); done
+poppy sim -D FUNCTIONAL "${defines[@]}" -nospecify --threads "$threads" --build-threads "$threads" --seed 1 -f "$list" --top "$top" \
     --activity "$saif" --activity-scope "$scope" --activity-from "$from" -timeout "$to" \
     --status "$status" --status-ended "$@" > "$log" 2>&1
 code=$?

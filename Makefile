@@ -98,7 +98,7 @@ $(BUILD)/global_place.odb: $(STAMPS)/global_place
 	$(call stage,global_place,$(BUILD)/pdn.odb)
 
 $(STAMPS)/scan_stitch: $(BUILD)/global_place.odb FORCE
-	$(call stamp,$(BUILD)/global_place.def $(FLOW_DIR)/scan_stitch.tcl $(STAGE_COMMON),$(TOOL_VERSIONS))
+	$(call stamp,$(BUILD)/global_place.def $(FLOW_DIR)/scan_stitch.tcl $(STAGE_COMMON),$(TOOL_VERSIONS)$(if $(SCAN_LAST_FLOP), $(SCAN_LAST_FLOP)))
 $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call stage,scan_stitch,$(BUILD)/global_place.odb,STAGE_CHAINS=$(REPORTS)/scan_chains.txt)
 

@@ -50,6 +50,12 @@ repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Right after repair_design has buffered nets, the repair can stop after a few sizing steps with the margin
+# missed (s1e: -0.025 ns against 0.15), and a second call then buffers (+0.154 ns)
+if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+    puts "eco: setup repair again, from [format %.3f [sta::worst_slack -max]] ns"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 source $::env(FLOW_DIR)/repair_hold.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
 

@@ -14,6 +14,29 @@ source $::env(FLOW_DIR)/route_layers.tcl
 # A buffer at every port that switches
 buffer_ports
 
+# Guides: a few registers held to a box (um) that lies between the logic they feed
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set guide 0
+set guides [expr {[info exists ::env(PLACE_GUIDES)] ? $::env(PLACE_GUIDES) : ""}]
+foreach {pattern x0 y0 x1 y1} $guides {
+    set region [odb::dbRegion_create $block guide_$guide]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+        [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region guide_$guide]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} { error "place guide $pattern matches no cell" }
+    puts "place guide $guide: $members cells of $pattern in ($x0 $y0) ($x1 $y1)"
+    incr guide
+}
+
 # The target of 62% counts standard cells against the core less macros and halos; the placer's density is
 # per bin and leaves room for the repair buffers.
 set options {}

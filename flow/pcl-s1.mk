@@ -9,12 +9,12 @@ RTL_DEFINES := PCL_NUM_SLICES=1
 SRAM_COUNT := 13
 
 # Floorplan
-# The outline at 62% utilization of the routed cells (doc/plan.rst, One-slice derivative). No outline goal is
-# locked yet, so the floorplan holds it to the specification's ceiling of 7 mm2. The row channel carries the
+# The outline at 62% utilization of the routed cells (doc/plan.rst, One-slice derivative), held to the locked
+# outline goal of 3.36 mm2. The row channel carries the
 # key out to the outer lanes, whose channels also hold the frame-data stages (first pass: 64.9% routed on
 # 3.301 mm2, and design review D1, D3, D4).
 DIE_AREA_UM2 := 3354000
-DIE_AREA_LIMIT_UM2 := 7000000
+DIE_AREA_LIMIT_UM2 := 3360000
 LANE_CHANNEL := 92
 OUTER_LANE_CHANNEL := 101
 NORTH_BAND := 80
@@ -33,3 +33,17 @@ PDN_SOUTH_TAP_SEAMS := 1
 # hookup next to a south tap from 0.917 to 0.898 of the EM limit in a grid trial on the third pass, within
 # the aim of 0.9 (runs/s1_02_first_pass.rst)
 PDN_TM1_WIDTH := 13.5
+
+# Policer
+# The profile register selects the burst fields of both buckets, whose stage-13 registers lie at the west and
+# east ends of the row channel, 1,460 um apart. Placed freely it went 310 um from the committed bucket and
+# 1,150 um from the peak one (s1c, s1d), so it is held in the row channel above the profile table, in the
+# middle.
+PLACE_GUIDES := u_policer.s12_profile* 1110 840 1210 925
+# The repair on extracted wires aims at the margin of 0.1 ns plus the 0.04 ns that the ECO's own rerouting
+# cost s1d (0.081 ns repaired, 0.043 ns signed off)
+ECO_SETUP_MARGIN := 0.15
+
+# Scan
+# The sixteenth chain ends on one named fabric register, which the scan output's crossing entry names
+SCAN_LAST_FLOP := u_ahb.req_write*

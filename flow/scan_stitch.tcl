@@ -164,6 +164,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         place_beside $tie $last
 
         set tail [move_first_stage_from_end [serpentine $fabric]]
+
+        # A named last flop keeps the scan output's crossing on one register from run to run
+        if {[info exists ::env(SCAN_LAST_FLOP)] && $::env(SCAN_LAST_FLOP) ne ""} {
+            set named [lsearch -all -inline -glob [lmap inst $tail { $inst getName }] $::env(SCAN_LAST_FLOP)]
+            if {[llength $named] != 1} { error "SCAN_LAST_FLOP $::env(SCAN_LAST_FLOP) names [llength $named] fabric flops, not 1" }
+            set index [lsearch -exact [lmap inst $tail { $inst getName }] [lindex $named 0]]
+            set last [lindex $tail $index]
+            if {[first_stage $last]} { error "SCAN_LAST_FLOP [$last getName] is a synchronizer's first stage" }
+            set tail [concat [lreplace $tail $index $index] [list $last]]
+        }
         foreach inst $tail {
             [$inst findITerm SCD] connect $previous
             set previous [[$inst findITerm Q] getNet]

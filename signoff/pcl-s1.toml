@@ -116,9 +116,9 @@ reason = "held by the packet side while ack is high and used only after the sync
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb.*"]
+from = ["u_ahb.req_write"]
 to = ["scan_out"]
-reason = "the last flop of the sixteenth scan chain, a fabric register of the AHB slave that the stitch by location picks (req_wdata[5] in the second pass, hrdata[27] in the third), reaches scan_out, which carries data only in the shift mode, where both clocks are timed together"
+reason = "the last flop of the sixteenth scan chain, the AHB slave's fabric register req_write, on which the stitch ends that chain by name (SCAN_LAST_FLOP), reaches scan_out, which carries data only in the shift mode, where both clocks are timed together"
 
 # The kit's extra DRC rules are left out, as a release of over 10,000 cells leaves them out (pcl's reason, in
 # signoff/pcl.toml); the derivative's 20,519 synthesized cells are over that too.

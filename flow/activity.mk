@@ -11,6 +11,9 @@ ACTIVITY_LIMIT ?= 1
 # The testbench that runs the workload; an ECO's views take its patched copy
 ACTIVITY_BENCH ?= $(CURDIR)
 
+# The bench picks its cases from the slice count, so a one-slice derivative runs the one-slice workload
+ACTIVITY_CASES := tests/cases/$(if $(filter PCL_NUM_SLICES=1,$(RTL_DEFINES)),one_slice/)workload
+
 # Sign-off's typical parasitics when its run has them, else the flow's own (nominal capacitance, as typ)
 ACTIVITY_SPEF ?= $(or $(wildcard $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef),$(BUILD)/final.spef)
 
@@ -18,7 +21,7 @@ ACTIVITY_SPEF ?= $(or $(wildcard $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef),$
 
 $(ACTIVITY_VIEW): $(FINAL_NETLIST) $(STAMPS)/views scripts/peak_activity scripts/activity_view.py $(SIMULATE) \
 		$(SIMULATE_ACTIVITY) $(ACTIVITY_BENCH)/tb/files.f $(wildcard $(ACTIVITY_BENCH)/tb/*.sv) \
-		$(wildcard tests/cases/workload/*)
+		$(wildcard $(ACTIVITY_CASES)/*)
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "activity: log in $(LOGS)/activity.log"
 	@SIMULATE=$(SIMULATE) SIMULATE_ACTIVITY=$(SIMULATE_ACTIVITY) SIM_THREADS=$(ACTIVITY_THREADS) BENCH_ROOT=$(ACTIVITY_BENCH) \

@@ -68,12 +68,12 @@ $(IR_INPUTS) $(SIGNOFF_REPORT) $(POWER_TABLE):
 	@echo "views: no $@; the IR and EM views need the whole sign-off of this layout (make signoff)"
 	@exit 1
 
-$(IR_VIEW) $(IR_PICTURE) &: $(IR_INPUTS) $(SIGNOFF_REPORT) $(BUILD)/final.odb $(STAMPS)/views signoff/pcl.toml \
+$(IR_VIEW) $(IR_PICTURE) &: $(IR_INPUTS) $(SIGNOFF_REPORT) $(BUILD)/final.odb $(STAMPS)/views $(SIGNOFF_CONFIG) \
 		scripts/ir_report.py scripts/pin_table.py scripts/congestion_map.py
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views ir: log in $(LOGS)/views_ir.log"
 	@python3 scripts/ir_report.py --ir $(IR_FOLDER) --report $(SIGNOFF_REPORT) --def $(BUILD)/final.def \
-		--taps $(SUPPLY_TAPS) --config signoff/pcl.toml --stamp '$(VIEW_STAMP)' --out $(IR_VIEW) --png $(IR_PICTURE) \
+		--taps $(SUPPLY_TAPS) --config $(SIGNOFF_CONFIG) --stamp '$(VIEW_STAMP)' --out $(IR_VIEW) --png $(IR_PICTURE) \
 		> $(LOGS)/views_ir.log 2>&1 || { tail -5 $(LOGS)/views_ir.log; exit 1; }
 
 # After the IR view, which holds the sign-off run to this layout
@@ -95,5 +95,5 @@ views: $(VIEWS_MANIFEST) scripts/check_views.py
 	@mkdir -p $(REPORTS)
 	@python3 scripts/check_views.py $(VIEWS) --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 		--run '$(RUN_NAME)' --commit '$(VIEWS_COMMIT)' --chains $(CHAIN_REPORT) --layout $(BUILD) --taps $(SUPPLY_TAPS) \
-		$(if $(SUPPLY_VIEWS),,--no-supply) > $(REPORTS)/views.txt || { cat $(REPORTS)/views.txt; exit 1; }
+		--macros $(SRAM_COUNT) $(if $(SUPPLY_VIEWS),,--no-supply) > $(REPORTS)/views.txt || { cat $(REPORTS)/views.txt; exit 1; }
 	@cat $(REPORTS)/views.txt

@@ -9,7 +9,9 @@ in the middle of a line, the drop map cut after half its bytes, the EM report st
 IR report of run19 held against a build whose final DEF had since been rebuilt. The supply reports' checks alone
 failed on an IR report without one VSS tap row, one with a VDD tap 10 mA short so that the rail's taps no longer
 sum to its current, and EM reports without the Via3 row, the tenth worst element, the macro note or the finger
-count. It failed on run20's views without the activity's power report, and with the activity cut after 400 kB.
+count. It failed on run20's views without the activity's power report, and with the activity cut after 400 kB. On
+pcl-s1's views of run s1d it failed on copies with the LEF cut after 400 kB, the scan order cut after 3,000 lines and
+the EM report cut after 2,000 bytes, and on the views themselves when pcl's 23 SRAMs were asked for.
 """
 
 import argparse
@@ -108,7 +110,7 @@ def netlist_ports(text, top):
     return ports
 
 
-def check_netlist(path, top):
+def check_netlist(path, top, macros):
     text = open(path).read()
     ports = netlist_ports(text, top)
     if not ports:
@@ -132,8 +134,11 @@ def check_netlist(path, top):
         raise ValueError(f"no clock tree root {missing[0]}")
     if not instances.get("scan_lockup", "").startswith("sg13g2_dllrq"):
         raise ValueError("no lockup latch scan_lockup")
+    srams = sum(1 for master in instances.values() if master.startswith("RM_IHPSG13_"))
+    if macros is not None and srams != macros:
+        raise ValueError(f"{srams} SRAM macros, not {macros}")
     passed(f"{os.path.basename(path)}: module {top} with {len(ports)} port bits, {len(instances)} instances, "
-           f"{scan} scan flops, clock tree roots and the lockup latch")
+           f"{scan} scan flops, {srams} SRAMs, clock tree roots and the lockup latch")
     return ports, instances, pins
 
 
@@ -955,6 +960,7 @@ def main():
     parser.add_argument("--chains", help="stitch report to hold the scan chains against")
     parser.add_argument("--layout", help="build folder whose final.def and final.gds the views must hold")
     parser.add_argument("--taps", help="supply taps of the layout, which the abstract's supply pins must be")
+    parser.add_argument("--macros", type=int, help="SRAM macros that the block's netlist must hold")
     parser.add_argument("--no-supply", action="store_true",
                         help="the layout and timing views alone, without the IR, EM and activity views")
     args = parser.parse_args()
@@ -982,7 +988,7 @@ def main():
         stamps[name] = run(name, stamp_of, first_line(path(name)))
     stamps[f"{top}.sha256"] = run(f"{top}.sha256", check_manifest, path(f"{top}.sha256"), args.views, names)
 
-    netlist = run(f"{top}.v", check_netlist, path(f"{top}.v"), top)
+    netlist = run(f"{top}.v", check_netlist, path(f"{top}.v"), top, args.macros)
     if netlist is None:
         sys.exit(1)
     ports, instances, pins = netlist

@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
-"""Tables of pins, supply taps and IR drop of a final layout, for the integration notes.
+"""Tables of pins, supply taps and IR drop of a final layout, for the integration notes, and on request its SRAM
+macros, scan chains and clock insertion delays. A derivative's tables (--block) stand between markers of their own.
 
 Seen to fail on run14's currents less one strap feed of the VDD tap at x = 498.8 um (305.8 mA where the analysed
-power asks for 350.0 mA), and on a taps file that lacked one VSS tap.
+power asks for 350.0 mA), and on a taps file that lacked one VSS tap. With the options of a derivative it failed on
+s1d's scan view cut after 3,000 lines and on one whose chain 3 had a flop on the fabric clock, on a DEF with one
+lane bank renamed outside the BIST's numbering, on a sign-off report without the typical fabric clock's arrival,
+and on an update of a document whose pcl-s1 markers were missing.
 """
 
 import argparse
 import collections
 import csv
+import json
 import os
 import re
 import sys
@@ -24,6 +29,18 @@ EDGES = ("north", "east", "south", "west")
 
 # The analysis logs its power to three figures (0.15% at 336 mW), so the taps must sum to it within 0.5%
 SUM_TOLERANCE = 0.005
+
+# BIST_FAIL bit of each SRAM (interface specification, section Registers): slice s from bit 10 x s, then the
+# policer's three tables
+SLICE_BITS = 10
+POLICER_BITS = {"u_policer.u_profile_table": 20, "u_policer.u_state_commit": 21, "u_policer.u_state_peak": 22}
+MACRO_NAME = re.compile(r"g_slice\[(\d+)\]\.u_slice\.(?:u_(l[12])_table|g_lane\[([0-3])\]\.u_rule_(lo|hi))$")
+MACRO_TABLES = {"l1": "level-1 nodes", "l2": "level-2 nodes", "profile_table": "profiles",
+                "state_commit": "committed bucket state", "state_peak": "peak bucket state"}
+
+SHIFT_MHZ = 20
+SCAN_CHAINS = 16
+CORNERS = (("slow", "slow_1p08V_125C"), ("typ", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C"))
 
 
 def read_def(path):
@@ -227,6 +244,78 @@ def metal5_use(text, unit):
     return sum(length.values()) / unit / 1000, frame / unit / 1000, count - len(used), count
 
 
+def read_macros(text, unit):
+    """SRAM instances of the DEF with their BIST_FAIL bit, table, master, lower-left corner and orientation."""
+    macros = []
+    for name, master, x, y, orient in re.findall(
+            r"^    - (\S+) (RM_IHPSG13_\w+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;",
+            section(text, "COMPONENTS"), re.M):
+        name = name.replace("\\", "")
+        if not name.endswith(".u_macro"):
+            raise ValueError(f"SRAM {name} is not the macro of a wrapper")
+        wrapper = name[:-len(".u_macro")]
+        match = MACRO_NAME.match(wrapper)
+        if match:
+            slice_index, level, lane, half = match.groups()
+            offset = 0 if level == "l1" else 1 if level == "l2" else 2 + 2 * int(lane) + (half == "hi")
+            bit = SLICE_BITS * int(slice_index) + offset
+            table = MACRO_TABLES[level] if level else f"lane {lane} {'high' if half == 'hi' else 'low'} rule bank"
+            what = f"{table} of slice {slice_index}"
+        elif wrapper in POLICER_BITS:
+            bit = POLICER_BITS[wrapper]
+            what = MACRO_TABLES[wrapper.split(".u_")[1]]
+        else:
+            raise ValueError(f"SRAM {name} has no BIST_FAIL bit")
+        macros.append((bit, what, name, master, int(x) / unit, int(y) / unit, orient))
+    if not macros:
+        raise ValueError("no SRAM macros in the COMPONENTS section")
+    bits = [macro[0] for macro in macros]
+    if len(set(bits)) != len(bits):
+        raise ValueError("two SRAMs on one BIST_FAIL bit")
+    return sorted(macros)
+
+
+def read_scan(path):
+    """Flops of each chain, the lockup latches, and the packet and fabric flops of the chain with the latch."""
+    chains = collections.defaultdict(list)
+    lockups = {}
+    ends = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise ValueError(f"unread line in {path}: {line.strip()[:100]}")
+            chain, _, kind, clock = int(fields[0]), fields[1], fields[2], fields[3]
+            if kind == "flop":
+                chains[chain].append(clock)
+            elif kind == "lockup":
+                lockups[chain] = len(chains[chain])
+            elif kind == "port":
+                ends.add(chain)
+            else:
+                raise ValueError(f"unread line in {path}: {line.strip()[:100]}")
+    if sorted(chains) != list(range(SCAN_CHAINS)) or ends != set(chains):
+        raise ValueError(f"{path} has chains {sorted(chains)} and ends {sorted(ends)}, not {SCAN_CHAINS} whole chains")
+    if len(lockups) != 1:
+        raise ValueError(f"{path} has {len(lockups)} lockup latches, not one")
+    return chains, lockups
+
+
+def clock_arrivals(path):
+    """Sign-off's mean clock arrival at the registers of each clock in the func mode, by corner."""
+    figures = json.load(open(path))["figures"]
+    arrivals = {}
+    for clock in ("pkt_clk", "fab_clk"):
+        for corner, name in CORNERS:
+            key = f"clock_arrival_{clock}_func_{name}_ns"
+            if key not in figures:
+                raise ValueError(f"{path} has no figure {key}")
+            arrivals[(clock, corner)] = float(figures[key])
+    return arrivals
+
+
 def table(header, rows, widths):
     lines = [".. csv-table::", f"   :header: {', '.join(header)}",
              f"   :widths: {', '.join(str(width) for width in widths)}", ""]
@@ -241,6 +330,10 @@ def main():
     parser.add_argument("--ir", help="ir folder of the sign-off run on the same layout")
     parser.add_argument("--run", required=True, help="name of the run, for the note")
     parser.add_argument("--update", help="document whose generated part is replaced")
+    parser.add_argument("--block", help="derivative whose tables stand between markers of its own, such as pcl-s1")
+    parser.add_argument("--macros", action="store_true", help="also a table of the SRAM macros")
+    parser.add_argument("--scan", help="scan order file of the views, for the chain lengths")
+    parser.add_argument("--signoff", help="report.json of the sign-off run, for the clock insertion delays")
     args = parser.parse_args()
 
     try:
@@ -252,18 +345,37 @@ def main():
         currents = tap_currents(args.ir, taps, unit) if args.ir else {}
         drops = rail_drops(args.ir, sorted({tap[0] for tap in taps})) if args.ir else {}
         metal5, frame, free, tracks = metal5_use(text, unit)
+        macros = read_macros(text, unit) if args.macros else []
+        chains, lockups = read_scan(args.scan) if args.scan else ({}, {})
+        arrivals = clock_arrivals(args.signoff) if args.signoff else {}
     except (OSError, ValueError, KeyError, AttributeError) as error:
         sys.exit(f"pin_table: {error}")
+
+    begin, end = BEGIN, END
+    if args.block:
+        begin = f".. begin of the {args.block} tables generated by scripts/pin_table.py"
+        end = f".. end of the generated {args.block} tables"
+
+    def heading(title):
+        title = f"{title} of {args.block}" if args.block else title
+        return [title, "~" * len(title), ""]
 
     heights = {(pin["bus"], pin["bit"]): pin["at"][1] for pin in pins if pin["bus"] in ("fd_in", "fd_out")}
     bits = {bit for bus, bit in heights if bus == "fd_in"}
     mismatched = [bit for bit in sorted(bits) if abs(heights[("fd_in", bit)] - heights.get(("fd_out", bit), -1)) > 1e-3]
     sizes = {(pin["layer"], pin["size"]) for pin in pins}
 
-    source = f"the final DEF of {args.run}" + (f" and the sign-off's supply analysis of {args.run}" if args.ir else "")
-    out = [BEGIN, "", f"The tables of this section are generated by ``scripts/pin_table.py`` from {source}. "
+    inputs = [f"the final DEF of {args.run}"]
+    if args.ir:
+        inputs.append(f"the sign-off's supply analysis of {args.run}")
+    if args.scan:
+        inputs.append(f"the scan order file of {args.run}'s views")
+    if args.signoff:
+        inputs.append(f"the sign-off report of {args.run}")
+    source = inputs[0] if len(inputs) == 1 else ", ".join(inputs[:-1]) + " and " + inputs[-1]
+    out = [begin, "", f"The tables of this section are generated by ``scripts/pin_table.py`` from {source}. "
            "Do not edit them by hand.", ""]
-    out += ["Pins", "~~~~", ""]
+    out += heading("Pins")
     out += [f"The die is {die[2] / unit:.2f} x {die[3] / unit:.2f} um with its origin at the south-west corner. "
             "Each pin sits on the die edge, and its position is that of its centre along the edge (x on the north "
             "and south edges, y on the east and west edges). Pin shapes are "
@@ -280,7 +392,7 @@ def main():
     out += [f"On Metal5 the signal nets have {metal5:,.0f} mm of wire, {frame:,.0f} mm of it on the frame-data nets. "
             f"{free} of the {tracks:,} Metal5 tracks are free across the whole width of the die.", ""]
 
-    out += ["Supply taps", "~~~~~~~~~~~", ""]
+    out += heading("Supply taps")
     tap_rows = []
     totals = collections.Counter()
     for net, edge, x, y in taps:
@@ -305,7 +417,7 @@ def main():
                 + f", the analysed peak power of {drops[sorted(totals)[0]][1] * 1000:.1f} mW at {SUPPLY} V times "
                 f"{PEAK_FACTOR}.", ""]
 
-    out += ["IR drop", "~~~~~~~", ""]
+    out += heading("IR drop")
     drop_rows = []
     for net in sorted({tap[0] for tap in taps}):
         if net in drops:
@@ -318,7 +430,53 @@ def main():
                               f"{DROP_LIMIT * SUPPLY * 1000:.0f} (2%)"])
     out += table(["Rail", "Worst static drop at peak (mV)", "At 1.25 x peak (mV)", "Limit at 1.25 x peak (mV)"],
                  drop_rows, [10, 30, 30, 30])
-    out += [END]
+
+    if macros:
+        out += heading("Macros")
+        masters = collections.Counter(macro[3] for macro in macros)
+        out += [f"The block holds {len(macros)} SRAMs, "
+                + " and ".join(f"{count} ``{master}``" for master, count in sorted(masters.items()))
+                + ". The corner is the lower-left corner of the placed macro, and the bit is the macro's bit of "
+                "BIST_FAIL.", ""]
+        out += table(["BIST_FAIL bit", "Table", "Instance", "Master", "x (um)", "y (um)", "Orientation"],
+                     [[str(bit), what, f"``{name}``", f"``{master}``", f"{x:.2f}", f"{y:.2f}", orient]
+                      for bit, what, name, master, x, y, orient in macros],
+                     [8, 20, 30, 22, 8, 8, 8])
+        unused = sorted(set(range(max(POLICER_BITS.values()) + 1)) - {macro[0] for macro in macros})
+        if unused:
+            spans = []
+            for bit in unused:
+                if spans and bit == spans[-1][1] + 1:
+                    spans[-1][1] = bit
+                else:
+                    spans.append([bit, bit])
+            out += ["BIST_FAIL bits " + ", ".join(f"{low} to {high}" if high > low else str(low) for low, high in spans)
+                    + " have no memory and read 0.", ""]
+
+    if chains:
+        out += heading("Scan chains")
+        lengths = [len(chains[chain]) for chain in sorted(chains)]
+        (chain, split), = lockups.items()
+        clocks = chains[chain]
+        packet, fabric = clocks[:split].count("pkt_clk"), clocks[split:].count("fab_clk")
+        if packet + fabric != len(clocks):
+            sys.exit(f"pin_table: chain {chain} mixes clocks other than packet flops, lockup latch, fabric flops")
+        mixed = [other for other in chains if other != chain and set(chains[other]) != {"pkt_clk"}]
+        if mixed:
+            sys.exit(f"pin_table: chain {mixed[0]} holds flops of other clocks than pkt_clk")
+        out += [f"The block has {len(chains)} scan chains of {min(lengths)} to {max(lengths)} flops, "
+                f"{sum(lengths):,} in all. Chain {chain} holds {packet} packet-clock flops, the lockup latch and "
+                f"{fabric} fabric-clock flops, and the others hold packet-clock flops only. At {SHIFT_MHZ} MHz one "
+                f"load of {max(lengths)} bits takes {max(lengths) / SHIFT_MHZ:.2f} us.", ""]
+
+    if arrivals:
+        out += heading("Clock insertion")
+        out += ["Sign-off's mean clock arrival at the block's registers in the func mode, with the ``sg13g2_buf_4`` "
+                "driver that the constraints put on the clock ports:", ""]
+        out += table(["Clock", "Slow (ns)", "Typ (ns)", "Fast (ns)"],
+                     [[f"``{clock}``"] + [f"{arrivals[(clock, corner)]:.2f}" for corner, _ in CORNERS]
+                      for clock in ("pkt_clk", "fab_clk")], [16, 12, 12, 12])
+    out += [end]
     out = [line if line.startswith((" ", ".")) else "\n".join(textwrap.wrap(line, 110, break_on_hyphens=False))
            for line in out]
 
@@ -326,10 +484,10 @@ def main():
         print("\n".join(out))
         return
     document = open(args.update).read()
-    if document.count(BEGIN) != 1 or document.count(END) != 1:
-        sys.exit(f"pin_table: {args.update} needs exactly one pair of marker comments")
-    before, rest = document.split(BEGIN, 1)
-    after = rest.split(END, 1)[1]
+    if document.count(begin) != 1 or document.count(end) != 1:
+        sys.exit(f"pin_table: {args.update} needs exactly one pair of marker comments '{begin}' and '{end}'")
+    before, rest = document.split(begin, 1)
+    after = rest.split(end, 1)[1]
     with open(args.update, "w") as handle:
         handle.write(before + "\n".join(out) + after)
     print(f"pin_table: {len(rows)} pin rows, {len(tap_rows)} taps written into {args.update}")

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # The checks run at every landing, at full size; the last line counts them. Groups that share no build files
-# run side by side: the RTL group (model, units, sign-off's function checks, bench runs, the ECO's bench and
-# syntheses, the derivative's function checks) on up to 6 threads beside the layout flow on 8, then the views
-# and equivalence on 4 beside the derivative's flow on 8, then the ECO's layout and its checks on 8. Each
+# run side by side. The ECO's syntheses come first, since its layout needs them. Then the RTL group (model,
+# units, sign-off's function checks, bench runs, the ECO's bench, the derivative's function checks) on up to 6
+# threads runs beside pcl's layout flow on 8. Once that layout is done, the ECO's layout and its checks on 8 and
+# the views and equivalence on 4 follow, and the derivative's flow on 8 starts when the RTL group ends. Each
 # step's output goes to build/ci/NAME.log and is printed when it ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -46,8 +47,12 @@ rtl_group() {
   step directed-s1 env SLICES=1 BUILD=build/tb-s1 bash tb/run.sh root9 wrap carries
   step xprop-s1 make check-xprop-rtl BLOCK=pcl-s1 NUM_THREADS=6
 
-  # the YELLOW_COUNT ECO: the patched copy's bench, and its synthesis equal to its RTL
+  # the YELLOW_COUNT ECO: the patched copy's bench
   step eco-bench make eco-bench NUM_THREADS=6
+}
+
+# the YELLOW_COUNT ECO's synthesis, equal to its patched RTL
+eco_synth_group() {
   step eco-synth make eco-synth NUM_THREADS=6
   step eco-equiv make eco-equiv-synth NUM_THREADS=6
 }
@@ -62,12 +67,13 @@ layout_group() {
   step layout make ci-layout NUM_THREADS=8
 }
 
-# The derivative's flow through detailed routing and GDS, with its early sign-off and floorplan check
+# The derivative's flow through detailed routing and GDS, with its early sign-off, floorplan check and views
 derivative_group() {
   step place-s1 make place picture BLOCK=pcl-s1 NUM_THREADS=8
   step early-s1 make early BLOCK=pcl-s1 NUM_THREADS=8
   step floorplan-s1 make check-floorplan BLOCK=pcl-s1 NUM_THREADS=8
   step layout-s1 make ci-layout BLOCK=pcl-s1 NUM_THREADS=8
+  step views-s1 make views BLOCK=pcl-s1 VIEW_SET=layout NUM_THREADS=4
 }
 
 views_group() {
@@ -77,25 +83,28 @@ views_group() {
   step equiv make equiv NUM_THREADS=4
 }
 
-# The ECO's layout needs the released layout and the ECO's syntheses, so it waits for the RTL group and runs
-# beside the views
+# The ECO's layout needs pcl's layout and the ECO's syntheses
 eco_group() {
   step eco-layout make eco1-layout NUM_THREADS=8
   step eco-checks signoff run signoff/pcl-eco1.toml --only routing,antenna,slack,electrical,frozen \
     -D build=build/eco1/layout -D start=build/pcl -j 8 --out build/signoff/ci-eco1
 }
 
+eco_synth_group
 rtl_group > "$logs/rtl_group.txt" 2>&1 &
 rtl=$!
 layout_group
 views_group > "$logs/views_group.txt" 2>&1 &
 views=$!
-derivative_group
+eco_group > "$logs/eco_group.txt" 2>&1 &
+eco=$!
 wait $rtl
 cat "$logs/rtl_group.txt"
-eco_group
+derivative_group
 wait $views
 cat "$logs/views_group.txt"
+wait $eco
+cat "$logs/eco_group.txt"
 
 passed=$(grep -l "^pass" "$logs"/*.result | wc -l)
 failed=$(grep -l "^FAIL" "$logs"/*.result | wc -l)

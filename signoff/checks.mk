@@ -87,3 +87,77 @@ signoff-own:
 	[ -n "$$stale" ] && echo "signoff-own: listed in signoff/pending but passing:$$stale"; \
 	if [ -n "$$failed$$stale" ]; then echo "signoff-own: failed:$$failed$$stale"; exit 1; fi; \
 	echo "signoff-own: $(words $(OWN_CHECKS)) checks run, none failed$${open:+, some open}"
+
+# Kit decks run apart from sign-off, on a copy of the layout in build/decks-NAME (decks-pcl, decks-s1)
+DECKS_NAME := $(patsubst pcl-%,%,$(BLOCK))
+DECKS_BUILD ?= build/decks-$(DECKS_NAME)
+DECKS_OUT ?= build/signoff/decks-$(DECKS_NAME)
+
+.PHONY: decks-layout extra-drc density
+
+# The copy has no rule back to the flow, so that it never starts a rebuild of the layout. A file is copied only
+# where it differs, through a temporary name, so that extra-drc and density can start side by side.
+decks-layout:
+	@mkdir -p $(DECKS_BUILD)/synth
+	@for file in final.gds final.def synth/$(DESIGN_TOP).v; do \
+		test -s $(BUILD)/$$file || { echo "decks-layout: $(BUILD)/$$file is missing"; exit 1; }; \
+		cmp -s $(BUILD)/$$file $(DECKS_BUILD)/$$file && continue; \
+		cp $(BUILD)/$$file $(DECKS_BUILD)/$$file.$$$$ && mv $(DECKS_BUILD)/$$file.$$$$ $(DECKS_BUILD)/$$file || exit 1; \
+	done
+	@cd $(DECKS_BUILD) && sha256sum final.gds final.def synth/$(DESIGN_TOP).v > layout.sha256.$$$$ && mv layout.sha256.$$$$ layout.sha256
+	@echo "decks-layout: $(BUILD) in $(DECKS_BUILD)"; cat $(DECKS_BUILD)/layout.sha256
+
+# Extra DRC rules: the sign-off configuration with decks.extra_rules turned on, drc alone. The extra rules take
+# over an hour on these dies, so the copy multiplies the time-outs by 6, as those of releases 1.3 and 1.4 did.
+EXTRA_DRC_CONFIG := $(DECKS_BUILD)/extra_drc_$(BLOCK).toml
+EXTRA_DRC_THREADS ?= 2
+
+extra-drc: decks-layout
+	@test "$$(grep -cx 'extra_rules = false' $(SIGNOFF_CONFIG))" = 1 \
+		|| { echo "extra-drc: $(SIGNOFF_CONFIG) needs exactly one line 'extra_rules = false'"; exit 1; }
+	@{ echo "# Written by make extra-drc BLOCK=$(BLOCK) from $(SIGNOFF_CONFIG), with the kit's extra DRC rules on"; \
+		grep -q '^patience' $(SIGNOFF_CONFIG) || echo "patience = 6"; \
+		sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(EXTRA_DRC_CONFIG)
+	signoff validate $(EXTRA_DRC_CONFIG)
+	@start=$$(date +%s); \
+	{ signoff run $(EXTRA_DRC_CONFIG) --only drc -D build=$(DECKS_BUILD) -j $(EXTRA_DRC_THREADS) --out $(DECKS_OUT)-extra; \
+		echo $$? > $(DECKS_BUILD)/extra_drc.status; } 2>&1 | tee $(DECKS_BUILD)/extra_drc.log; \
+	status=$$(cat $(DECKS_BUILD)/extra_drc.status); \
+	echo "extra-drc: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(DECKS_BUILD)/extra_drc.log; \
+	exit $$status
+
+# Density rules of the kit on the copy, in KLayout's batch mode, then their table. The block has no fill, so the
+# table lists the minimum rules as left to the chip's fill and fails only on a maximum rule or an unread result.
+# The deck takes a relative report path from the layout's folder, and exits 0 when it cannot write the report,
+# so the paths are absolute and its log is searched for errors.
+KLAYOUT ?= klayout
+DENSITY_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+DENSITY_THREADS ?= 2
+DENSITY_OUT ?= $(DECKS_OUT)-density
+DENSITY_RUN = $(KLAYOUT) -b -r $(DENSITY_DECK) -rd input=$(abspath $(DECKS_BUILD))/final.gds -rd topcell=$(DESIGN_TOP) \
+	-rd threads=$(DENSITY_THREADS)
+
+# $(1): folder of the run, $(2): further options of the deck
+define density_deck
+	@rm -rf $(1); mkdir -p $(1)
+	@echo "density: log in $(1)/density.log"
+	@start=$$(date +%s); \
+	$(DENSITY_RUN) -rd report=$(abspath $(1))/density.lyrdb -rd log=$(abspath $(1))/density.log $(2) \
+		> $(1)/klayout.log 2>&1 || { tail -20 $(1)/klayout.log; exit 1; }; \
+	echo "density: deck ran in $$(( $$(date +%s) - start )) s"
+	@! grep '^ERROR' $(1)/klayout.log || { echo "density: the deck reported an error"; exit 1; }
+endef
+
+# The deck reports a window's figure only where the window fails. A second run with the minimum window limits
+# raised to 100%, through the deck's own option for rule values, lists every window with its figure; its
+# maximum limits stay the kit's.
+DENSITY_WINDOWS := $(DECKS_BUILD)/density_windows.json
+
+density: decks-layout
+	@test -f $(DENSITY_DECK) || { echo "density: no deck at $(DENSITY_DECK)"; exit 1; }
+	$(call density_deck,$(DENSITY_OUT))
+	@echo '{"drc_rules": {"AFil_g2": 1.0, "MFil_h": 1.0}}' > $(DENSITY_WINDOWS)
+	$(call density_deck,$(DENSITY_OUT)-windows,-rd drc_json=$(abspath $(DENSITY_WINDOWS)))
+	@python3 scripts/density_report.py --report $(DENSITY_OUT)/density.lyrdb --log $(DENSITY_OUT)/density.log \
+		--window-report $(DENSITY_OUT)-windows/density.lyrdb --window-log $(DENSITY_OUT)-windows/density.log \
+		> $(DENSITY_OUT)/density.txt; status=$$?; cat $(DENSITY_OUT)/density.txt; exit $$status

@@ -445,6 +445,31 @@ gcell edge.
      - 2,945 / 4,529
      - 0
      - 61.5%
+   * - s1e
+     - profile register held above the profile table, routed repair to 0.15 ns, sixteenth chain ends on
+       ``u_ahb.req_write``
+     - GDS
+     - -0.11 (flow)
+     - +0.08 (flow)
+     - 3,105 / 3,063
+     - 0
+     - not measured
+   * - s1f
+     - s1e, the repair's price of area lowered (dropped)
+     - GDS
+     - -0.11 (flow)
+     - +0.08 (flow)
+     - 3,105 / 3,063
+     - 0
+     - not measured
+   * - s1g
+     - s1e, a second setup repair in the routed ECO (SIGNOFF PASS, release 1.5)
+     - GDS, sign-off
+     - +0.163
+     - +0.093
+     - 3,105 / 3,063
+     - 0
+     - 61.8%
 
 Records
 -------
@@ -473,6 +498,9 @@ Records
 * ``s1_01_arrangements.rst``, pcl-s1's trial synthesis and four arrangements judged at placement
 * ``s1_02_first_pass.rst``, pcl-s1's runs s1a to s1d: the first full pass, the review's fixes, the grid trials
   for supply EM and the signed-off layout
+* ``s1_03_policer_margin.rst``, pcl-s1's runs s1e to s1g: the policer path of s1c and s1d read side by side,
+  the profile register's guide and the routed repair that reached the margin of 0.1 ns
+* ``s1_04_decks.rst``, the kit's extra DRC and density rules on pcl-s1's layouts
 * ``mutant_draws.rst``, sign-off's mutant draws with seeds 2 and 3 on pcl and pcl-s1, their survivors and the
   tests that now catch them
 

@@ -39,17 +39,17 @@ pcl-s1,bench_latency_cycles,17
 pcl-s1,bench_peak_from_ns,959336
 pcl-s1,bench_peak_to_ns,991208
 pcl-s1,bench_throughput_mpps,124.98
-pcl-s1,cell_area_um2,686163
+pcl-s1,cell_area_um2,689668
 pcl-s1,core_area_um2,3.27308e+06
 pcl-s1,die_area_um2,3.35436e+06
-pcl-s1,excepted_endpoints,369
+pcl-s1,excepted_endpoints,365
 pcl-s1,exceptions,16
-pcl-s1,hold_slack_ns,0.105066
+pcl-s1,hold_slack_ns,0.092711
 pcl-s1,latency_spread_cycles,0
 pcl-s1,max_delays_ns,8
 pcl-s1,period_ns,8
-pcl-s1,power_mw,201.951
-pcl-s1,setup_slack_ns,0.043498
+pcl-s1,power_mw,202.904
+pcl-s1,setup_slack_ns,0.162677
 pcl-s1,synth_cells,20506
-pcl-s1,timed_endpoints,49556
-pcl-s1,wire_length_um,4.70933e+06
+pcl-s1,timed_endpoints,49554
+pcl-s1,wire_length_um,4.76363e+06

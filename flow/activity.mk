@@ -29,10 +29,11 @@ $(ACTIVITY_VIEW): $(FINAL_NETLIST) $(STAMPS)/views scripts/peak_activity scripts
 		|| { tail -10 $(LOGS)/activity.log; exit 1; }
 	@tail -1 $(LOGS)/activity.log
 
-# Sign-off's figure holds only for the layout it judged, whose DEF it keeps. A FAIL verdict fails the rule and
-# leaves the report to be read.
-$(ACTIVITY_REPORT): $(ACTIVITY_VIEW) $(FINAL_DEF) $(ACTIVITY_SPEF) $(ACTIVITY_SIGNOFF) scripts/peak_power.tcl
-	@cmp -s $(FINAL_DEF) $(SIGNOFF_OUT)/layout/final.def \
+# Sign-off's figure holds only for the layout it judged, whose DEF it writes again (a placement group's members
+# may come in another order). A FAIL verdict fails the rule and leaves the report to be read.
+$(ACTIVITY_REPORT): $(ACTIVITY_VIEW) $(FINAL_DEF) $(ACTIVITY_SPEF) $(ACTIVITY_SIGNOFF) scripts/peak_power.tcl \
+		scripts/same_layout.py
+	@python3 scripts/same_layout.py $(FINAL_DEF) $(SIGNOFF_OUT)/layout/final.def \
 		|| { echo "activity power: $(SIGNOFF_OUT) judged another layout than $(FINAL_DEF)"; exit 1; }
 	@echo "activity power: log in $(LOGS)/activity_power.log"
 	@POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(ACTIVITY_SPEF) POWER_SAIF=$(ACTIVITY_VIEW) POWER_SCOPE=$(ACTIVITY_SCOPE) \

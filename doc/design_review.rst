@@ -599,7 +599,8 @@ second pass.
      - The plan gives the node stages the band and the upper central
        channel, and keeps the policer's room between the state tables.
      - s1b placement: the slice's registers between x = 863 and 1,412 um,
-       y = 854 and 1,289 um; s1d sign-off slack +0.043 ns
+       y = 854 and 1,289 um; sign-off slack +0.043 ns on s1d and
+       +0.163 ns on s1g (runs/s1_03_policer_margin.rst)
    * - D3
      - chA and chA' hold a lane and the 288 frame-data flops of a stage
        (18,300 um2, 31% of the channel), and a 92 um channel's 382 vertical
@@ -630,13 +631,14 @@ second pass.
        the south taps at the lane row's back-to-back seams, TopMetal1
        straps of 13.5 um.
      - own EM check: s1b 1.419, s1c 0.917, s1d 0.885
-       (runs/s1_02_first_pass.rst)
+       (runs/s1_02_first_pass.rst); s1g 0.916, a row stack, not a macro
+       hookup (runs/s1_03_policer_margin.rst)
    * - D6
      - The level-1 to level-2 cut path was not budgeted on the placement
        that D2 gives: up to 1.8 mm of wire plus the cut's mux levels.
      - medium
      - The plan states the path, about 4 ns of the 7.75 ns.
-     - s1d sign-off: 63 of 63 slack items
+     - s1d and s1g sign-off: 63 of 63 slack items
    * - D7
      - Lanes 0 and 3 are 483 um beyond lanes 1 and 2, not 850 um.
      - low
@@ -663,7 +665,7 @@ second pass.
        the text said every pin reaches rows in the south band.
      - low
      - Text corrected; the verdict registers sit on rows either side.
-     - s1d sign-off: output budgets met
+     - s1d and s1g sign-off: output budgets met
    * - D11
      - The 1,860 tracks over the lane row are a gross count.
      - low

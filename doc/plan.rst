@@ -1058,19 +1058,24 @@ are nearer each point, so the static drop should stay near pcl's 0.40%,
 against 1.6% at peak power. Each macro draws what it draws in pcl, so the
 macro hookups, which reached 0.997 of the EM limit next to pcl's south taps,
 do not gain from the lower total (design review D5). The aim is 0.9 at
-every supply element. On the signed-off layout (run s1d) sign-off measured
-202.0 mW, a static drop of 0.31% on VDD and 0.20% on VSS, and the own EM check
-0.885 at worst, a lane bank's hookup 80 um from the west south tap.
+every supply element. On run s1d sign-off measured 202.0 mW, a static drop
+of 0.31% on VDD and 0.20% on VSS, and the own EM check 0.885 at worst, a lane
+bank's hookup 80 um from the west south tap. On run s1g, the layout of release
+1.5, it measured 202.9 mW, a static drop of 0.28% on VDD and 0.21% on VSS,
+and the own EM check 0.916, a ten-cut row stack in
+the lane channel between lane 1's two rule banks, so the aim is missed
+there by 0.016.
 
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The tree has 6,846 ``pkt_clk`` sinks against 10,397 in pcl (the flow's count,
 flops and SRAM clock pins), on a die 0.77 times as wide, so its insertion
-delay is lower: 1.28 to 1.72 ns at the slow corner on run s1d, with 0.439 ns
-of skew (pcl: 1.95 to 2.38 ns, 0.430 ns). It leaves 898 leaf nets, 770 of
-them at the fanout limit of 8, so a later change finds 239 free places on
-existing leaves. The RTL, its pipeline and the fixed latency of 17
+delay is lower: 1.46 to 1.91 ns at the slow corner on run s1g, with 0.455 ns
+of skew (s1d: 1.28 to 1.72 ns, 0.439 ns; pcl: 1.95 to 2.38 ns, 0.430 ns). On s1g it leaves 891 leaf nets that drive
+only clock pins, 804 of them at the fanout limit of 8, so a later change
+finds 190 free places on existing leaves (s1d by the same count: 899, 770
+and 246). The RTL, its pipeline and the fixed latency of 17
 cycles are pcl's, and no stage is added. The level-1 and level-2 tables lie
 712 um apart at opposite ends of the node row, so the cut from a level-1
 word to the level-2 address crosses the central channel in its cycle, up to
@@ -1082,6 +1087,15 @@ between them. The state tables' read data is registered at the macros and
 the loop inputs come one stage later, so the distance falls on
 register-to-register paths; the write-back at edge 16 runs from the loop to
 both tables.
+
+The profile register ``s12_profile`` selects the burst fields for both
+buckets, whose stage-13 registers gather at the two ends of the row channel,
+about 1,460 um apart. Placed freely it went next to the committed bucket and
+left the peak bucket's path with 43 ps on s1d, so the flow holds it in a box
+of the row channel above the profile table, about 730 um from each bucket.
+The routed ECO repairs pcl-s1 to 0.15 ns, the margin of 0.1 ns plus what its
+own rerouting cost s1d. On s1g sign-off reads +0.163 ns of setup and
++0.093 ns of hold (runs, pcl-s1: margin on the policer path).
 
 Verification
 ------------

@@ -3,7 +3,8 @@ Cressida-PCL releases
 
 Each release hands the routed ``pcl_top`` block to the gateway's top level
 with its views. The table gives the history; the sections below give each
-release from 1.2 on, with its views and what was run on it.
+release from 1.2 on, with its views and what was run on it. Releases 1.0 to
+1.4 are of pcl and pcl-eco1, release 1.5 of the one-slice derivative pcl-s1.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +37,92 @@ release from 1.2 on, with its views and what was run on it.
      - eco3u, the ECO's third attempt on run20
      - 972534f
      - pcl-eco1 SIGNOFF OPEN on two ECO goals (cells_added, nets_rerouted)
+   * - 1.5
+     - s1g, the one-slice derivative pcl-s1
+     - cf6b873
+     - pcl-s1 SIGNOFF PASS with ``--release`` on a fresh clone, with its
+       locked outline goal, every own check passing
 
-The one-slice derivative pcl-s1 (doc/plan.rst, One-slice derivative) has no
-release yet; its views and release follow once its outline goal is locked.
+Release 1.5
+-----------
+
+Release 1.5 is the first of the one-slice derivative pcl-s1 (Cressida-PCL
+design plan, section One-slice derivative): the same RTL with one search
+slice, 2,048 rules and 13 SRAMs on a die of 2,316.96 x 1,447.74 um
+(3.354 mm2, within the locked outline goal of 3.36 mm2). Its layout is run
+s1g (runs, pcl-s1: margin on the policer path), built from commit cf6b873.
+Its views are pcl's set, written by ``make views BLOCK=pcl-s1``, and the
+integration notes and the supply EM report have a section on it. Releases
+1.2 and 1.4 stay as they are and rebuild byte for byte from the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Layout
+     - s1g; routed DEF sha256 b1a2cc88, the same in the work tree and in the
+       release clone
+   * - Commit
+     - cf6b873 (layout and sign-off); the views were written in the same
+       clone pulled to eb93110, whose only change is the activity view's
+       layout check (a placement group's members in any order), so no layout
+       stage ran again
+   * - Sign-off
+     - ``make signoff NUM_THREADS=8`` on a fresh clone of commit cf6b873
+       beside the lock folder, 80 minutes: SIGNOFF PASS pcl (30 passed;
+       frozen, rebuilt, levels and record not applicable), SIGNOFF OPEN
+       pcl-eco1 (30 passed; open: the ECO's goals cells_added and
+       nets_rerouted alone), SIGNOFF PASS pcl-s1 (30 passed, the outline goal
+       among them: 3.354 mm2 against at most 3.36 mm2); every own check
+       passing on each, 7 of 7; the routed DEFs of release 1.2 (55451a61),
+       release 1.4 (5541ed3e) and s1g (b1a2cc88) byte for byte; the figures
+       that ``--record`` wrote left runs/signoff.csv unchanged
+   * - Release bar
+     - ``signoff run signoff/pcl-s1.toml --release -j 8`` in that clone,
+       14 minutes: SIGNOFF PASS pcl-s1, 31 checks passed (lock 2 of 2, record
+       20 of 20 figures of runs/signoff.csv within their bounds, goals 4 of
+       4), frozen, rebuilt and levels not applicable; setup +0.163 ns, hold
+       +0.093 ns, 202.9 mW, in the func, mbist and shift modes at the slow,
+       typical and fast corners
+   * - Own checks
+     - scan shift (16 chains of 432 to 433 flops, the sixteenth ending on
+       ``u_ahb.req_write``), X-propagation, clock tree (skew 0.455 ns slow,
+       0.216 ns fast, trunk rule on all 189 trunk nets), supply EM (0.916 at
+       worst, a ten-cut row stack at (746.08, 718.20)), TopMetal2 spacing,
+       utilization (61.8%) and equivalence to the RTL: 7 run, none failed
+   * - Views
+     - ``make views BLOCK=pcl-s1 RUN_NAME=s1g NUM_THREADS=4`` in the clone,
+       4 minutes: all 20 files passed their check, stamped with run s1g and
+       commit eb93110; the activity is the one-slice workload's peak window
+       (959,336 to 991,208 ns), 202.91 mW, +0.000% against sign-off's figure;
+       the EM view reads 0.916 at worst; ``pcl_top.v`` holds 13 SRAMs
+   * - Extra DRC rules
+     - ``make extra-drc BLOCK=pcl-s1`` over s1g's GDS in the work tree (the same DEF as the clone's;
+       the GDS differs in bytes), 4,110 s: drc passes 3 of 3 items, no marker in the back-end, front-end,
+       wells or extra decks, and the kit's maximal rule set reports no error; the SRAMs are black boxes
+   * - Density rules
+     - ``make density BLOCK=pcl-s1`` over s1g's GDS in the work tree, 25
+       minutes: every maximum rule passes, TopMetal1 at 65.93% of the block
+       against 70% (the deck has no window rule for TopMetal1 or TopMetal2),
+       the highest window of a routing layer Metal4 at 41.34% against 75%,
+       Activ at 33.20% against 65%; the minimum rules are left to the chip's
+       fill, since the block is not filled: Activ and Metal1 to Metal5 are
+       under the block minimum of 35%, and Metal2 to Metal5 have 4, 1, 1 and
+       13 of 15 windows under 25% (runs, pcl-s1: the kit's extra DRC and
+       density rules)
+   * - Changed from s1d
+     - the profile register held in the row channel above the profile
+       table; the routed ECO repairs to 0.15 ns and calls its setup repair
+       a second time when the first stops short; the sixteenth scan chain
+       ends on a named register; setup +0.163 ns against +0.043 ns, hold
+       +0.093 ns against +0.105 ns, 202.9 mW against 202.0 mW, supply EM
+       0.916 against 0.885, routed utilization 61.8% against 61.5%
+   * - Not met or not run
+     - the aim of 0.9 for the EM ratio (0.916); the minimum-density rules,
+       left to the chip's fill; the test top on which pcl's timing model
+       lines were tried was not run with pcl-s1's models
 
 Release 1.4
 -----------
@@ -83,8 +167,9 @@ eco1-views``, with the activity of the patched bench's workload run.
        window (914,400 to 946,272 ns), 336.11 mW, +0.000% against sign-off's figure of pcl-eco1; the EM view
        reads 0.997 at worst
    * - Extra DRC rules
-     - run on their own in the work tree over eco3u's GDS (a copy of pcl-eco1's configuration with
-       ``decks.extra_rules = true``, ``signoff run COPY --only drc -D build=build/eco1/layout -j 2``): drc passes
+     - run on their own in the work tree over eco3u's GDS (a copy of pcl's configuration, not pcl-eco1's as
+       this row said before, with ``decks.extra_rules = true``, pointed at the ECO's layout: ``signoff run COPY
+       --only drc -D build=build/eco1/layout -j 2``): drc passes
        3 of 3 items, and the kit's maximal rule set reports no error, in 5,585 s; the SRAMs are black boxes.
        That GDS was written from the same DEF as the clone's, byte for byte, and differs from it in bytes.
    * - Changed from 1.3
@@ -295,10 +380,18 @@ them. Each is also in the runs record named.
   inside l4.
 - The constraints set no clock slew limit, so the own clock check holds the
   tree only to Liberty's max_transition.
-- Not run on any release: the kit's density rules (the block is not filled).
-  The kit's extra DRC rules were run on their own over run19, release 1.3's
-  and release 1.4's layouts, and not on run20 or on pcl-s1.
+- The kit's density rules were run on release 1.5 only; on releases 1.0 to
+  1.4 they were not run (the block is not filled). The kit's extra DRC rules
+  were run on their own over run19, release 1.3's, 1.4's and 1.5's layouts,
+  and not on run20.
 - pcl-s1: the state tables stand 910 um apart, so its policer loop spans the
-  die's width between them; its TopMetal1 straps fill 67.5% of the layer,
-  against 65% in pcl and the kit's 70%; its clock skew reads within 0.15 ns
-  of the limit in the own check.
+  die's width between them, and the worst setup path sits in the peak
+  bucket's refill (+0.163 ns on release 1.5, 63 ps over the margin). Its
+  TopMetal1 straps fill 67.5% of the layer where they run and 65.93% of the
+  block, against 65% in pcl and the kit's 70%, and the 6.5 um gaps between
+  them take no TopMetal1 fill. Its clock skew reads within 0.15 ns of the
+  limit in the own check. Supply EM reads 0.916, over the aim of 0.9, at a
+  row stack that the flow sized after the clock tree from each cell kind's
+  power. The placement guide of the profile register keeps 8,500 um2 of the
+  row channel free of other cells. pcl-s1's views share pcl's module and
+  file names, so a chip holds one of the two.

@@ -1,10 +1,11 @@
-pcl-s1: the kit's extra DRC and density rules on run s1d
-========================================================
+pcl-s1: the kit's extra DRC and density rules
+=============================================
 
 Sign-off leaves two of the kit's KLayout decks out of pcl-s1's run. The extra DRC rules are left out as at a
 release of over 10,000 cells, and the density rules can't be met by a block before the chip's fill. We ran both
-on their own over run s1d's layout, the one on which sign-off passed (pcl-s1: first full pass and closure,
-s1d). It is a trial of the two make targets, so that they can be repeated on the release layout later.
+on their own, first over run s1d's layout, the one on which sign-off passed (pcl-s1: first full pass and
+closure, s1d), as a trial of the two make targets, and then over run s1g, the layout of release 1.5 (section
+Release layout s1g).
 
 The layout is copied first into ``build/decks-s1`` by ``make decks-layout``, which both targets call, so that
 ``build/pcl-s1`` can be rebuilt while they run. The copy's GDS, DEF and synthesized netlist have the hashes that
@@ -199,6 +200,82 @@ here. The rule measures only plates that hold a slit, and the layout has no slit
 0 polygons" and so on). The table lists them as not judged. Wide plates without slits are caught by the
 extra deck's Slt.c rules, which wrote no marker above.
 
+Release layout s1g
+------------------
+
+Both targets ran again on run s1g, the layout of release 1.5, after ``make
+signoff-block BLOCK=pcl-s1`` in the work tree had rebuilt it (GDS
+``27d6802a...``, DEF ``b1a2cc88...``, netlist ``f0b6ada2...``; the release
+clone's DEF is the same, its GDS differs in bytes). They ran side by side with
+the release clone's ``make signoff`` on 8 threads.
+
+The extra DRC passed, with no marker in any of the four decks::
+
+   PASS  drc          3 of 3 items passed, 4106 s
+   Number of DRC errors for maximum rule set: 0
+   extra-drc: 4110 s, exit 0
+
+s1g has s1d's grid and outline, so its density figures differ from s1d's only
+by the cells and wires. Every maximum rule passed, and the minimum rules are
+left to the chip's fill as before::
+
+   TM1.d      TopMetal1  max    block                    70.00%  0        65.93%        pass
+   M5Fil.h    Metal5     min    800 um window, step 400  25.00%  13       17.03% worst  left to the chip's fill
+   Highest                                      33.20%     34.34%     32.32%     34.74%     41.34%     26.45%
+   Lowest                                       31.75%     31.44%     16.98%     23.74%     21.22%     17.03%
+   density: 37 rules; maximum 15 of 15 passed; minimum 15 left to the chip's fill (10 with markers); slit 7, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over the block, s1g (s1d)
+     - Highest window, s1g (s1d)
+     - Lowest window, s1g (s1d)
+     - Windows under 25%, s1g
+   * - Activ
+     - 32.35% (32.31%)
+     - 33.20% (33.25%)
+     - 31.75% (31.79%)
+     - 0 of 15
+   * - Metal1
+     - 32.97% (33.10%)
+     - 34.34% (34.44%)
+     - 31.44% (31.41%)
+     - 0 of 15
+   * - Metal2
+     - 27.33% (27.46%)
+     - 32.32% (32.38%)
+     - 16.98% (17.28%)
+     - 4 of 15
+   * - Metal3
+     - 32.06% (32.04%)
+     - 34.74% (34.84%)
+     - 23.74% (23.64%)
+     - 1 of 15
+   * - Metal4
+     - 34.32% (33.99%)
+     - 41.34% (41.14%)
+     - 21.22% (20.65%)
+     - 1 of 15
+   * - Metal5
+     - 21.06% (20.74%)
+     - 26.45% (26.23%)
+     - 17.03% (16.85%)
+     - 13 of 15
+   * - TopMetal1
+     - 65.93% (65.93%)
+     - no window rule
+     - no window rule
+     - none
+   * - TopMetal2
+     - 37.35% (37.35%)
+     - no window rule
+     - no window rule
+     - none
+
+The whole density target took 25 minutes, the second run 1,127 s.
+
 Report script
 -------------
 
@@ -242,8 +319,7 @@ second run listed every window for each of them.
 Not run
 -------
 
-- The release layout. The targets ran on run s1d's layout only. ``make extra-drc BLOCK=pcl`` and ``make
-  density BLOCK=pcl`` were not run. pcl-eco1's configuration names its synthesized netlist and start layout
+- ``make extra-drc BLOCK=pcl`` and ``make density BLOCK=pcl`` were not run. pcl-eco1's configuration names its synthesized netlist and start layout
   outside ``$build``, so the targets do not serve it as they stand.
 - The minimum density rules, which are left to the chip's fill.
 - A window figure for TopMetal1 and TopMetal2, for which the deck has no window rule.

@@ -13,68 +13,72 @@ own sign-off configuration:
 - **pcl-eco1**, pcl with the register YELLOW_COUNT added by a functional ECO
   on release 1.2's routed layout: release 1.4, run eco3u.
 - **pcl-s1**, the one-slice derivative (2,048 rules) with 13 SRAMs on a
-  smaller die: run s1d, not yet released.
+  smaller die: release 1.5, run s1g.
 
 ![Routed layout of run20 (pcl), cells and macros](runs/run20_final_layout_small.png)
 
 ## Targets and results
 
-| Target | Specification | pcl (run20) | pcl-eco1 (eco3u) | pcl-s1 (s1d) |
+| Target | Specification | pcl (run20) | pcl-eco1 (eco3u) | pcl-s1 (s1g) |
 |---|---|---|---|---|
 | Throughput | at least 124 Mpps | 124.98 Mpps | 124.98 Mpps | 124.98 Mpps |
 | Latency | 17 cycles, fixed | 17, every header | 17, every header | 17, every header |
-| Packet clock, setup at slow / hold at fast | 8.0 ns | +0.120 / +0.112 ns | +0.029 / +0.061 ns | +0.043 / +0.105 ns |
-| Clock insertion delay, slow | at most 3.0 ns | 1.95 to 2.38 ns | 1.95 to 2.47 ns | 1.28 to 1.72 ns |
-| Clock skew, slow / fast | at most 0.6 ns | 0.430 / 0.213 ns | 0.522 / 0.281 ns | 0.439 / 0.224 ns |
+| Packet clock, setup at slow / hold at fast | 8.0 ns | +0.120 / +0.112 ns | +0.029 / +0.061 ns | +0.163 / +0.093 ns |
+| Clock insertion delay, slow | at most 3.0 ns | 1.95 to 2.38 ns | 1.95 to 2.47 ns | 1.46 to 1.91 ns |
+| Clock skew, slow / fast | at most 0.6 ns | 0.430 / 0.213 ns | 0.522 / 0.281 ns | 0.455 / 0.216 ns |
 | Port budgets | hdr 3.2, vd 4.0, fd 3.6, AHB 6.25 ns | met | met | met |
-| Peak power, typical corner | from the sustained run | 335.3 mW | 336.1 mW | 202.0 mW |
-| Static IR drop | at most 1.6% at peak | 0.40% | 0.40% | 0.31% |
-| Supply EM, worst element | under half the LEF limit at 1.25 x peak (aim 0.9) | 0.997 | 0.997 | 0.885 |
-| Outline, 1.6:1 | pcl at most 5.6 mm2; pcl-s1's goal not yet locked | 5.597 mm2 | 5.597 mm2 | 3.354 mm2 |
-| Utilization | 62% (59 to 65%) | 61.2% | 61.5% | 61.5% |
+| Peak power, typical corner | from the sustained run | 335.3 mW | 336.1 mW | 202.9 mW |
+| Static IR drop | at most 1.6% at peak | 0.40% | 0.40% | 0.28% |
+| Supply EM, worst element | under half the LEF limit at 1.25 x peak (aim 0.9) | 0.997 | 0.997 | 0.916 |
+| Outline, 1.6:1 | pcl at most 5.6 mm2, pcl-s1 at most 3.36 mm2 | 5.597 mm2 | 5.597 mm2 | 3.354 mm2 |
+| Utilization | 62% (59 to 65%) | 61.2% | 61.5% | 61.8% |
 | Synthesized cells, sign-off's count | pcl 58,000, pcl-s1 40,000 at most | 28,851 | 28,935 | 20,506 |
 | ECO goals | cells added 300, nets rerouted 600 at most | | 334, 1,503 (open) | |
 | Routing, antennas, DRC, LVS | clean | clean | clean | clean |
+| Kit's extra DRC rules, density maxima | clean | extra DRC on run19, density not run | extra DRC clean, density not run | both clean |
 | Coverage, lines / branches | at least 90% | 98.9 / 98.3% | 98.9 / 98.4% | 98.5 / 97.8% |
 | Mutants, default draw / control | at least 85% / 70% | 96.7 / 90% | 96.7 / 90% | 96.7 / 90% |
 
 pcl's figures come from run20, built from the flow of commit 0224562 and
 signed off at 42073e5 (runs/run20_correlation.rst); pcl-eco1's from eco3u,
 built from commit 972534f (runs/eco3_yellow_count.rst, Before and after);
-pcl-s1's from run s1d, signed off at commit 13dac67 with the settings of
-f9226da (runs/s1_02_first_pass.rst). The sign-off figures of each level are
-in `runs/signoff.csv`.
+pcl-s1's from run s1g, release 1.5, built and signed off from commit cf6b873
+on a fresh clone (doc/release.rst, Release 1.5; runs/s1_03_policer_margin.rst).
+The sign-off figures of each level are in `runs/signoff.csv`.
 
 ## Status
 
 Closed:
 
+- Release 1.5 (pcl-s1, run s1g, commit cf6b873): on a fresh clone beside
+  the lock, `make signoff NUM_THREADS=8` (80 minutes) gave SIGNOFF PASS pcl,
+  SIGNOFF OPEN pcl-eco1 on its two listed goals alone and SIGNOFF PASS
+  pcl-s1, every own check passing on each and each DEF byte for byte (pcl
+  55451a61, pcl-eco1 5541ed3e, pcl-s1 b1a2cc88). `signoff run
+  signoff/pcl-s1.toml --release` then gave SIGNOFF PASS pcl-s1 (31 passed,
+  lock and record among them).
 - pcl: `signoff run signoff/pcl.toml` ends in SIGNOFF PASS in the func,
   mbist and shift modes at the slow, typical and fast corners, and the seven
   own checks pass (scan shift through all 16 chains, X-propagation, clock
   tree with the trunk rule, supply EM, TopMetal2 spacing, utilization,
-  equivalence). On a fresh clone of commit f9226da, `make signoff` rebuilt
-  release 1.2's DEF byte for byte from synthesis, with the new bench: SIGNOFF
-  PASS (29 checks; lock does not apply in a clone), 7 own checks passing.
-- pcl-s1: SIGNOFF PASS (30 checks) on run s1d, and the seven own checks
-  pass, with supply EM at 0.885, within the aim of 0.9. On the fresh clone,
-  pulled to commit 4ab0062, its layout rebuilt byte for byte (the same DEF
-  as s1d's and CI's), and its sign-off ran through the same sub-make call
-  that `make signoff` makes: SIGNOFF PASS (29 checks; lock does not apply in
-  a clone), 7 own checks passing. Its plan was reviewed by a reviewer who
-  had only the requirements and the plan (design review D1 to D11).
-- pcl-eco1: on the same fresh clone, release 1.4's DEF rebuilt byte for
-  byte, SIGNOFF OPEN on the two goals below (29 checks passed), 7 own checks
-  passing.
+  equivalence). Release 1.2's DEF rebuilds byte for byte on the release 1.5
+  clone.
+- pcl-s1: SIGNOFF PASS with its locked outline goal of 3.36 mm2 (3.354 mm2),
+  setup +0.163 ns against the project's margin of +0.100 ns (s1d had
+  +0.043 ns), and the seven own checks. Its sixteenth scan chain ends on the
+  named register `u_ahb.req_write`, which its scan-out crossing entry names
+  alone. Its views are made by `make views BLOCK=pcl-s1` and checked as
+  pcl's, and the integration notes and the supply EM report have its
+  sections. The kit's extra DRC rules mark nothing on s1g, and every
+  maximum-density rule passes (TopMetal1 at 65.93% of the block against 70%).
+- pcl-eco1: release 1.4's DEF rebuilds byte for byte, SIGNOFF OPEN on the
+  two goals below alone, 7 own checks passing.
 - The bench: the twelve runs of sign-off and the directed runs root9, wrap
   and carries pass at two slices and at one; sign-off's mutant draws with
-  seeds 2 and 3 pass the bar of 85% on pcl and pcl-s1 after the bench's
-  extension (runs/mutant_draws.rst, commit 8c7cb23).
-- CI (`.ci/run` on a fresh clone with an empty HOME): on a5ff97c, whose
-  code is the head's, 24 of 24 steps passed in 32.0 minutes, over the aim of
-  30 minutes, and rebuilt the DEFs of pcl, pcl-eco1 and pcl-s1 byte for
-  byte; on f9226da the same 24 passed in 30.8 minutes beside a `make
-  signoff`.
+  seeds 2 and 3 pass the bar of 85% on pcl and pcl-s1 (runs/mutant_draws.rst).
+- CI (`.ci/run` on a fresh clone with an empty HOME): on a5ff97c, 24 of 24
+  steps in 32.0 minutes; the new order of its groups (scripts/ci.sh) has not
+  run in CI yet.
 
 Open:
 
@@ -82,23 +86,19 @@ Open:
   by all three attempts and listed in `signoff/pending`: cells_added 334
   against 300 and nets_rerouted 1,503 against 600. Its setup of +0.029 ns
   misses the ECO's aim of +0.100 ns.
-- pcl-s1's outline goal on die_area_um2 is not locked yet, so the floorplan
-  check holds its outline to the specification's ceiling of 7 mm2; its
-  views and release follow once it is. Its setup margin is 43 ps.
-- The aim of 0.9 for supply EM is missed on pcl and pcl-eco1 (0.997).
+- The aim of 0.9 for supply EM is missed on pcl and pcl-eco1 (0.997) and on
+  pcl-s1 (0.916, a row stack; s1d had 0.885). The limit of 1.0 is met.
+- The minimum-density rules are left to the chip's fill on every level; on
+  s1g Metal2 to Metal5 have windows under 25% and every routing layer is
+  under the block minimum of 35%.
 
-The fresh clone's `make signoff` at f9226da judged pcl and pcl-eco1 and
-then stopped at pcl-s1's floorplan, whose sub-make had taken pcl's exported
-settings; commit 4ab0062 mends that, and the pcl-s1 part was run as above.
-No whole `make signoff` was run after it.
-
-Not run: the kit's density rules on any level (the block is not filled), the
-kit's extra DRC rules on run20 and on pcl-s1 (sign-off leaves them out above
-10,000 cells; they were run on their own on release 1.3's and 1.4's
-layouts), and gate-level simulation of the directed runs. The weak spots of
-each level are listed in [doc/release.rst](doc/release.rst), Weak spots, and
-the release history 1.0 to 1.4 with what was run on each release is in the
-same note.
+Not run: the kit's density rules on pcl and pcl-eco1, the kit's extra DRC
+rules on run20 (sign-off leaves them out above 10,000 cells; they were run on
+their own on release 1.3's and 1.4's layouts and on pcl-s1's s1d and s1g),
+and gate-level simulation of the directed runs. The weak spots of each level
+are listed in [doc/release.rst](doc/release.rst), Weak spots, and the
+release history 1.0 to 1.5 with what was run on each release is in the same
+note.
 
 ## Building and signing off
 
@@ -110,8 +110,8 @@ It runs the model and unit tests, sign-off's lock, design, bench, coverage and
 mutant checks on pcl and pcl-s1, the directed runs at two slices and at one,
 the reset X-check, the full-size flow of pcl and of pcl-s1 through detailed
 routing and GDS with the early sign-off, the floorplan check and sign-off's
-routing, antenna, slack and electrical checks, pcl's views and the
-equivalence of its last netlist to the RTL, and the YELLOW_COUNT ECO (its
+routing, antenna, slack and electrical checks, pcl's and pcl-s1's layout and
+timing views and the equivalence of pcl's last netlist to the RTL, and the YELLOW_COUNT ECO (its
 patched bench, its synthesis and equivalence, its layout and checks). Each
 step's log is in `build/ci`; the last line counts passed and failed steps. A
 miss fails CI unless `signoff/pending` lists it.
@@ -123,6 +123,9 @@ and `$FLOW_HOME` set:
     make gds BLOCK=pcl-s1 NUM_THREADS=8       # one level's layout, in build/pcl-s1
     make signoff-block BLOCK=pcl-s1           # one level's sign-off and own checks
     make views RUN_NAME=run20                 # pcl's hand-off views, checked (doc/release.rst)
+    make views BLOCK=pcl-s1 RUN_NAME=s1g      # release 1.5's views, after make signoff-block BLOCK=pcl-s1
+    make extra-drc BLOCK=pcl-s1               # the kit's extra DRC rules alone, on a copy of the layout
+    make density BLOCK=pcl-s1                 # the kit's density rules, tabled by scripts/density_report.py
     make eco1-views ECO1_RUN_NAME=eco3u       # release 1.4's views
 
 A stage is rebuilt when the content of its inputs changes. The layout

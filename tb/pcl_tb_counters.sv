@@ -1,7 +1,7 @@
 // Counter carry testbench of Cressida-PCL
 //
-// We set each 32-bit counter a few events short of a carry into bit 8, 16 or 24, or of the wrap at
-// 2^32, send headers whose verdicts step every counter across it, and read the counters over AHB.
+// We set each 32-bit counter a few events short of a carry into bit 8, 16, 24 or 27, or of the wrap
+// at 2^32, send headers whose verdicts step every counter across it, and read the counters over AHB.
 // Software cannot preload a counter and no run of the main bench comes near 2^24 events, so the
 // value is deposited by hierarchical name. The deposit is a backdoor that only this testbench uses,
 // which is why it runs on the RTL alone and not on netlists.
@@ -355,7 +355,7 @@ module pcl_tb_counters;
   endfunction
 
   task automatic test_carries();
-    int carries [4] = '{8, 16, 24, 32};
+    int carries [5] = '{8, 16, 24, 27, 32};
     logic [31:0] value;
 
     load_tables();

@@ -367,9 +367,12 @@ them. Each is also in the runs record named.
   of ``tb/pcl_tb_counters.sv`` does, in ``tb/run.sh`` and CI only. The mutant
   draws with seeds 2 and 3 score 93.3% and 86.7% on pcl and 96.7% and 90.0%
   on pcl-s1 after the bench's extension (runs/mutant_draws.rst); pcl's seed
-  3 stands one survivor above the bar, and every survivor left is equivalent
-  to the design, shows only with a faulty memory or needs 2^27 events, by
-  reading, not by a proof.
+  3 stands one survivor above the bar. Of the survivors judged equivalent,
+  the equivalence checker proves only the AHB address-phase mutant equal
+  (under AHB-Lite); the proofs of the other nine fail at the module or stay
+  undecided at the top, so their equivalence rests on reading. The
+  count-bit-27 survivor is caught by the counters' own bench, which
+  sign-off's draws do not run.
 - The lane channels carry one key each with little room to spare (plan, Lane
   channels), and the per-lane last-key register of design review L1 is not
   built.

@@ -49,6 +49,9 @@ rtl_group() {
 
   # the YELLOW_COUNT ECO: the patched copy's bench
   step eco-bench make eco-bench NUM_THREADS=6
+
+  # the mutant survivors that the equivalence checker proves equal to the RTL
+  step mutant-equiv make mutant-equiv
 }
 
 # the YELLOW_COUNT ECO's synthesis, equal to its patched RTL

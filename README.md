@@ -76,6 +76,10 @@ Closed:
 - The bench: the twelve runs of sign-off and the directed runs root9, wrap
   and carries pass at two slices and at one; sign-off's mutant draws with
   seeds 2 and 3 pass the bar of 85% on pcl and pcl-s1 (runs/mutant_draws.rst).
+  Of the eleven survivors judged equivalent, the equivalence checker proves
+  the AHB address-phase mutant equal under AHB-Lite (`make mutant-equiv`);
+  for the other nine the proof fails at the module or is undecided at the
+  top, no legal input shows them, and they stay equivalent by reading only.
 - CI (`.ci/run` on a fresh clone with an empty HOME): on a5ff97c, 24 of 24
   steps in 32.0 minutes; the new order of its groups (scripts/ci.sh) has not
   run in CI yet.

@@ -501,6 +501,7 @@ Records
 * ``s1_03_policer_margin.rst``, pcl-s1's runs s1e to s1g: the policer path of s1c and s1d read side by side,
   the profile register's guide and the routed repair that reached the margin of 0.1 ns
 * ``s1_04_decks.rst``, the kit's extra DRC and density rules on pcl-s1's layouts
+* ``ci_times.rst``, CI's step times before and after the new order of its groups
 * ``mutant_draws.rst``, sign-off's mutant draws with seeds 2 and 3 on pcl and pcl-s1, their survivors and the
   tests that now catch them
 

@@ -80,9 +80,10 @@ Closed:
   the AHB address-phase mutant equal under AHB-Lite (`make mutant-equiv`);
   for the other nine the proof fails at the module or is undecided at the
   top, no legal input shows them, and they stay equivalent by reading only.
-- CI (`.ci/run` on a fresh clone with an empty HOME): on a5ff97c, 24 of 24
-  steps in 32.0 minutes; the new order of its groups (scripts/ci.sh) has not
-  run in CI yet.
+- CI (`.ci/run` on a fresh clone with an empty HOME): on 3228a26, whose code
+  is the head's, 26 of 26 steps passed in 27.3 minutes, within the aim of
+  30, and rebuilt the DEFs of pcl, pcl-eco1 and pcl-s1 byte for byte; on
+  c242fc2, 25 of 25 in 25.4 minutes (runs/ci_times.rst; a5ff97c took 32.0).
 
 Open:
 
@@ -92,9 +93,9 @@ Open:
   misses the ECO's aim of +0.100 ns.
 - The aim of 0.9 for supply EM is missed on pcl and pcl-eco1 (0.997) and on
   pcl-s1 (0.916, a row stack; s1d had 0.885). The limit of 1.0 is met.
-- The minimum-density rules are left to the chip's fill on every level; on
-  s1g Metal2 to Metal5 have windows under 25% and every routing layer is
-  under the block minimum of 35%.
+- The block is not filled, so the minimum-density rules are left to the
+  chip's fill; on s1g every routing layer is under the block minimum of 35%
+  and Metal2 to Metal5 have windows under 25%.
 
 Not run: the kit's density rules on pcl and pcl-eco1, the kit's extra DRC
 rules on run20 (sign-off leaves them out above 10,000 cells; they were run on

@@ -155,7 +155,7 @@ high in normal operation and low:
   cycles plus a few) that follows;
 - while ``mbist_en`` is high;
 - for exactly one cycle for each table commit and each tree switch
-  (a table-write slot);
+  (a table-write slot). A commit or SWITCH that gets ERROR takes no slot;
 - for one cycle after 4,095 consecutive cycles without a refresh slot, so
   that the policer state keeps its timestamps valid (see Policer).
 
@@ -400,7 +400,8 @@ level-1 and level-2 descriptors share one layout:
    * - 63:23
      - zero, ignored (the root register has bits 31:23)
 
-The child index is ``(base + cut) mod 512``. An inner root gives the level-1
+The child index is ``(base + cut) mod 512``. A leaf gives the rule row at
+its child index. An inner root gives the level-1
 entry, an inner level-1 node the level-2 entry. A leaf at any level gives the
 rule row and ends the walk; a level-2 node that is inner reads as empty. An
 empty node at any level means that the slice has no match.
@@ -506,12 +507,14 @@ Refresh, sweep and fills
   inserted is a refresh slot. It refills the next policer in turn (0, 1, ...,
   511, 0, ...; the pointer restarts at 0 after the packet-domain reset) to its
   tick and stores it, metering nothing. After 4,095 consecutive cycles without a
-  refresh slot, ``hdr_ready`` is low for one cycle, which makes one. Every
+  refresh slot, ``hdr_ready`` is low for one cycle, which makes one. The
+  count of cycles without a refresh slot starts at *n* = 0. Every
   policer is therefore updated at least once every 2^21 cycles, within the
   timestamp's 2^22-cycle range.
 - Sweep. After the packet-domain reset, 512 sweep slots fill every policer:
   Tc = CBS and Tp = PBS of the profile word then stored, with *s* = 0. Every
-  sweep slot reaches the policer before the first header.
+  sweep slot reaches the policer before the first header. A table write or
+  SWITCH that arrives during the sweep takes its slot after the sweep.
 - Profile commit. The slot that writes a profile word also fills that policer
   from the new word (Tc = CBS, Tp = PBS, *s* = the slot's tick). A policer
   configured at run time therefore starts full.
@@ -594,6 +597,11 @@ another word discards the pieces staged so far. Pieces may come in any order
 before the commit. Reads of the table space get ERROR. With one slice, slice 1
 addresses get ERROR.
 
+A commit refused for a missing piece also discards the pieces staged so far.
+A piece written again replaces the earlier value. Register accesses and table
+accesses refused for another reason (reads, writes during BIST, slice 1
+addresses with one slice) leave the staged pieces alone.
+
 Registers
 ~~~~~~~~~
 
@@ -667,7 +675,9 @@ registers.
      - STATUS
      - RW1C
      - 0
-     - [0] packet domain was reset (write 1 to clear), [1] packet domain in reset (RO); fabric domain
+     - [0] packet domain was reset (write 1 to clear), [1] packet domain in reset (RO); fabric domain.
+       [0] is held at 1 while the packet domain is in reset, and a write of 1
+       then has no effect.
    * - 0x34
      - BIST_STATUS
      - RO
@@ -697,8 +707,10 @@ registers.
      - YELLOW_COUNT
      - RO
      - 0
-     - verdicts with color yellow (``vd_color`` 1), modulo 2^32; from release
-       1.3 (the pcl-eco1 layout), and an ERROR in releases up to 1.2
+     - verdicts with color yellow (``vd_color`` 1), modulo 2^32. It exists on
+       pcl-eco1 (releases 1.3 and 1.4) only, and pcl and pcl-s1 answer ERROR
+
+Bits outside the listed fields read 0 and ignore writes.
 
 With one slice, ROOT1, ROOT1_LIVE, SPLIT and SPLIT_LIVE get ERROR. BIST_FAIL
 numbers the memories of slice *s* from 10 x *s*: level-1 table, level-2 table,
@@ -740,6 +752,8 @@ Where requests meet
      - Register accesses are served; table writes and SWITCH get ERROR.
    * - AHB while the packet domain is in reset
      - Every access to a packet-domain address gets ERROR; STATUS is served.
+       Every address but STATUS is a packet-domain address, ID and CONFIG
+       included.
 
 Resets
 ------
@@ -781,7 +795,8 @@ A fabric reset alone:
 - lets the packet domain go on classifying. A request that the packet side
   has already taken completes (its address and data are held in flops without
   reset), and its acknowledge is discarded;
-- clears the staged pieces in the packet domain;
+- clears the staged pieces in the packet domain, a piece whose transfer it
+  cut short included;
 - makes the first transfer after release that needs the packet domain wait,
   with ``ahb_hreadyout`` low, until the packet side reports that it is idle, so
   a new request never meets the end of an old one.
@@ -806,7 +821,8 @@ memory failed, until the next packet-domain reset; BIST_STATUS and BIST_FAIL
 hold the same result. ``hdr_ready`` stays low while ``mbist_en`` is high. BIST
 leaves every table holding zeros and CTRL.ENABLE clear, so software must reload
 the tables after it. ``mbist_done`` and ``mbist_fail`` are low while
-``mbist_en`` is low.
+``mbist_en`` is low. CTRL.ENABLE reads 0 while ``mbist_en`` is high; a write
+to it gets OKAY and is ignored.
 
 Frame-data bus
 --------------

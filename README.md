@@ -21,7 +21,7 @@ own sign-off configuration:
 
 | Target | Specification | pcl (run20) | pcl-eco1 (eco3u) | pcl-s1 (s1g) |
 |---|---|---|---|---|
-| Throughput | at least 124 Mpps | 124.98 Mpps | 124.98 Mpps | 124.98 Mpps |
+| Throughput | at least 124 Mpps | 124.97 Mpps | 124.97 Mpps | 124.97 Mpps |
 | Latency | 17 cycles, fixed | 17, every header | 17, every header | 17, every header |
 | Packet clock, setup at slow / hold at fast | 8.0 ns | +0.120 / +0.112 ns | +0.029 / +0.061 ns | +0.163 / +0.093 ns |
 | Clock insertion delay, slow | at most 3.0 ns | 1.95 to 2.38 ns | 1.95 to 2.47 ns | 1.46 to 1.91 ns |

@@ -1256,9 +1256,14 @@ module pcl_tb;
                      ahb.result_resp[id] == RESP_OKAY ? "OKAY" : "ERROR", ahb.result_waits[id]));
   endfunction
 
+  task automatic issue_read_expect(output int id, input logic [16:0] address, input logic [31:0] value,
+                                   input string name);
+    id = issue('{1'b0, address, value, name, RESP_OKAY, 3'd2, HTRANS_NONSEQ, 1'b0, 1'b1, 1'b1});
+  endtask
+
   task automatic read_expect(logic [16:0] address, logic [31:0] value, string name);
     int id;
-    id = issue('{1'b0, address, value, name, RESP_OKAY, 3'd2, HTRANS_NONSEQ, 1'b0, 1'b1, 1'b1});
+    issue_read_expect(id, address, value, name);
     ahb.wait_done(id);
   endtask
 
@@ -2141,6 +2146,52 @@ module pcl_tb;
     check_counters();
   endtask
 
+  // STATUS[0] set by a packet reset
+  task automatic status_set();
+    pkt_reset_pulse(pkt_reset_cycles);
+    recover_after_reset();
+    while (packet_domain() != DOMAIN_NORMAL) @(negedge fab_clk);
+    read_expect(register_address(REG_STATUS), 32'h1, "STATUS after a packet reset");
+  endtask
+
+  // A STATUS write, IDLE cycles, then a STATUS read. Transfers complete in order, so the read must
+  // see the write even when its address phase shares a cycle with the write's data phase.
+  task automatic status_write_read(logic [31:0] data, int idle_cycles, logic [31:0] expected);
+    int write_id, id, distance;
+    issue_write(write_id, register_address(REG_STATUS), data, $sformatf("STATUS write of 0x%08h", data));
+    repeat (idle_cycles) issue_write(id, register_address(REG_STATUS), 32'h0, "idle", -1, 3'd2, HTRANS_IDLE);
+    issue_read_expect(id, register_address(REG_STATUS), expected,
+                      $sformatf("STATUS read after a write of 0x%08h and %0d IDLE cycles", data, idle_cycles));
+    ahb.wait_done(id);
+    distance = int'((ahb.result_address_time[id] - ahb.result_address_time[write_id]) / fab_period);
+    if (distance != idle_cycles + 1)
+      fail($sformatf("bench: STATUS read %0d cycles after the write, not %0d", distance, idle_cycles + 1));
+    if (ahb.result_waits[write_id] != 0 || ahb.result_waits[id] != 0)
+      fail($sformatf("STATUS write and read took %0d and %0d wait states", ahb.result_waits[write_id],
+                     ahb.result_waits[id]));
+  endtask
+
+  task automatic test_ahb_status();
+    load_base_tables();
+
+    // a write of 0 leaves bit 0 set
+    status_set();
+    status_write_read(32'h0, 0, 32'h1);
+    read_expect(register_address(REG_STATUS), 32'h1, "STATUS after a write of 0");
+
+    // a write of 1 clears it, also for the read right behind it
+    status_write_read(32'h1, 0, 32'h0);
+    read_expect(register_address(REG_STATUS), 32'h0, "STATUS after a write of 1");
+
+    // one IDLE cycle between
+    status_set();
+    status_write_read(32'h1, 1, 32'h0);
+    read_expect(register_address(REG_STATUS), 32'h0, "STATUS after a write of 1");
+
+    probe_base_rules();
+    check_counters();
+  endtask
+
   // ------------------------------------------------------------------
   // resets
 
@@ -2450,6 +2501,79 @@ module pcl_tb;
     check_counters();
   endtask
 
+  // a bus reset that ends while the packet domain is still in reset
+  task automatic test_reset_nested();
+    int status_id, id;
+    int address_seen [4];
+    logic [1:0] response_seen [4];
+    logic [31:0] rdata_seen [4];
+    int address_expected [4];
+    logic [1:0] response_expected [4];
+    logic [31:0] rdata_expected [4];
+
+    // per cycle after the release: address phase taken, then {hreadyout, hresp} and hrdata
+    address_expected = '{int'(REG_BASE) + REG_STATUS, int'(REG_BASE) + REG_CTRL, -1, -1};
+    response_expected = '{2'b10, 2'b01, 2'b11, 2'b10};
+    rdata_expected = '{32'h3, 32'h0, 32'h0, 32'h0};
+
+    load_base_tables();
+    probe_base_rules();
+
+    // packet domain held in reset
+    pkt_reset_assert();
+    while (packet_domain() != DOMAIN_RESET) @(negedge fab_clk);
+    read_expect(register_address(REG_STATUS), 32'h3, "STATUS in the packet reset");
+    wait_pkt(20);
+
+    // Both reads are queued during the bus reset, so the master puts STATUS on the bus in the first
+    // cycle after the release and CTRL in the next. STATUS[0] is held while the packet domain is in reset.
+    @(posedge fab_clk);
+    #0.5;
+    fab_reset_assert();
+    status_sticky = 1'b1;
+    issue_read_expect(status_id, register_address(REG_STATUS), 32'h3, "STATUS right after the bus reset");
+    issue_read(id, register_address(REG_CTRL), "CTRL right after the bus reset", RESP_ERROR);
+    repeat (4) @(posedge fab_clk);
+    fab_reset_release();
+
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      @(posedge fab_clk);
+      address_seen[cycle] = ahb_hsel && ahb_htrans == HTRANS_NONSEQ && !ahb_hwrite ? int'(ahb_haddr) : -1;
+      @(negedge fab_clk);
+      response_seen[cycle] = {ahb_hreadyout, ahb_hresp};
+      rdata_seen[cycle] = ahb_hrdata;
+    end
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      if (address_seen[cycle] != address_expected[cycle])
+        fail($sformatf("bench: address phase 0x%05h in cycle %0d after the bus reset, expected 0x%05h",
+                       address_seen[cycle], cycle + 1, address_expected[cycle]));
+      if (response_seen[cycle] !== response_expected[cycle] || rdata_seen[cycle] !== rdata_expected[cycle])
+        fail($sformatf("cycle %0d after the bus reset: hreadyout %b hresp %b hrdata 0x%08h, expected %b %b 0x%08h",
+                       cycle + 1, response_seen[cycle][1], response_seen[cycle][0], rdata_seen[cycle],
+                       response_expected[cycle][1], response_expected[cycle][0], rdata_expected[cycle]));
+    end
+    ahb.wait_done(id);
+    check_prompt_error(id, "CTRL read right after the bus reset");
+
+    // still refused until the packet domain leaves reset
+    issue_write(id, register_address(REG_CTRL), 32'h1, "CTRL in the packet reset");
+    ahb.wait_done(id);
+    check_prompt_error(id, "CTRL write in the packet reset");
+    read_expect(register_address(REG_STATUS), 32'h3, "STATUS in the packet reset");
+
+    // normal service after the packet reset
+    pkt_reset_release();
+    wait_ready();
+    while (packet_domain() != DOMAIN_NORMAL) @(negedge fab_clk);
+    read_expect(register_address(REG_STATUS), 32'h1, "STATUS after the packet reset");
+    write_reg(REG_STATUS, 32'h1);
+    read_expect(register_address(REG_STATUS), 32'h0, "STATUS cleared");
+    program_registers();
+    read_expect(register_address(REG_CTRL), 32'h1, "CTRL after the resets");
+    probe_base_rules();
+    check_counters();
+  endtask
+
   // ------------------------------------------------------------------
   // memory BIST
 
@@ -2740,9 +2864,11 @@ module pcl_tb;
       "wrap": test_wrap();
       "tables": test_tables();
       "ahb": test_ahb();
+      "ahb_status": test_ahb_status();
       "reset_pkt": test_reset_pkt();
       "reset_fab": test_reset_fab();
       "reset_both": test_reset_both();
+      "reset_nested": test_reset_nested();
       "bist": test_bist();
       "fill": test_fill();
       default: fail($sformatf("unknown test %s", test_name));

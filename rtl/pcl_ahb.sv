@@ -51,6 +51,7 @@ module pcl_ahb (
   logic        reset_seen;
   logic        drain;
   logic        packet_was_reset;
+  logic        was_reset_next;
   logic        status_write;
   logic        command_write;
   logic [16:0] command_addr;
@@ -76,9 +77,11 @@ module pcl_ahb (
     .q     (busy_seen)
   );
 
+  // The packet reset state is not cleared by the fabric reset. fab_clk runs
+  // through that reset, so the view is valid in the first cycle after release.
   pcl_sync #(.RESET_VALUE(1'b0)) u_in_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (pkt_in_reset),
     .q     (reset_seen)
   );
@@ -88,7 +91,11 @@ module pcl_ahb (
                          && (state == STATE_IDLE || state == STATE_ERROR_LAST);
   assign size_ok       = (hsize == 3'd2) && (haddr[1:0] == 2'b00);
   assign is_status     = (haddr == STATUS_ADDR);
-  assign status_value  = {30'd0, reset_seen, packet_was_reset};
+
+  // STATUS as it stands after this edge, so that a read right behind a write
+  // of 1 to bit 0 sees the bit cleared
+  assign was_reset_next = reset_seen || (packet_was_reset && !(status_write && hwdata[0]));
+  assign status_value   = {30'd0, reset_seen, was_reset_next};
 
   // a waiting transfer is sent once the packet side has dropped its last ack
   assign launch = (state == STATE_WAIT) && !reset_seen && !ack_seen && !drain;
@@ -194,10 +201,8 @@ module pcl_ahb (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_was_reset <= 1'b0;
-    end else if (reset_seen) begin
-      packet_was_reset <= 1'b1;
-    end else if (status_write && hwdata[0]) begin
-      packet_was_reset <= 1'b0;
+    end else begin
+      packet_was_reset <= was_reset_next;
     end
   end
 

@@ -105,8 +105,8 @@ if {$pcl_mode eq "shift"} {
     set_output_delay {*}$packet -max [expr {0.4 * $pkt_period}] $test_outputs
     set_output_delay {*}$packet -min 0.0 $test_outputs
 
-    # AHB-Lite slave
-    set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+    # AHB-Lite slave; fab_rst_n is its HRESETn, released in step with fab_clk
+    set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready fab_rst_n}]
     set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
     set_input_delay {*}$fabric -max 6.25 $ahb_inputs
     set_input_delay {*}$fabric -min 0.0 $ahb_inputs
@@ -114,9 +114,6 @@ if {$pcl_mode eq "shift"} {
     set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
     # Resets
-    # fab_rst_n is the AHB system reset, released in step with fab_clk, so it gets a budget on that clock
-    set_input_delay {*}$fabric -max [expr {0.4 * $fab_period}] [get_ports fab_rst_n]
-    set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
     # pkt_rst_n is asynchronous and only reaches the two-flop pcl_reset_sync, so its wire is bounded to one packet period
     set_max_delay 8.0 -ignore_clock_latency -from [get_ports pkt_rst_n]
     # pkt_rst_n is asynchronous; the synchronizer takes any arrival, so hold is not checked

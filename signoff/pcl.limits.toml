@@ -79,6 +79,14 @@ output_ns = [0.0, 6.25]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# The AHB system reset (HRESETn) is an AHB-Lite input like the others
+[[timing.port]]
+name = ["fab_rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 6.25]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 # Every port during scan shift: a fifth of the 50 ns shift period each way
 [[timing.port]]
 name = ["*"]

@@ -124,10 +124,10 @@ DETAILED_ROUTE_END_ITERATION ?= 64
 ROUTE_SETTINGS = $(DECAP_TARGET) $(DETAILED_ROUTE_END_ITERATION)
 
 # Routed ECO
-# Margin for the cells the ECO itself adds, whose wires it only estimates, and for the hold buffers that follow:
-# with 0.03 a path to a rule register that the ECO had left at +0.045 ns came out at +0.001 ns in sign-off (run09
-# trials), so the margin covers that 0.044 ns with some to spare
-ECO_SETUP_MARGIN ?= 0.08
+# Margin for the cells the ECO itself adds, whose wires it only estimates, and for the hold buffers that follow.
+# It is the plan's 0.1 ns plus what the ECO's own rerouting costs: at 0.08 run21 was signed off at +0.083 ns,
+# under the plan's margin.
+ECO_SETUP_MARGIN ?= 0.15
 # Functional ECO: nets of the start whose paths have less setup slack than this (any scene) or less hold slack,
 # and every clock net, are held as special wiring while the ECO routes, so the router can move only nets with
 # room to spare. Attempt 2's open routing moved a net on a path with +0.152 ns and took it to -0.137 ns.

@@ -67,11 +67,9 @@
       "+test=policer",
       "+test=tables",
       "+test=ahb",
-      "+test=ahb_status",
       "+test=reset_pkt",
       "+test=reset_fab",
       "+test=reset_both",
-      "+test=reset_nested",
       "+test=bist",
       "+test=l4",
       "+test=fill"

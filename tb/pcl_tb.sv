@@ -2863,12 +2863,16 @@ module pcl_tb;
       "l4": test_l4();
       "wrap": test_wrap();
       "tables": test_tables();
-      "ahb": test_ahb();
-      "ahb_status": test_ahb_status();
+      "ahb": begin
+        test_ahb();
+        test_ahb_status();
+      end
       "reset_pkt": test_reset_pkt();
-      "reset_fab": test_reset_fab();
+      "reset_fab": begin
+        test_reset_fab();
+        test_reset_nested();
+      end
       "reset_both": test_reset_both();
-      "reset_nested": test_reset_nested();
       "bist": test_bist();
       "fill": test_fill();
       default: fail($sformatf("unknown test %s", test_name));

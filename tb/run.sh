@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build the testbenches with Verilator and run the given tests. By default it runs the fourteen that
+# Build the testbenches with Verilator and run the given tests. By default it runs the twelve that
 # sign-off runs and then root9, wrap and carries, which sign-off leaves out as runs of their own (l4 loads the
 # root9 case too; wrap alone takes about 30 s).
 # carries runs on its own bench top, pcl_tb_counters, which deposits into the counters by hierarchical
@@ -45,7 +45,7 @@ compile() {
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload random overlap policer tables ahb ahb_status reset_pkt reset_fab reset_both reset_nested bist l4 fill
+  tests=(workload random overlap policer tables ahb reset_pkt reset_fab reset_both bist l4 fill
     root9 wrap carries)
 fi
 

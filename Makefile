@@ -38,7 +38,7 @@ export FLOW_DIR := flow
 export REPORTS_DIR := $(REPORTS)
 
 .PHONY: all synth floorplan place cts global_route route final gds picture congestion-map check-floorplan early signoff-partial \
-	ci-layout eco picture-final grid-trial em-probe timing-correlation clean FORCE
+	ci-layout eco picture-final grid-trial timing-correlation clean FORCE
 all: gds
 
 # Stage stamps hold the hash of each stage's inputs and settings, and change only when that content does,
@@ -203,15 +203,6 @@ TRIAL_POWER ?= build/signoff/pcl/power/instances.tsv
 grid-trial:
 	PNR_RUN="$(PNR_RUN)" GRID_RUN="$(GRID_RUN)" scripts/grid_trial $(TRIAL_ODB) $(TRIAL_POWER) build/trials/$(TRIAL)
 
-# EM probe of the functional ECO's cluster: how much of a load placed at each free spot near the ECO's anchors
-# passes through release 1.2's worst supply array (eco/release12_em_hot_spots.txt), from its sign-off power table.
-# Writes eco/cluster_em_probe.txt, which the ECO stage reads.
-EM_PROBE_POWER ?= build/signoff/pcl/power/instances.tsv
-em-probe:
-	python3 scripts/em_probe --def $(BUILD)/final.def --power $(EM_PROBE_POWER) --taps $(BUILD)/supply_taps.txt \
-		--box 2179.58 44.58 2192.58 47.39 --area 1810 --centre 2481.0 83.1 --radius 1000 --mw 0.3 \
-		--run "$(GRID_RUN)" --jobs 7 --work build/trials/em_probe --out eco/cluster_em_probe.txt
-
 # Flow timing against sign-off's on the worst setup and hold endpoints of each mode and corner. Needs a sign-off
 # run of the same layout in SIGNOFF_OUT.
 timing-correlation:
@@ -234,4 +225,3 @@ FORCE:
 include signoff/checks.mk
 include flow/views.mk
 include eco/eco.mk
-include flow/functional_eco.mk

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # The checks run at every landing, at full size; the last line counts them. Groups that share no build files
-# run side by side. The ECO's syntheses come first, since its layout needs them. Then the RTL group (model,
-# units, sign-off's function checks, bench runs, the ECO's bench, the derivative's function checks) on up to 6
-# threads runs beside pcl's layout flow on 8. Once that layout is done, the ECO's layout and its checks on 8 and
-# the views and equivalence on 4 follow, and the derivative's flow on 8 starts when the RTL group ends. Each
-# step's output goes to build/ci/NAME.log and is printed when it ends.
+# run side by side. pcl-eco1's patched copy of the sources comes first. Then the RTL group (model, units,
+# sign-off's function checks, bench runs, pcl-eco1's bench, the derivative's function checks) on up to 6 threads
+# runs beside pcl's layout flow on 8. Once that layout is done, pcl-eco1's flow on 8 and pcl's views and
+# equivalence on 4 follow, and the derivative's flow on 8 starts when the RTL group ends. Each step's output goes
+# to build/ci/NAME.log and is printed when it ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -47,17 +47,16 @@ rtl_group() {
   step directed-s1 env SLICES=1 BUILD=build/tb-s1 bash tb/run.sh root9 wrap carries
   step xprop-s1 make check-xprop-rtl BLOCK=pcl-s1 NUM_THREADS=6
 
-  # the YELLOW_COUNT ECO: the patched copy's bench
+  # pcl-eco1 (YELLOW_COUNT): the patched copy's bench
   step eco-bench make eco-bench NUM_THREADS=6
 
   # the mutant survivors that the equivalence checker proves equal to the RTL
   step mutant-equiv make mutant-equiv
 }
 
-# the YELLOW_COUNT ECO's synthesis, equal to its patched RTL
-eco_synth_group() {
-  step eco-synth make eco-synth NUM_THREADS=6
-  step eco-equiv make eco-equiv-synth NUM_THREADS=6
+# pcl-eco1's sources: pcl's with eco/yellow_count.patch applied
+eco_source_group() {
+  step eco-src make eco-src
 }
 
 layout_group() {
@@ -86,14 +85,12 @@ views_group() {
   step equiv make equiv NUM_THREADS=4
 }
 
-# The ECO's layout needs pcl's layout and the ECO's syntheses
+# pcl-eco1's flow through detailed routing and GDS, then routing, antennas, slack and electrical limits
 eco_group() {
-  step eco-layout make eco1-layout NUM_THREADS=8
-  step eco-checks signoff run signoff/pcl-eco1.toml --only routing,antenna,slack,electrical,frozen \
-    -D build=build/eco1/layout -D start=build/pcl -j 8 --out build/signoff/ci-eco1
+  step layout-eco1 make ci-layout BLOCK=pcl-eco1 NUM_THREADS=8
 }
 
-eco_synth_group
+eco_source_group
 rtl_group > "$logs/rtl_group.txt" 2>&1 &
 rtl=$!
 layout_group

@@ -60,11 +60,12 @@ signoff-block: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own || status=1; \
 	exit $$status
 
-# Every level: pcl, the functional ECO's layout on it (eco/eco.mk) and the one-slice derivative, one at a time
+# Every level: pcl, pcl-eco1 from the patched copy (eco/eco.mk) and the one-slice derivative, one at a time
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-block BLOCK=pcl || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-signoff BLOCK=pcl || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-src BLOCK=pcl \
+		&& $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-block BLOCK=pcl-eco1 || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-block BLOCK=pcl-s1 || status=1; \
 	exit $$status
 

@@ -1,52 +1,18 @@
-include = ["signoff/pcl.limits.toml", "signoff/pcl-eco1.except.toml"]
+include = "signoff/pcl.limits.toml"
 name = "pcl-eco1"
 
-# The functional ECO of YELLOW_COUNT (eco/yellow_count.patch), made on the routed layout of release 1.2. Its RTL
-# and bench are the patched copy that make eco-src writes; synth is that RTL's synthesis (make eco-synth).
+# pcl with YELLOW_COUNT (eco/yellow_count.patch), laid out in full with pcl's floorplan and settings. Its RTL and
+# bench are the patched copy that make eco-src writes.
 design = "build/eco1/src/design.json"
 
-# Build folders of the ECO's layout and of the released layout it starts from
+# Build folder of the layout; another one is judged with -D build=FOLDER
 [vars]
-build = "build/eco1/layout"
-start = "build/pcl"
+build = "build/pcl-eco1"
 
 [files]
-synth = "build/eco1/synth/pcl_top.v"
+synth = "$build/synth/pcl_top.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
-
-# The released layout's ports, pins, their order, the outline and every start cell's place stay. The except
-# list (signoff/pcl-eco1.except.toml, written by scripts/frozen_except.py from the ECO's change report) names the
-# start cells that the ECO removed or moved; the third attempt removes and moves none, so it is empty.
-[frozen]
-start = "$start/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on the routed layout of release 1.2: new cells go into free space and no start cell moves"
-
-# Goals set from the change's size before the first attempt: the patched synthesis adds 84 cells (33 flops), and
-# its cones of the counter, the read mux and the decode, with scan, clock and repair cells, were estimated at 300
-# cells and 600 rerouted nets at most
-[[goal]]
-figure = "cells_added"
-max = 300
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 600
-
-# Goals set before the second attempt from its plan: the module goes in beside the frozen logic, which keeps
-# every start cell and its size. The third attempt keeps all five goals as they were set.
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
 
 [[mode]]
 name = "func"

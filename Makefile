@@ -122,8 +122,8 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 
 $(STAMPS)/global_route: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.def $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/repair_hold.tcl $(FLOW_DIR)/modes.tcl \
-		$(FLOW_DIR)/port_buffers.tcl $(STAGE_COMMON),$(TOOL_VERSIONS) \
-		$(CTS_SETTINGS))
+		$(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/supply_repair.tcl $(SUPPLY_HOT_SPOTS) $(STAGE_COMMON),$(TOOL_VERSIONS) \
+		$(CTS_SETTINGS) $(SUPPLY_SETTINGS))
 $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	$(call stage,global_route,$(BUILD)/cts.odb,STAGE_GUIDES=$(BUILD)/global_route.guide)
 	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/global_route.log > $(REPORTS)/route_overflow.txt

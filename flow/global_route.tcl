@@ -13,6 +13,18 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g
     sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
 source $::env(FLOW_DIR)/route_layers.tcl
 
+# Supply vias at the macro hookups that the EM check put near its limit, ahead of the routing, which takes the
+# Metal5 over the pin bars otherwise (run24: no room at any of the three)
+if {$::env(SUPPLY_HOT_SPOTS) ne ""} {
+    source $::env(FLOW_DIR)/supply_repair.tcl
+    set repairs [supply_via_repair $::env(SUPPLY_HOT_SPOTS) $::env(SUPPLY_REPAIR_RATIO)]
+    set file [open $reports/route_supply.txt w]
+    puts $file "supply via repair at hot spots of $::env(SUPPLY_REPAIR_RATIO) of the EM limit or more: [llength $repairs]"
+    foreach line $repairs { puts $file "  $line" }
+    close $file
+    puts "supply via repair: [join $repairs "\nsupply via repair: "]"
+}
+
 global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
 
 # Repair on the global routes, then antenna diodes with margin for what detailed routing adds

@@ -21,3 +21,14 @@ ACTIVITY_BENCH := $(CURDIR)/$(ECO1_COPY)
 # routed ECO's repair, which goes by the worst end, stopped there with 28 packet paths under its margin
 # (-0.08 ns once routed). It is held beside the pin.
 PLACE_GUIDES := u_regs.u_fab_reset_sync.first* 1786 11 1826 31
+
+# Power grid
+# The tap vias and tap stacks of run20 and run21, with which e22b was judged: its rails and row stacks read 0.974
+# at worst (the change that run22 needed would place the cells anew)
+PDN_TAP_VIAS_NORTH := 0 100
+PDN_TAP_VIAS_SOUTH := 60 120
+ROW_STACK_TAP_CUTS := 30
+
+# Global route
+# e22b's EM check put one macro hookup, the VDD Via4 array at (2186.08, 45.98), at 1.003 of the limit
+SUPPLY_HOT_SPOTS := flow/pcl-eco1_supply_hot_spots.txt

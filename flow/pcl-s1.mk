@@ -33,6 +33,10 @@ PDN_SOUTH_TAP_SEAMS := 1
 # hookup next to a south tap from 0.917 to 0.898 of the EM limit in a grid trial on the third pass, within
 # the aim of 0.9 (runs/s1_02_first_pass.rst)
 PDN_TM1_WIDTH := 13.5
+# The tap vias and tap stacks that its grid trials and runs s1a to s1h were judged with
+PDN_TAP_VIAS_NORTH := 0 100
+PDN_TAP_VIAS_SOUTH := 60 120
+ROW_STACK_TAP_CUTS := 30
 
 # Policer
 # The profile register selects the burst fields of both buckets, whose stage-13 registers lie at the west and
@@ -47,3 +51,7 @@ ECO_SETUP_MARGIN := 0.15
 # Scan
 # The sixteenth chain ends on one named fabric register, which the scan output's crossing entry names
 SCAN_LAST_FLOP := u_ahb.req_write*
+
+# Global route
+# s1h's EM check reads 0.906 at worst, so no macro hookup is repaired
+SUPPLY_HOT_SPOTS :=

@@ -63,11 +63,15 @@ PDN_STRAP_OFFSET ?= 16.0
 # the second, so that a tap's current spreads in TopMetal2 before it turns down (grid trials t3b, t4: Metal1 1.71
 # -> 1.09 with none within 60 um, 100 um did worse, t4b; t8-t10b: single cuts within 100 um of the north taps
 # and out to 120 um of the south ones took Metal1 to 1.03 and the south macro edges from 1.75 to 1.46)
-PDN_TAP_VIAS_NORTH ?= 0 100
-PDN_TAP_VIAS_SOUTH ?= 60 120
+# On run22 (0 100 and 60 120) the straps where the taps' current first turned down drew it into the Metal1 rails
+# beside them (1.072 at (1808, 22.68), 1.061 and 1.053 next to the north taps). Out to 150 and 200 um the rails
+# and row stacks read 1.006 at worst and the macro hookups 1.028 (grid trials r22_t1 to r22_t5).
+PDN_TAP_VIAS_NORTH ?= 0 150
+PDN_TAP_VIAS_SOUTH ?= 60 200
 # Cuts a level of the row stacks within ROW_STACK_NORTH_REACH um of a north tap and 160 um of the top edge (t6: 20
-# -> 30, Via1 1.36 -> 1.15; t16: out to 260 um, Metal1 1.04 -> 1.02); a 13 um strap holds up to 31
-ROW_STACK_TAP_CUTS ?= 30
+# -> 30, Via1 1.36 -> 1.15; t16: out to 260 um, Metal1 1.04 -> 1.02); a 13 um strap holds up to 31, which took
+# run22's worst row stack from 1.006 to 0.989 (grid trial r22_t9)
+ROW_STACK_TAP_CUTS ?= 31
 ROW_STACK_NORTH_REACH ?= 260
 # and next to the south taps' row-free boxes, out to this many um beyond each box (t14: Via1 1.04 -> 0.96)
 ROW_STACK_SOUTH_REACH ?= 100
@@ -144,10 +148,20 @@ ECO_FREE_NETS ?= 0
 # get more Via4 cuts on the rest of their pin bar. eco3g took the one at (2186.08, 45.98) from 0.997 to 1.001, and
 # no free spot near the anchors raised it by less than 0.22% a mW (eco/cluster_em_probe.txt).
 ECO_SUPPLY_REPAIR_RATIO ?= 0.99
+# Global route
+# Macro hookups (Via4 arrays on an SRAM's supply pin bar) that the EM check put at or over this share of its limit
+# get more Via4 arrays on the rest of the bar before the routing (flow/supply_repair.tcl). The hookups stand where
+# the floorplan and grid put them, so a level's list, written by scripts/em_hot_spots.py from the check's report
+# on an earlier run, holds for its later runs. pcl's comes from run23 (signoff run --only power,ir and make
+# check-em's script on its currents), whose hookups read 1.033, 1.019 and 1.012.
+SUPPLY_HOT_SPOTS ?= flow/pcl_supply_hot_spots.txt
+SUPPLY_REPAIR_RATIO ?= 0.97
+SUPPLY_SETTINGS = $(SUPPLY_REPAIR_RATIO)
+
 FUNCTIONAL_ECO_SETTINGS = $(ECO_SETTINGS) $(ECO_GUARD_SETUP) $(ECO_GUARD_HOLD) $(ECO_CLUSTER_SHARE) $(ECO_REFINE_ROUNDS) \
 	$(ECO_REPAIR_ROUNDS) $(ECO_FREE_NETS) $(ECO_SUPPLY_REPAIR_RATIO)
 
 export DIE_AREA_UM2 DIE_AREA_LIMIT_UM2 ROW_CHANNEL OUTER_LANE_CHANNEL LANE_CHANNEL NODE_CHANNEL NORTH_BAND SOUTH_BAND STACK_SOUTH_ROWS MACRO_PLACE_HALO PDN_RAIL_STACK_PITCH PDN_TM2_WIDTH PDN_TM2_SPACING PDN_TM2_PAIR_PITCH PDN_TAP_STRAP_WIDTH PDN_SOUTH_TAP_STRAPS PDN_MACRO_TAP_ZONE PDN_SOUTH_TAP_SEAMS PDN_LANDSCAPE_FEED PDN_STRAP_OFFSET PDN_TAP_VIAS_NORTH PDN_TAP_VIAS_SOUTH ROW_STACK_TAP_CUTS ROW_STACK_NORTH_REACH ROW_STACK_SOUTH_REACH PDN_TM1_WIDTH TAP_KEEPOUT_WIDTH TAP_KEEPOUT_DEPTH TAP_KEEPOUT_EDGES PDN_MACRO_M5_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_TARGET_RC_METRIC SCAN_LAST_FLOP PLACE_GUIDES
 export ROW_STACK_WIDEN_RATIO ROW_STACK_POWER ROW_STACK_WIDEST_RATIO SETUP_SLACK_MARGIN REPAIR_TIMING_AT_PLACE CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_ROOT_BUF CTS_TRUNK_NDR CTS_MAX_SKEW CTS_EARLY_MACROS HOLD_SLACK_MARGIN
 export MACRO_HOLD_SLACK_MARGIN DECAP_TARGET DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN ECO_GUARD_SETUP ECO_GUARD_HOLD ECO_CLUSTER_SHARE \
-	ECO_REFINE_ROUNDS ECO_REPAIR_ROUNDS ECO_FREE_NETS ECO_SUPPLY_REPAIR_RATIO
+	ECO_REFINE_ROUNDS ECO_REPAIR_ROUNDS ECO_FREE_NETS ECO_SUPPLY_REPAIR_RATIO SUPPLY_HOT_SPOTS SUPPLY_REPAIR_RATIO

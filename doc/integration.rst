@@ -7,7 +7,7 @@ It has a single supply (VDD and VSS at 1.2 V), two asynchronous clocks and
 they sit, feeds the supply at the block's taps and routes nothing across the
 block. These notes say what the top has to provide and what it gets. The
 ports' behaviour and the register map are in the interface specification, and
-the release note (Cressida-PCL release 1.2) lists the views and where they
+the release note (Cressida-PCL releases) lists the views and where they
 are. The one-slice derivative pcl-s1 goes in the same way, and the last
 section says what differs for it.
 
@@ -20,6 +20,14 @@ limit at the sustained peak" tells how its grid was reached; the record "run10
 to run14: closure at the 5.6 mm2 outline and the sustained peak" tells how the
 floorplan was. A figure that names run14 was taken on run14's layout or views
 and was not taken again on run19: the test top of the timing models.
+
+Release 1.6 (run26 for pcl, e22d for pcl-eco1, s1h for pcl-s1) keeps the
+floorplan, the pins, the SRAM places and the port budgets, except that
+``fab_rst_n`` now has the AHB-Lite budget of 6.25 ns. pcl's grid differs
+from release 1.2's in the TopVia2 cuts next to the taps, the stacks beside
+the north taps and more Via4 cuts at three SRAM hookups, and pcl-eco1's in
+the Via4 cuts at one hookup (runs/ahb_repair_layouts.rst). Each level's own
+supply figures and timing models are in its views.
 
 
 The block at the top level
@@ -237,9 +245,9 @@ the minimum delay of every port at 0 ns.
      - half the fabric period
    * - ``fab_rst_n``
      - ``fab_clk``
-     - 5.0
+     - 6.25
      -
-     - two fifths of the fabric period
+     - the slave's HRESETn, an AHB-Lite input like the others
    * - ``pkt_rst_n``
      - none
      -
@@ -367,7 +375,7 @@ uses ``-through``.
        (``u_regs.u_fab_reset_sync``), and ``scan_out[15]`` from the last
        fabric flop of chain 15
      - setup arc of ``fab_rst_n`` on ``pkt_clk`` from a model on ideal clocks
-       (0.91, 0.55 and 0.35 ns at slow, typ and fast), ``scan_out[15]`` kept
+       (0.51, 0.32 and 0.21 ns at slow, typ and fast on run26), ``scan_out[15]`` kept
        as it is
    * - ``set_false_path -hold -from fab_clk -to pkt_clk``
      - the same two
@@ -375,7 +383,7 @@ uses ``-through``.
        kept as it is
    * - ``set_max_delay 8.0 -ignore_clock_latency -from pkt_rst_n``
      - ``pkt_rst_n`` into the first flop of ``pcl_reset_sync``
-     - setup arc from the model on ideal clocks (1.20, 0.74 and 0.50 ns)
+     - setup arc from the model on ideal clocks (0.83, 0.51 and 0.35 ns on run26)
    * - ``set_false_path -hold -from pkt_rst_n``
      - the same path
      - none left, since the model leaves it out by itself
@@ -414,9 +422,10 @@ block's instance and the top's own clock and reset names::
 Do not declare the two clocks asynchronous with ``set_clock_groups`` for
 these pins, because that cuts the ``fab_rst_n`` path out of timing altogether.
 Where the top has to, it must check instead that ``fab_rst_n`` reaches the pin
-at most 8.0 ns less the model's arc (7.09 ns at the slow corner with a sharp
-edge at the pin) after the fabric clock's edge at its source, with clock
-latency left out.
+at most 8.0 ns less the model's arc (7.49 ns at the slow corner on run26 with
+a sharp edge at the pin) after the fabric clock's edge at its source, with
+clock latency left out, and within its port budget of 6.25 ns, which binds
+first.
 
 We tried these lines on a small test top, with one fabric flop driving
 ``fab_rst_n``, a port driving ``pkt_rst_n`` and one packet flop driving
@@ -549,7 +558,7 @@ specification gives the whole map in its sections Address map and Registers,
 and how requests meet in its section Where requests meet.
 
 YELLOW_COUNT at 0x4C, the count of yellow verdicts, exists on pcl-eco1
-(releases 1.3 and 1.4) only, and pcl and pcl-s1 answer a read of 0x4C with
+(releases 1.3, 1.4 and 1.6) only, and pcl and pcl-s1 answer a read of 0x4C with
 ERROR. ID reads 0x50434C01 in every release, so it does not tell them apart. Software that
 reads YELLOW_COUNT must know which release it runs on, or take an ERROR at
 0x4C as a block without the register.
@@ -559,9 +568,9 @@ Open and not run
 ----------------
 
 - Electromigration passes with little margin: at 1.25 times the sustained
-  peak the worst supply element, a Via4 array at the bottom of a south-row
-  lane macro's VDD! rails, carries 0.997 of the limit on run20 (0.996 on
-  run19), and nine elements are over 0.9. The grid analysis joins a macro's pin shapes with no resistance,
+  peak the worst supply element, a Via4 array on a south-row lane macro's
+  VDD! bar, carries 0.986 of the limit on run26 (release 1.6; 0.997 on
+  run20), and eight elements are over 0.9. The grid analysis joins a macro's pin shapes with no resistance,
   so the macros' hookup arrays are judged at an upper bound; a cell pin
   finger's current is bounded by its cell's own. A top that feeds the block
   at other points than the ten taps, or at a higher peak, needs the check
@@ -600,8 +609,8 @@ for pcl-s1 except where this one says otherwise. Its views are written by
 pcl's file names and module name. The first line of each view names the run
 it came from.
 
-The tables below are of run s1g, the layout of release 1.5, written from its
-views and its whole sign-off (Cressida-PCL releases, Release 1.5).
+The tables below are of run s1h, the layout of release 1.6, written from its
+views and its whole sign-off (Cressida-PCL releases, Release 1.6).
 
 What the top does differently
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -638,8 +647,8 @@ What the top does differently
 
 .. begin of the pcl-s1 tables generated by scripts/pin_table.py
 
-The tables of this section are generated by ``scripts/pin_table.py`` from the final DEF of s1g, the sign-off's
-supply analysis of s1g, the scan order file of s1g's views and the sign-off report of s1g. Do not edit them by
+The tables of this section are generated by ``scripts/pin_table.py`` from the final DEF of s1h, the sign-off's
+supply analysis of s1h, the scan order file of s1h's views and the sign-off report of s1h. Do not edit them by
 hand.
 
 Pins of pcl-s1
@@ -690,7 +699,7 @@ edges). Pin shapes are 0.2 x 0.72 um on Metal2, 0.72 x 0.2 um on Metal3.
 
 Every ``fd_out[i]`` lies at exactly the height of ``fd_in[i]``, for all 288 bits.
 
-On Metal5 the signal nets have 1,764 mm of wire, 358 mm of it on the frame-data nets. 111 of the 3,447 Metal5
+On Metal5 the signal nets have 1,701 mm of wire, 308 mm of it on the frame-data nets. 75 of the 3,447 Metal5
 tracks are free across the whole width of the die.
 
 Supply taps of pcl-s1
@@ -700,18 +709,18 @@ Supply taps of pcl-s1
    :header: Net, Edge, x (um), y (um), Layer, Strap width (um), Current at 1.25 x peak (mA)
    :widths: 7, 7, 10, 10, 10, 12, 16
 
-   VDD, north, 386.16, 1406.29, TopMetal2, 30.00, 39.4
-   VSS, north, 386.16, 1426.29, TopMetal2, 25.45, 32.9
-   VDD, north, 1158.48, 1406.29, TopMetal2, 30.00, 44.4
+   VDD, north, 386.16, 1406.29, TopMetal2, 30.00, 39.0
+   VSS, north, 386.16, 1426.29, TopMetal2, 25.45, 32.6
+   VDD, north, 1158.48, 1406.29, TopMetal2, 30.00, 44.5
    VSS, north, 1158.48, 1426.29, TopMetal2, 25.45, 34.9
-   VDD, north, 1930.80, 1406.29, TopMetal2, 30.00, 37.9
-   VSS, north, 1930.80, 1426.29, TopMetal2, 25.45, 31.1
-   VDD, south, 506.55, 11.34, TopMetal2, 15.34, 47.2
-   VSS, south, 506.55, 31.34, TopMetal2, 30.00, 56.5
-   VDD, south, 1810.23, 11.34, TopMetal2, 15.34, 42.4
-   VSS, south, 1810.23, 31.34, TopMetal2, 30.00, 56.0
+   VDD, north, 1930.80, 1406.29, TopMetal2, 30.00, 38.6
+   VSS, north, 1930.80, 1426.29, TopMetal2, 25.45, 31.7
+   VDD, south, 506.55, 11.34, TopMetal2, 15.34, 46.6
+   VSS, south, 506.55, 31.34, TopMetal2, 30.00, 55.8
+   VDD, south, 1810.23, 11.34, TopMetal2, 15.34, 43.1
+   VSS, south, 1810.23, 31.34, TopMetal2, 30.00, 56.9
 
-The currents sum to 211.4 mA on VDD and 211.4 mA on VSS, the analysed peak power of 203.0 mW at 1.2 V times
+The currents sum to 211.8 mA on VDD and 211.8 mA on VSS, the analysed peak power of 203.0 mW at 1.2 V times
 1.25.
 
 IR drop of pcl-s1
@@ -721,8 +730,8 @@ IR drop of pcl-s1
    :header: Rail, Worst static drop at peak (mV), At 1.25 x peak (mV), Limit at 1.25 x peak (mV)
    :widths: 10, 30, 30, 30
 
-   VDD, 3.33 (0.28%), 4.16 (0.35%), 24 (2%)
-   VSS, 2.51 (0.21%), 3.14 (0.26%), 24 (2%)
+   VDD, 3.25 (0.27%), 4.06 (0.34%), 24 (2%)
+   VSS, 2.69 (0.22%), 3.36 (0.28%), 24 (2%)
 
 Macros of pcl-s1
 ~~~~~~~~~~~~~~~~
@@ -767,8 +776,8 @@ the constraints put on the clock ports:
    :header: Clock, Slow (ns), Typ (ns), Fast (ns)
    :widths: 16, 12, 12, 12
 
-   ``pkt_clk``, 1.75, 1.12, 0.75
-   ``fab_clk``, 0.76, 0.49, 0.33
+   ``pkt_clk``, 1.65, 1.05, 0.72
+   ``fab_clk``, 0.79, 0.50, 0.34
 
 .. end of the generated pcl-s1 tables
 
@@ -791,11 +800,12 @@ the run, and are written again by hand.
 Open and not run for pcl-s1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Supply EM reads 0.916 of the limit at worst on s1g, a row stack in the
-  lane channel between lane 1's two rule banks, over the aim of 0.9.
+- Supply EM reads 0.906 of the limit at worst on s1h, a row stack at
+  (1066.08, 839.16), over the aim of 0.9.
 - The block is not filled. The kit's density rules pass every maximum on
   s1g's layout, and the minimum densities are left to the chip's fill
-  (runs, pcl-s1: the kit's extra DRC and density rules).
+  (runs, pcl-s1: the kit's extra DRC and density rules). They were not run
+  on s1h.
 - The test top on which pcl's timing model lines were tried (section Path
   exceptions) was not run with pcl-s1's models.
 - Electromigration and the static drop are in the pcl-s1 section of the

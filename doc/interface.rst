@@ -708,7 +708,8 @@ registers.
      - RO
      - 0
      - verdicts with color yellow (``vd_color`` 1), modulo 2^32. It exists on
-       pcl-eco1 (releases 1.3 and 1.4) only, and pcl and pcl-s1 answer ERROR
+       pcl-eco1 (releases 1.3, 1.4 and 1.6) only, and pcl and pcl-s1 answer
+       ERROR
 
 Bits outside the listed fields read 0 and ignore writes.
 

@@ -285,7 +285,8 @@ both changes, the flow read the worst setup path 0.1 ns better than sign-off
 and port paths up to 0.32 ns apart (runs/run20_correlation.rst). Sign-off's
 setup slack is +0.120 ns on run20, +0.026 ns after the first YELLOW_COUNT ECO
 (release 1.3) and +0.029 ns after the third (eco3u, release 1.4), which agrees
-with the flow's +0.029 ns on the same layout.
+with the flow's +0.029 ns on the same layout. On release 1.6, whose routed ECO repairs to
+0.15 ns, it is +0.116 ns on run26 and +0.078 ns on e22d, pcl-eco1's full layout.
 
 Memories
 --------
@@ -1064,7 +1065,9 @@ bank's hookup 80 um from the west south tap. On run s1g, the layout of release
 1.5, it measured 202.9 mW, a static drop of 0.28% on VDD and 0.21% on VSS,
 and the own EM check 0.916, a ten-cut row stack in
 the lane channel between lane 1's two rule banks, so the aim is missed
-there by 0.016.
+there by 0.016. On s1h, the layout of release 1.6, it measured 203.3 mW, a
+static drop of 0.27% on VDD and 0.22% on VSS, and the own EM check 0.906, a
+row stack at (1066.08, 839.16).
 
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1095,7 +1098,8 @@ left the peak bucket's path with 43 ps on s1d, so the flow holds it in a box
 of the row channel above the profile table, about 730 um from each bucket.
 The routed ECO repairs pcl-s1 to 0.15 ns, the margin of 0.1 ns plus what its
 own rerouting cost s1d. On s1g sign-off reads +0.163 ns of setup and
-+0.093 ns of hold (runs, pcl-s1: margin on the policer path).
++0.093 ns of hold (runs, pcl-s1: margin on the policer path), and on s1h,
+release 1.6's layout, +0.116 ns and +0.082 ns.
 
 Verification
 ------------

@@ -4,7 +4,8 @@ Cressida-PCL releases
 Each release hands the routed ``pcl_top`` block to the gateway's top level
 with its views. The table gives the history; the sections below give each
 release from 1.2 on, with its views and what was run on it. Releases 1.0 to
-1.4 are of pcl and pcl-eco1, release 1.5 of the one-slice derivative pcl-s1.
+1.4 are of pcl and pcl-eco1, release 1.5 of the one-slice derivative pcl-s1,
+and release 1.6 of all three levels.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +43,71 @@ release from 1.2 on, with its views and what was run on it. Releases 1.0 to
      - cf6b873
      - pcl-s1 SIGNOFF PASS with ``--release`` on a fresh clone, with its
        locked outline goal, every own check passing
+   * - 1.6
+     - run26 (pcl), e22d (pcl-eco1, laid out in full), s1h (pcl-s1)
+     - be4f827
+     - the AHB slave's repair and ``fab_rst_n`` at 6.25 ns at every level;
+       SIGNOFF PASS on each level in the work tree, every own check passing
+
+Release 1.6
+-----------
+
+Release 1.6 carries the AHB slave's repair to every level. A STATUS read
+right behind a STATUS write now returns the value after the write, the
+slave's view of the packet-domain reset is no longer cleared by a fabric
+reset, so STATUS[1] and the prompt ERROR hold from the first cycle after
+the release, and ``fab_rst_n`` is closed against the AHB-Lite budget of
+6.25 ns like the other bus inputs (integration notes, Port budgets). The
+netlist changed, so each level has a new layout (runs/ahb_repair_layouts.rst).
+pcl-eco1 is no longer a functional ECO: it is laid out in full from the
+patched sources with pcl's floorplan, so it has no start layout and no ECO
+goals. Register maps are as before: YELLOW_COUNT on pcl-eco1 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Layouts
+     - pcl run26 (routed DEF sha256 5c604fe2), pcl-eco1 e22d (e08bf6a7),
+       pcl-s1 s1h (b9b33c81), all built in the work tree at 8 threads
+   * - Commit
+     - be4f827 (layouts, sign-off and views); the later commits change documents only
+   * - Sign-off
+     - ``make signoff-block`` in the work tree, 8 threads, one level at a
+       time: SIGNOFF PASS pcl (30 passed; frozen, rebuilt, levels and record
+       not applicable), setup +0.116 ns, hold +0.109 ns, 337.9 mW, IR drop
+       0.44% and 0.38%; SIGNOFF PASS pcl-eco1 (30 passed), +0.078 ns,
+       +0.080 ns, 336.1 mW, 0.40% and 0.33%; SIGNOFF PASS pcl-s1 (30 passed),
+       +0.116 ns, +0.082 ns, 203.3 mW, 0.27% and 0.22%; in the func, mbist
+       and shift modes at the slow, typical and fast corners
+   * - Own checks
+     - scan shift (16 chains of 653 to 654 flops on pcl, 655 to 656 on
+       pcl-eco1, 432 to 433 on pcl-s1), X-propagation, clock tree (pcl skew
+       0.440 ns slow and 0.227 ns fast, pcl-eco1 0.457 and 0.258, pcl-s1
+       0.523 and 0.304; the trunk rule on every trunk net), supply EM (0.986,
+       0.986 and 0.906 at worst), TopMetal2 spacing, utilization (61.6%,
+       61.4%, 61.5%) and equivalence to the RTL: 7 of 7 on each level
+   * - Views
+     - ``make views`` with ``RUN_NAME`` run26, e22d and s1h
+       (``BLOCK=pcl-eco1`` and ``BLOCK=pcl-s1`` for the others), 4 threads:
+       all 20 files pass their checks on each level, stamped with the run and
+       commit be4f827
+   * - Changed from 1.2, 1.4 and 1.5
+     - the AHB slave's two mends and the ``fab_rst_n`` budget; the routed
+       ECO repairs to 0.15 ns; pcl's tap vias turn down over a wider reach
+       (single cuts out to 150 um north and 200 um south) with 31-cut stacks
+       next to the north taps, and the macro hookups that the EM check put
+       near its limit get more Via4 cuts before the routing (three on pcl,
+       one on pcl-eco1); pcl-eco1 holds the packet side's fabric-reset
+       synchronizer beside the ``fab_rst_n`` pin
+   * - Not met or not run
+     - pcl-eco1's setup aim of +0.100 ns (+0.078 ns); the aim of 0.9 for
+       supply EM on every level; ``make signoff`` on a fresh clone and
+       ``--release`` were not run on release 1.6; the kit's density and
+       extra DRC rules and the mutant draws with seeds 2 and 3 were not run
+       on it
 
 Release 1.5
 -----------
@@ -348,8 +414,12 @@ Weak spots
 These hold for the releases above and for pcl-s1 unless a line names one of
 them. Each is also in the runs record named.
 
-- The EM margin is 0.3% on releases 1.2 and 1.4 (0.997 of the limit) and
-  0.2% on release 1.3's layout. The EM check judges the SRAMs' hookup arrays
+- The EM margin is 0.3% on releases 1.2 and 1.4 (0.997 of the limit), 0.2%
+  on release 1.3's layout and 1.4% on release 1.6's pcl (0.986). run20 and
+  run22 share a grid and read 0.997 and 1.072, so a new placement needs the
+  check again. The supply via repair of release 1.6 takes its macro hookups
+  from the EM reports of earlier runs (run23, e22b), which hold while the
+  floorplan and the grid stay. The EM check judges the SRAMs' hookup arrays
   at the grid analysis' current, which joins a macro's pin shapes with no
   resistance (an upper bound), and bounds a cell pin finger's current by its
   cell's own (design review L14).
@@ -384,17 +454,26 @@ them. Each is also in the runs record named.
 - The constraints set no clock slew limit, so the own clock check holds the
   tree only to Liberty's max_transition.
 - The kit's density rules were run on release 1.5 only; on releases 1.0 to
-  1.4 they were not run (the block is not filled). The kit's extra DRC rules
-  were run on their own over run19, release 1.3's, 1.4's and 1.5's layouts,
-  and not on run20.
+  1.4 and 1.6 they were not run (the block is not filled). The kit's extra DRC
+  rules were run on their own over run19, release 1.3's, 1.4's and 1.5's
+  layouts, and not on run20 or release 1.6.
+- The fabric reset's path into the packet side's synchronizer has about
+  0.6 ns inside the block under its crossing bound of 8.0 ns, after the
+  AHB-Lite budget of 6.25 ns and the fabric tree's latency. It has +0.40 ns
+  on run26 and +0.30 ns on s1h as placed, and pcl-eco1 holds the
+  synchronizer beside the pin (+0.49 ns on e22d; +0.008 ns placed freely).
+- From release 1.6 pcl-eco1 is a full layout of the patched sources, so it
+  shares no mask with pcl. Release 1.4's functional ECO runs only at commit
+  bbaad66.
 - pcl-s1: the state tables stand 910 um apart, so its policer loop spans the
   die's width between them, and the worst setup path sits in the peak
-  bucket's refill (+0.163 ns on release 1.5, 63 ps over the margin). Its
+  bucket's refill (+0.163 ns on release 1.5, 63 ps over the margin; +0.116 ns
+  on release 1.6). Its
   TopMetal1 straps fill 67.5% of the layer where they run and 65.93% of the
   block, against 65% in pcl and the kit's 70%, and the 6.5 um gaps between
   them take no TopMetal1 fill. Its clock skew reads within 0.15 ns of the
-  limit in the own check. Supply EM reads 0.916, over the aim of 0.9, at a
-  row stack that the flow sized after the clock tree from each cell kind's
-  power. The placement guide of the profile register keeps 8,500 um2 of the
+  limit in the own check (0.523 ns on s1h). Supply EM reads 0.916 on
+  release 1.5 and 0.906 on release 1.6, over the aim of 0.9, at row stacks
+  that the flow sized after the clock tree from each cell kind's power. The placement guide of the profile register keeps 8,500 um2 of the
   row channel free of other cells. pcl-s1's views share pcl's module and
   file names, so a chip holds one of the two.

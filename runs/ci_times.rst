@@ -87,3 +87,15 @@ on a5ff97c, and the RTL group's bench steps were slower too, since other
 runs shared the machine. The path through the RTL group and the
 derivative's flow now sets the total. Both runs rebuilt the DEFs of pcl
 (55451a61), pcl-eco1 (5541ed3e) and pcl-s1 (b1a2cc88) byte for byte.
+
+pcl-eco1 as a full layout
+-------------------------
+
+From be4f827 on, CI makes pcl-eco1's patched sources first (eco-src) and
+builds pcl-eco1 through GDS with the layout checks (layout-eco1) where the
+ECO's syntheses, layout and checks stood, so it has 24 steps. On a fresh
+clone of be4f827 with an empty HOME all 24 passed in 1,662 s (27.7 min),
+while another level's sign-off ran beside it on 8 threads. pcl's layout
+ended at 852 s, the RTL group at 1,116 s, pcl-eco1 at 1,573 s and the
+derivative at 1,662 s. It built the DEFs of run26 (5c604fe2), e22d
+(e08bf6a7) and s1h (b9b33c81) byte for byte as in the work tree.

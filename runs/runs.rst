@@ -306,6 +306,72 @@ the core less macros and halos, from ``make check-floorplan``).
      - 0
      - not read
      - 61.2%
+   * - run21 the AHB repair, fab_rst_n at 6.25 ns, final
+     - 8133a63
+     - slack and electrical checks
+     - 0.083
+     - 0.00
+     - 0.081
+     - 14,705
+     - 0
+     - 0
+     - not read
+     - not read
+   * - run22 the routed ECO repairs to 0.15 ns, final
+     - 8133a63
+     - whole sign-off, EM check failed (1.072)
+     - 0.149
+     - 0.00
+     - 0.081
+     - 14,705
+     - 0
+     - 0
+     - not read
+     - 61.5%
+   * - run23 tap vias out to 150 and 200 um, 31-cut north tap stacks, final
+     - 8133a63
+     - power and IR checks, EM check failed (1.033)
+     - 0.12 (flow)
+     - 0.00
+     - 0.10 (flow)
+     - 15,879
+     - 0
+     - 0
+     - not read
+     - not read
+   * - run24 run23 with the supply via repair after routing (no room: the same DEF)
+     - 8133a63
+     - GDS
+     - 0.12 (flow)
+     - 0.00
+     - 0.10 (flow)
+     - 15,879
+     - 0
+     - 0
+     - not read
+     - not read
+   * - run25 the supply via repair before routing (overlapping cuts)
+     - 8133a63
+     - GDS, 690 router markers
+     - 0.16 (flow)
+     - 0.00
+     - 0.08 (flow)
+     - 16,524
+     - 0
+     - 690
+     - not read
+     - not read
+   * - run26 the repair stopping short of a bar's other arrays, final (release 1.6)
+     - 8133a63
+     - whole sign-off
+     - 0.116
+     - 0.00
+     - 0.109
+     - 16,443
+     - 0
+     - 0
+     - not read
+     - 61.6%
 
 The timing of run05 is after the tree with placement wires. That of the routed runs is on extracted wires
 after detailed routing, in the functional mode, and their overflow is that of the last global-route pass
@@ -320,7 +386,8 @@ its own, is in runs/run15_grid.rst.
 ECO runs
 --------
 
-The functional ECO of YELLOW_COUNT runs on run20's routed layout (release 1.2). Setup is at the slow corner on
+The functional ECO of YELLOW_COUNT ran on run20's routed layout (release 1.2), and its rules stay outside the build
+(flow/functional_eco.mk, at commit bbaad66). Setup is at the slow corner on
 extracted wires; cells and nets are counted against release 1.2's DEF, by sign-off's frozen check for eco1 and
 eco3g and by ``scripts/def_changes.py`` for the others (eco2 on the branch ``eco-attempt2``). The goals are at
 most 300 cells added, no start cell removed, resized or moved and at most 600 nets rerouted.
@@ -397,6 +464,54 @@ most 300 cells added, no start cell removed, resized or moved and at most 600 ne
 
 The other eco2 runs are in runs/eco2_yellow_count.rst, and the other eco3 runs in runs/eco3_yellow_count.rst.
 
+eco4 is the same ECO on run21 and eco4b the same with the start nets of failing paths freed for new buffers
+(``ECO_FREE_NETS=1``); both ended at -1.249 ns (runs/ahb_repair_layouts.rst) and were not counted. From release
+1.6 on pcl-eco1 is laid out in full (``make gds BLOCK=pcl-eco1``, 28,942 synthesized cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ns)
+     - Hold (ns)
+     - Overflow, placement / after the tree
+     - DRC
+     - Utilization (routed)
+   * - e22a
+     - run22's flow on the patched sources
+     - GDS, slack check
+     - -0.080
+     - +0.110
+     - 4,667 / 13,316
+     - 0
+     - not read
+   * - e22b
+     - the packet side's fabric-reset synchronizer held beside the fab_rst_n pin
+     - whole sign-off, EM check failed (1.003)
+     - +0.158
+     - +0.065
+     - 7,839 / 15,929
+     - 0
+     - 61.6%
+   * - e22c
+     - e22b with the supply via repair after routing (312 cuts), sign-off stopped for e22d
+     - GDS
+     - +0.16 (flow)
+     - +0.07 (flow)
+     - 7,839 / 15,929
+     - 0
+     - not read
+   * - e22d
+     - the supply via repair before routing (release 1.6)
+     - whole sign-off
+     - +0.078
+     - +0.080
+     - 7,839 / 16,323
+     - 0
+     - 61.4%
+
 The one-slice derivative pcl-s1 (``make gds BLOCK=pcl-s1``, 20,519 synthesized cells) is built on arrangement D
 of runs/s1_01_arrangements.rst. Setup and hold are sign-off's where it ran, else the flow's (marked). Overflow
 is the global router's total at placement and after the tree; every post-tree route left free tracks on every
@@ -470,6 +585,14 @@ gcell edge.
      - 3,105 / 3,063
      - 0
      - 61.8%
+   * - s1h
+     - s1g's flow on the AHB repair, fab_rst_n at 6.25 ns (release 1.6)
+     - GDS, sign-off
+     - +0.116
+     - +0.082
+     - 3,269 / 4,136
+     - 0
+     - 61.5%
 
 Records
 -------
@@ -501,6 +624,8 @@ Records
 * ``s1_03_policer_margin.rst``, pcl-s1's runs s1e to s1g: the policer path of s1c and s1d read side by side,
   the profile register's guide and the routed repair that reached the margin of 0.1 ns
 * ``s1_04_decks.rst``, the kit's extra DRC and density rules on pcl-s1's layouts
+* ``ahb_repair_layouts.rst``, the AHB repair at every level: runs run21 to run26, pcl-eco1's ECO on run21 and its
+  full layouts e22a to e22d, s1h, and the grid trials for pcl's supply EM
 * ``ci_times.rst``, CI's step times before and after the new order of its groups
 * ``mutant_draws.rst``, sign-off's mutant draws with seeds 2 and 3 on pcl and pcl-s1, their survivors and the
   tests that now catch them

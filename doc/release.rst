@@ -81,7 +81,11 @@ goals. Register maps are as before: YELLOW_COUNT on pcl-eco1 only.
        0.44% and 0.38%; SIGNOFF PASS pcl-eco1 (30 passed), +0.078 ns,
        +0.080 ns, 336.1 mW, 0.40% and 0.33%; SIGNOFF PASS pcl-s1 (30 passed),
        +0.116 ns, +0.082 ns, 203.3 mW, 0.27% and 0.22%; in the func, mbist
-       and shift modes at the slow, typical and fast corners
+       and shift modes at the slow, typical and fast corners. Then ``make
+       signoff NUM_THREADS=8`` on a fresh clone of bd7d2bd beside the lock
+       folder, 76 minutes: the three routed DEFs byte for byte, SIGNOFF PASS
+       on each level, every own check passing, and the figures that
+       ``--record`` wrote left runs/signoff.csv unchanged
    * - Own checks
      - scan shift (16 chains of 653 to 654 flops on pcl, 655 to 656 on
        pcl-eco1, 432 to 433 on pcl-s1), X-propagation, clock tree (pcl skew
@@ -94,6 +98,17 @@ goals. Register maps are as before: YELLOW_COUNT on pcl-eco1 only.
        (``BLOCK=pcl-eco1`` and ``BLOCK=pcl-s1`` for the others), 4 threads:
        all 20 files pass their checks on each level, stamped with the run and
        commit be4f827
+   * - Density rules
+     - ``make density`` over run26's GDS in the work tree, 51 minutes: every
+       maximum rule passes (TopMetal1 at 63.41% of the block against 70%,
+       the highest routing window Metal4 at 39.83% against 75%); the minimum rules are
+       left to the chip's fill, since the block is not filled: Activ,
+       Metal1 to Metal3 and Metal5 are under the block minimum of 35%, and
+       28 Metal5 windows are under 25%
+   * - Extra DRC rules
+     - ``make extra-drc`` over run26's GDS in the work tree, 5,384 s: drc
+       passes 3 of 3 items with the kit's extra rules on; the SRAMs are
+       black boxes
    * - Changed from 1.2, 1.4 and 1.5
      - the AHB slave's two mends and the ``fab_rst_n`` budget; the routed
        ECO repairs to 0.15 ns; pcl's tap vias turn down over a wider reach
@@ -104,10 +119,9 @@ goals. Register maps are as before: YELLOW_COUNT on pcl-eco1 only.
        synchronizer beside the ``fab_rst_n`` pin
    * - Not met or not run
      - pcl-eco1's setup aim of +0.100 ns (+0.078 ns); the aim of 0.9 for
-       supply EM on every level; ``make signoff`` on a fresh clone and
-       ``--release`` were not run on release 1.6; the kit's density and
-       extra DRC rules and the mutant draws with seeds 2 and 3 were not run
-       on it
+       supply EM on every level; ``signoff run --release`` was not run on
+       release 1.6, nor the kit's density and extra DRC rules on e22d and
+       s1h, nor the mutant draws with seeds 2 and 3
 
 Release 1.5
 -----------
@@ -453,10 +467,10 @@ them. Each is also in the runs record named.
   inside l4.
 - The constraints set no clock slew limit, so the own clock check holds the
   tree only to Liberty's max_transition.
-- The kit's density rules were run on release 1.5 only; on releases 1.0 to
-  1.4 and 1.6 they were not run (the block is not filled). The kit's extra DRC
-  rules were run on their own over run19, release 1.3's, 1.4's and 1.5's
-  layouts, and not on run20 or release 1.6.
+- The kit's density rules were run on release 1.5 and on release 1.6's pcl
+  (run26) only (the block is not filled). The kit's extra DRC rules were run
+  on their own over run19, release 1.3's, 1.4's and 1.5's layouts and run26,
+  and not on run20, e22d or s1h.
 - The fabric reset's path into the packet side's synchronizer has about
   0.6 ns inside the block under its crossing bound of 8.0 ns, after the
   AHB-Lite budget of 6.25 ns and the fabric tree's latency. It has +0.40 ns

@@ -33,11 +33,13 @@ The EM check failed on run22 at 1.072 of its limit, where run20 had read
    5  1.020  Metal1                   VDD (2392.51, 1821.96)-(2394.26, 1821.96), 0.2245 mA, 0.5102 mA/um (file)
    6  1.003  Via4                     VDD (2186.08, 45.98) 162 cuts, 1.173 mA, 0.2005 mA/um2 (file)
 
-Each Metal1 item sits beside a row stack where a tap's current first turns
-down from TopMetal2: (1808, 22.68) on the south VDD strap 187 um west of
-the east south tap, whose TopVia2 cuts are full from 120 um on, and
-(2386, 1822) 108 um from the east north tap, where they are full from
-100 um on. The rails beside those stacks carry part of the tap's current
+The items lie in the bands next to the taps. At (1808, 22.68), 187 um west
+of the east south tap, where the south tap strap's TopVia2 cuts are full
+(from 120 um on), the strap carried 10.7 mA down into the stack there, and
+the rails at y 15.12, 22.68 and 30.24 um beside it carried 0.15 to 0.24 mA
+each, where the cells on them draw a few tens of uA. The stack at
+(2386, 1822) stands 108 um from the east north tap, just past the 100 um of
+single cuts. The rails beside such stacks carry part of the tap's current
 sideways. We ran grid trials on run22's routed layout with its sign-off
 powers (``make grid-trial``), judged with the EM check's power-table bound
 as ``make check-em`` runs it:
@@ -177,6 +179,21 @@ s1h is the new netlist on s1g's flow and settings. Sign-off passed with
 +0.30 ns, and the EM check reads 0.906 at worst. Its grid keeps the tap vias
 and stacks of s1g.
 
+The kit's density and extra DRC rules on run26
+----------------------------------------------
+
+``make extra-drc`` ran the kit's extra DRC rules over run26's GDS in the
+work tree: drc passes 3 of 3 items in 5,384 s, with the SRAMs as black
+boxes.
+
+``make density`` ran over run26's GDS in the work tree (606 s and 2,476 s
+for its two deck runs): every maximum rule passes, TopMetal1 at 63.41% of
+the block against 70% and the highest routing window Metal4 at 39.83%
+against 75%. The block is not filled, so the minimum rules are left to the
+chip's fill: Activ (32.23%), Metal1 (33.40%), Metal2 (28.88%), Metal3
+(32.80%) and Metal5 (21.10%) are under the block minimum of 35%, and 28
+Metal5 windows are under 25% (19.13% at the lowest).
+
 Before and after
 ----------------
 
@@ -260,10 +277,13 @@ Not run or not met
 
 - The aim of 0.9 for supply EM is missed on every level (0.986, 0.986,
   0.906).
-- No fresh clone of release 1.6 ran ``make signoff``; CI on a fresh clone
-  rebuilt the layouts (README, Status).
-- The kit's density and extra DRC rules were not run on the release 1.6
-  layouts.
+- ``signoff run --release`` was not run on release 1.6. ``make signoff`` on
+  a fresh clone of bd7d2bd beside the lock folder (76 minutes) rebuilt the
+  three DEFs byte for byte and passed on every level with every own check.
+- The kit's density rules ran on run26 only (every maximum passes, the
+  minimums are left to the chip's fill), and its extra DRC rules
+  ran on run26 only (``make extra-drc``: drc passes 3 of 3 items with the
+  extra rules on, 5,384 s).
 - Sign-off's mutant draws with seeds 2 and 3 were not run on the mended
   slave; the default draw scores 96.7% and 90% on pcl as before.
 - The grid trials judge a rebuilt grid with a sign-off run's powers; run23

@@ -36,7 +36,7 @@ own sign-off configuration:
 | Utilization | 62% (59 to 65%) | 61.6% | 61.4% | 61.5% |
 | Synthesized cells, sign-off's count | pcl 58,000, pcl-s1 40,000 at most | 28,782 | 28,942 | 20,408 |
 | Routing, antennas, DRC, LVS | clean | clean | clean | clean |
-| Kit's extra DRC rules, density maxima | clean | not run | not run | not run on s1h (both clean on s1g) |
+| Kit's extra DRC rules, density maxima | clean | density maxima clean, extra DRC clean | not run | not run on s1h (both clean on s1g) |
 | Coverage, lines / branches | at least 90% | 98.9 / 98.3% | 98.9 / 98.3% | 98.5 / 97.7% |
 | Mutants, default draw / control | at least 85% / 70% | 96.7 / 90% | 96.7 / 90% | 96.7 / 90% |
 
@@ -58,8 +58,11 @@ Closed:
   and the seven own checks pass on each (scan shift through all 16 chains,
   X-propagation, clock tree with the trunk rule, supply EM, TopMetal2
   spacing, utilization, equivalence). `make views` passes all 20 files of
-  each level. s1h's DEF and routing rebuild byte for byte from be4f827's
-  flow.
+  each level. On a fresh clone of bd7d2bd beside the lock, `make signoff
+  NUM_THREADS=8` (76 minutes) rebuilt the three DEFs byte for byte (run26
+  5c604fe2, e22d e08bf6a7, s1h b9b33c81) and gave SIGNOFF PASS on each
+  level with every own check passing; the figures that `--record` wrote left
+  `runs/signoff.csv` unchanged.
 - The bench: the twelve runs of sign-off (the ahb run now also reads STATUS
   right behind a STATUS write, and reset_fab also releases the fabric reset
   inside a packet reset; both fail on the slave of bbaad66) and the directed
@@ -92,14 +95,15 @@ Open:
   0.986, pcl-s1 0.906. The limit of 1.0 is met. run20 and run22 share a grid
   and read 0.997 and 1.072, so a new placement needs the check again.
 - The block is not filled, so the minimum-density rules are left to the
-  chip's fill; on s1g every routing layer is under the block minimum of 35%
-  and Metal2 to Metal5 have windows under 25%.
+  chip's fill: on run26 Activ and every routing layer but Metal4 are under
+  the block minimum of 35%, and 28 Metal5 windows are under 25%; on s1g every
+  routing layer is under 35% and Metal2 to Metal5 have windows under 25%.
 
-Not run: the kit's density and extra DRC rules on release 1.6 (sign-off
-leaves the extra rules out above 10,000 cells; they were run on their own
-on release 1.3's, 1.4's and 1.5's layouts), a release run of `make signoff`
-on a fresh clone of release 1.6, sign-off's mutant draws with seeds 2 and 3
-on the mended slave, and gate-level simulation of the directed runs. The
+Not run: the kit's density rules on e22d and s1h and its extra DRC rules
+on e22d and s1h (sign-off leaves the extra rules out above 10,000 cells;
+they were run on their own on release 1.3's, 1.4's and 1.5's layouts),
+`signoff run --release` on release 1.6, sign-off's mutant draws with seeds
+2 and 3 on the mended slave, and gate-level simulation of the directed runs. The
 weak spots of each level are listed in [doc/release.rst](doc/release.rst),
 Weak spots, and the release history 1.0 to 1.6 with what was run on each
 release is in the same note.
